@@ -468,7 +468,8 @@ first at which it is sampled high again.
      - low at every ``clk_core`` edge from *k + 3* through *j + 3*; ``n_idle``
        is low there too
    * - ``s_fill_ready``, ``s_fetch_valid``, ``s_write_valid``
-     - low at every ``clk_half`` edge from *k + 3* through *j + 4*
+     - low at every ``clk_half`` edge from *k + 4* through *j + 4*; a South
+       transfer at edge *k + 3* is taken in and then dropped
    * - first acceptance on the North ports
      - at edge *j + 4* at the earliest
    * - ``e_dfi_out``, ``w_dfi_out``

@@ -1,0 +1,187 @@
+// South port registers. Every South output comes straight from a clk_half register, every South
+// input goes only into clk_half registers, and each direction has a port register and a skid
+// register, so one transfer per clk_half cycle is kept up although each side's ready is a register.
+// The core-side ready and fill valid are clk_core registers that are high only in cycles ending on
+// a clk_half edge, and a fetch is not presented while a taken write of its line waits on s_write.
+module cwb_south #(
+  parameter int ID_BITS = 6
+) (
+  input  logic               core_clock,
+  input  logic               half_clock,
+  input  logic               core_reset,
+  input  logic               core_reset_soon,
+  input  logic               half_phase,
+
+  input  logic               fetch_valid,
+  output logic               fetch_ready,
+  input  logic [23:0]        fetch_line,
+  input  logic [ID_BITS-1:0] fetch_id,
+
+  output logic               fill_valid,
+  input  logic               fill_ready,
+  output logic [ID_BITS-1:0] fill_id,
+  output logic [511:0]       fill_data,
+
+  input  logic               write_valid,
+  output logic               write_ready,
+  input  logic [23:0]        write_line,
+  input  logic [511:0]       write_data,
+
+  output logic               s_fetch_valid,
+  input  logic               s_fetch_ready,
+  output logic [23:0]        s_fetch_line,
+  output logic [ID_BITS-1:0] s_fetch_id,
+
+  input  logic               s_fill_valid,
+  output logic               s_fill_ready,
+  input  logic [ID_BITS-1:0] s_fill_id,
+  input  logic [511:0]       s_fill_data,
+
+  output logic               s_write_valid,
+  input  logic               s_write_ready,
+  output logic [23:0]        s_write_line,
+  output logic [511:0]       s_write_data
+);
+
+  // Core-side transfers
+  logic fetch_take;
+  logic write_take;
+  logic fill_given;
+
+  assign fetch_take = fetch_valid & fetch_ready;
+  assign write_take = write_valid & write_ready;
+  assign fill_given = fill_valid & fill_ready;
+
+  // Write port and skid
+  logic         write_skid_valid;
+  logic [23:0]  write_skid_line;
+  logic [511:0] write_skid_data;
+  logic         write_port_free;
+  logic         write_port_load;
+
+  assign write_port_free = ~s_write_valid | s_write_ready;
+  assign write_port_load = write_port_free & (write_skid_valid | write_take);
+
+  always_ff @(posedge half_clock) begin
+    if (core_reset_soon) begin
+      s_write_valid <= 1'b0;
+      write_skid_valid <= 1'b0;
+    end else begin
+      s_write_valid <= write_port_load | ~write_port_free;
+      write_skid_valid <= ~write_port_free & (write_skid_valid | write_take);
+    end
+  end
+
+  always_ff @(posedge half_clock) begin
+    if (write_port_load) begin
+      s_write_line <= write_skid_valid ? write_skid_line : write_line;
+      s_write_data <= write_skid_valid ? write_skid_data : write_data;
+    end
+    if (write_take) begin
+      write_skid_line <= write_line;
+      write_skid_data <= write_data;
+    end
+  end
+
+  // Fetch ordering against taken writes
+  logic               fetch_skid_valid;
+  logic [23:0]        fetch_skid_line;
+  logic [ID_BITS-1:0] fetch_skid_id;
+  logic               fetch_offered;
+  logic [23:0]        fetch_offered_line;
+  logic [ID_BITS-1:0] fetch_offered_id;
+  logic               fetch_behind_port;
+  logic               fetch_behind_skid;
+  logic               fetch_behind_take;
+  logic               fetch_held;
+
+  assign fetch_offered = fetch_skid_valid | fetch_take;
+  assign fetch_offered_line = fetch_skid_valid ? fetch_skid_line : fetch_line;
+  assign fetch_offered_id = fetch_skid_valid ? fetch_skid_id : fetch_id;
+
+  assign fetch_behind_port = s_write_valid & (s_write_line == fetch_offered_line);
+  assign fetch_behind_skid = write_skid_valid & (write_skid_line == fetch_offered_line);
+  assign fetch_behind_take = write_take & (write_line == fetch_offered_line);
+  assign fetch_held = (fetch_behind_port & ~s_write_ready) | fetch_behind_skid | fetch_behind_take;
+
+  // Fetch port and skid
+  logic fetch_port_free;
+  logic fetch_port_load;
+
+  assign fetch_port_free = ~s_fetch_valid | s_fetch_ready;
+  assign fetch_port_load = fetch_port_free & fetch_offered & ~fetch_held;
+
+  always_ff @(posedge half_clock) begin
+    if (core_reset_soon) begin
+      s_fetch_valid <= 1'b0;
+      fetch_skid_valid <= 1'b0;
+    end else begin
+      s_fetch_valid <= fetch_port_load | ~fetch_port_free;
+      fetch_skid_valid <= fetch_offered & ~fetch_port_load;
+    end
+  end
+
+  always_ff @(posedge half_clock) begin
+    if (fetch_port_load) begin
+      s_fetch_line <= fetch_offered_line;
+      s_fetch_id <= fetch_offered_id;
+    end
+    if (fetch_take) begin
+      fetch_skid_line <= fetch_line;
+      fetch_skid_id <= fetch_id;
+    end
+  end
+
+  // Fill hold and skid
+  logic               fill_hold_valid;
+  logic               fill_skid_valid;
+  logic [ID_BITS-1:0] fill_skid_id;
+  logic [511:0]       fill_skid_data;
+  logic               fill_arrival;
+  logic               fill_hold_free;
+  logic               fill_skid_next;
+
+  assign fill_arrival = s_fill_valid & s_fill_ready;
+  assign fill_hold_free = ~fill_hold_valid | fill_given;
+  assign fill_skid_next = fill_hold_free ? fill_skid_valid & fill_arrival : fill_skid_valid | fill_arrival;
+
+  // s_fill_ready promises room at the next clk_half edge, which an empty skid always has.
+  always_ff @(posedge half_clock) begin
+    if (core_reset_soon) begin
+      fill_hold_valid <= 1'b0;
+      fill_skid_valid <= 1'b0;
+      s_fill_ready <= 1'b0;
+    end else begin
+      fill_hold_valid <= ~fill_hold_free | fill_skid_valid | fill_arrival;
+      fill_skid_valid <= fill_skid_next;
+      s_fill_ready <= ~fill_skid_next;
+    end
+  end
+
+  always_ff @(posedge half_clock) begin
+    if (fill_hold_free) begin
+      fill_id <= fill_skid_valid ? fill_skid_id : s_fill_id;
+      fill_data <= fill_skid_valid ? fill_skid_data : s_fill_data;
+    end
+    if (fill_hold_free | ~fill_skid_valid) begin
+      fill_skid_id <= s_fill_id;
+      fill_skid_data <= s_fill_data;
+    end
+  end
+
+  // Core-side handshake registers
+  // ~half_phase predicts a cycle that ends on a clk_half edge. It is wrong only for the stretched
+  // cycle at the start of a core reset, when these registers are already held low.
+  always_ff @(posedge core_clock) begin
+    if (core_reset) begin
+      fetch_ready <= 1'b0;
+      write_ready <= 1'b0;
+      fill_valid <= 1'b0;
+    end else begin
+      fetch_ready <= ~half_phase & ~fetch_skid_valid;
+      write_ready <= ~half_phase & ~write_skid_valid;
+      fill_valid <= ~half_phase & fill_hold_valid;
+    end
+  end
+
+endmodule
