@@ -1,0 +1,196 @@
+Island-CWB design review
+========================
+
+The plan was reviewed before any design work by working concrete cases
+through it, and the later changes to the architecture (rows 16 to 18) were
+reviewed the same way. Every row is a fault that was shown with a failing
+case. The fixes are part of the specification, and each row names the model,
+testbench run or flow run that covers it. Testbench runs are named by their
+``+test`` plusarg, models by their file under ``model/``, and flow runs by
+their record under ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - No entry is free and update U to a new line L is accepted at edge 10
+       and stalls in resolve. A lookup of L accepted at 20 compares only with
+       the update accepted at 19, misses, and the scheduler reads DRAM without
+       U's bytes. A stall on a CLOSED line returns older bytes the same way.
+     - serious
+     - An accepted update never stalls. ``n_update_ready`` needs three free
+       entries, and an update to a closed line allocates a new entry.
+     - pipeline model, ``full_buffer``, ``review``
+   * - 2
+     - Update B hits CLOSED entry 7 (line N) at 12 and is held behind a
+       stall. Entry 7 is freed at 20 and taken for line L at 21. B resolves at
+       22 on its old hit and writes N's word into L's entry.
+     - serious
+     - No stalls after acceptance (row 1), and a hit counts at resolve only
+       if the entry is still OPEN or FETCH.
+     - pipeline model, ``review``
+   * - 3
+     - Updates A (L, word 0) and B (L, word 1) are accepted at *t - 2* and
+       *t - 1*, lookup Q (L, word 0) at *t*. In *t + 2* the mask row of L's entry is read
+       and written at one edge, the macro model returns unknown, and
+       forwarding covered only the same word, so Q's mask is unknown. Two
+       partial updates of one word back to back fail the same way on the data
+       SRAM.
+     - serious
+     - We assume only that unwritten bits keep their value on a same-edge
+       read and write. Our macro model returns unknown for written bits, and
+       every bit written at the lookup's read edge is forwarded (the whole
+       mask row for an allocating write).
+     - ``collisions`` (every word pair, allocating and not), ``review``, and
+       the same runs on the netlist with our macro model
+   * - 4
+     - The scheduler offers a lookup in every cycle during a sequential
+       stream. No line read is ever issued, every entry ends up waiting to
+       leave, and updates stop for as long as the lookups go on.
+     - serious
+     - A close needs an edge without an accepted lookup, and after a close
+       has waited eight cycles ``n_lookup_ready`` is low for one cycle.
+     - ``model/entry_lifecycle.m`` (no deadlock with lookups in every cycle),
+       ``lookup_stream`` (update rate measured), ``review``
+   * - 5
+     - Entry 5 (line L) goes to FETCH with id 5, fills up and leaves before
+       its fill returns. Entry 5 is reused for line M and fetched with id 5.
+       L's fill returns and is merged into M. A core reset in mid-fetch gives
+       the same case.
+     - serious
+     - An entry stays in FETCH until its fill arrives, even when full. After
+       a core reset no fetch is issued for 272 cycles, and a fill with no
+       entry waiting is dropped.
+     - ``model/entry_lifecycle.m`` (stale fill after a reset and after a full
+       line), ``resets``, ``review``
+   * - 6
+     - FETCH entries counted against the watermark, so once the count reached
+       it every OPEN partial line was fetched, each new line of a sequential
+       stream included, and the stream issued check-line reads.
+     - serious
+     - The watermark counts OPEN entries only, with one victim at a time,
+       oldest idle stamp first.
+     - ``watermark_stream`` (fetches of the sequential stream counted),
+       ``review``
+   * - 7
+     - The reset synchronizer can release on either of two ``clk_core``
+       edges, so the first ``clk_half`` edge falls on an even or an odd edge.
+       In the wrong case the partner is 938 ps off and every South transfer
+       misses.
+     - serious
+     - The ``half_phase`` output gives the phase at the boundary, with the
+       North budget.
+     - every testbench run checks ``half_phase`` at every edge, ``review``
+       resets from both phases
+   * - 8
+     - A phase register held by the synchronous reset either closed the gate,
+       so the ``clk_half`` registers never saw their reset, or opened it, so
+       ``clk_half`` ran at 1,066 MHz in reset and its first cycle after it was
+       938 ps long.
+     - serious
+     - The phase register is forced only in the first cycle of a core reset
+       and toggles otherwise. The minimum reset length holds the ``clk_half``
+       registers in reset for two of their edges.
+     - the four-state simulation, ``review`` and ``reset_offsets`` (resets
+       at the minimum length from both phases)
+   * - 9
+     - About 1,100 ``clk_half`` registers below a gate at ``clk_core`` sink
+       level need three more buffer levels, which puts ``clk_half`` about
+       150 ps after ``clk_core`` (limit 80 ps) and near 450 ps of insertion
+       delay (limit 420 ps).
+     - serious
+     - The gate sits at the root beside the ``clk_core`` mux, ``clk_half``
+       has a sibling tree, and a clock script adds root delay to the earlier
+       tree to match the two at the crossing registers.
+     - the crossing-skew script at all three corners on the first clock
+       tree run, and sign-off hold at FF
+   * - 10
+     - An update to a closing line waited until the line's South write was
+       accepted, which held up updates to every other line for six cycles or
+       more.
+     - moderate
+     - A closed line goes to a two-slot write buffer, the entry is freed at
+       the line read, and later updates allocate a new entry, which lookups
+       overlay on the write buffer.
+     - pipeline model, ``rewrite``, ``review``
+   * - 11
+     - M7 is vertical, so over the macro row only M6 runs East-West, with
+       437 tracks for 544 pass-through nets.
+     - moderate
+     - The bus is routed on M6 and M4 with its pins spread over the whole
+       West and East edges, so about a quarter crosses over the row, and M6
+       straps are kept out of the row.
+     - the global-route congestion report of the trial placement run
+   * - 12
+     - At about 250 instances per entry, 80 entries give about 39,000
+       instances, short of 48,000.
+     - moderate
+     - None in the plan, since no logic is added to reach a size. The first
+       synthesis counts cells, and the planned size is corrected if 80
+       entries still fall short.
+     - the first synthesis run
+   * - 13
+     - A watermark above ``ENTRIES`` and a long timeout fill the buffer with
+       partial lines. The next new line stalls and a flush packet waits behind
+       it.
+     - moderate
+     - No stalls after acceptance, the watermark is clamped to
+       ``ENTRIES - 4``, and fewer than four free entries start eviction by
+       themselves.
+     - ``config``, ``review``
+   * - 14
+     - The core-to-half budget row used 28 ps of uncertainty, but
+       ``clk_half``'s 3% is 56 ps.
+     - minor
+     - The budget uses 56 ps for core-to-half paths.
+     - sign-off setup timing in ``func``
+   * - 15
+     - Reset assertion was called asynchronous, but every register resets
+       synchronously, so transfers accepted in the two or three cycles after
+       a reset port falls are lost without notice.
+     - minor
+     - The specification states the assertion latency and the interface
+       gives it edge by edge.
+     - ``reset_offsets``, ``review``
+   * - 16
+     - Full line L closes and waits in the write buffer while
+       ``s_write_ready`` is low. An update to L opens a new partial entry,
+       which is chosen and fetched. The fetch is served before L's write, so
+       the fill is DRAM's old copy of L. The merged line carries those old
+       bytes wherever the new entry has none, and its write overwrites L's
+       newer bytes there.
+     - serious
+     - A fetch of a line is held while the write buffer holds or has reserved
+       that line. ``cwb_south`` presents no fetch of a line whose write it has
+       taken and not yet handed over, and the South partner serves a fetch
+       after every earlier write of its line.
+     - ``model/entry_lifecycle.m`` (fails without the fetch hold),
+       ``review``
+   * - 17
+     - With ``half_phase`` high in the cycle that begins on a ``clk_half``
+       edge, a partner on ``clk_core`` that uses it as a clock enable acts at
+       the edge that ends that cycle, which is not a ``clk_half`` edge. It
+       samples and drives the South ports one ``clk_core`` cycle out of phase.
+     - serious
+     - ``half_phase`` is high in the cycle that ends on a ``clk_half`` rising
+       edge, which is the gate's own enable, and the partner follows it in
+       every cycle.
+     - every testbench run checks that South outputs change only at edges
+       that end a cycle with ``half_phase`` high, ``review`` uses it as the
+       partner's enable across a stretched cycle
+   * - 18
+     - Lookup Q of line L is accepted at edge *t* and finds L's entry OPEN.
+       L closes at *t + 1* and reserves a write-buffer slot. In *t + 3* Q
+       matched that slot by its line address, though the line read had not
+       loaded it yet, and overlaid the entry's bytes on the slot's previous
+       line with mask ``8'hFF``.
+     - serious
+     - The lookup matches the write-buffer slots in *t + 1* together with the
+       tag search and carries its choice to *t + 3*.
+     - pipeline model, ``review``

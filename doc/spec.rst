@@ -1,0 +1,655 @@
+Island-CWB specification
+========================
+
+Island-CWB is the check-bit write-coalescing buffer of our LPDDR4 controller
+with inline ECC. Inline ECC keeps one check byte for every eight data bytes in
+a reserved part of DRAM, so one 64-byte check line covers eight 64-byte data
+lines. The encoder produces a check-bit update for every data write, and
+writing those bytes to DRAM one update at a time would cost a read-modify-write
+each. We collect the updates into whole check lines instead. A line that fills
+up goes to DRAM as one full write, and only a line that is still partial when
+it has to leave is read from DRAM first and merged.
+
+The block also answers the scheduler's lookups for check bytes that are still
+buffered, because the scheduler decides each check fetch on that answer. It
+also carries the neighbouring controller's DFI buses across to that
+controller's PHY.
+
+What is seen at the ports and registers is specified in *Island-CWB
+interface*, and we refer to its sections rather than repeat them. Figures
+marked (plan) are our estimates. They are replaced by measured figures in the
+run records as the flow reaches each stage.
+
+Operation
+---------
+
+The encoder sends one update per data write on the North update port. An
+update carries a 24-bit line address, a word index, 64 check bits and a byte
+mask. Configuration packets use the same port and act in order with updates.
+A tag array of ``ENTRIES`` entries (64 planned) has two search ports, one for
+updates and one for lookups. Eight two-port 64x64 SRAMs hold the line data,
+one per 64-bit word, so an update is a single masked write. A ninth SRAM holds
+the byte-valid masks, and each tag has eight full flags beside it, one per
+word.
+
+A line whose eight words are full leaves without a DRAM read. A partial line
+that is evicted on timeout, on the watermark or by a flush is fetched first,
+and the returned line fills the bytes that the buffer does not hold. Whole
+lines go to DRAM on the South write port, which runs on ``clk_half``.
+
+The block takes one update per ``clk_core`` cycle. Lookups and line reads
+share the one SRAM read per cycle, with lookups first. A lookup answers four
+cycles after it is accepted, inside the five cycles that the scheduler allows.
+A sequential write stream writes whole words, so its lines fill and leave with
+no check-line read.
+
+Two rates set the headroom. A stream of one update per cycle fills a line
+every eight cycles, so line reads take one read cycle in eight. The South
+write port moves one line per ``clk_half`` cycle, which is two ``clk_core``
+cycles, so that stream uses a quarter of it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - job
+   * - ``cwb_ingress``
+     - update input register, admission, configuration decode and registers
+       (watermark, timeout, flush)
+   * - ``cwb_tag_array``
+     - tags with state (FREE, OPEN, FETCH, CLOSED), eight full flags and an
+       idle stamp per entry, the update and lookup search ports, next free
+       entry
+   * - ``cwb_update_pipe``
+     - resolve, allocate, SRAM writes
+   * - ``cwb_lookup_pipe``
+     - lookup search, read, forwarding, write-buffer overlay, response
+   * - ``cwb_evict``
+     - victim choice, fetch issue, close, line read, read-port arbiter
+       (lookups first)
+   * - ``cwb_line_store``
+     - the nine SRAM wrappers
+   * - ``cwb_merge``
+     - fill buffer, merge under the inverted mask, two-slot write buffer
+   * - ``cwb_south``
+     - ``clk_half`` registers of the fetch, fill and write ports and their
+       ``clk_core`` handshakes
+   * - ``cwb_passthru``
+     - two ``clk_nbr`` stages in each direction
+   * - ``cwb_clocking``
+     - clock muxes, the ``clk_half`` gate and phase register, reset
+       synchronizers
+
+Every kit-specific cell sits in a wrapper: ``cwb_sram`` (the macro),
+``cwb_clock_gate`` (ICG), ``cwb_clock_mux`` and ``cwb_sync``.
+
+Update path
+-----------
+
+Cycle *n* ends at edge *n*, so an update accepted at edge *a* spends the next
+cycle, *a + 1*, in the tag search.
+
+In cycle *a + 1* the update searches the tags on the update port and is also
+compared with the update that resolves in that cycle, the one accepted at
+*a - 1*. In *a + 2* it resolves. A hit counts only if the entry is still OPEN
+or FETCH. Anything else is a miss, which takes the next free entry and writes
+its tag, state OPEN, at the end of *a + 2*. The compare with the resolving
+update is the allocation bypass. It lets the second of two back-to-back
+updates to a new line join the entry that the first one is allocating.
+
+In *a + 3* the update writes. Data SRAM ``word`` gets a masked write of the 64
+bits under the byte mask, and the mask SRAM gets the byte mask in that word's
+eight bits. An allocating update writes all 64 mask bits, zero outside its own
+word, so a new entry never shows its previous owner's bytes. The word's full
+flag is set when all eight byte enables of one update are set. Partial updates
+that fill a word between them do not set it, which costs a fetch but never
+data.
+
+An accepted update never stalls. ``n_update_ready`` needs at least three free
+entries, enough for every update in flight to allocate. The pipeline therefore
+runs in lock step, and the one bypass and the one forward cover every update
+in flight. Configuration packets
+take the same path and act at the same stage as updates, so order is kept.
+
+Lookup path
+-----------
+
+A lookup accepted at edge *t* searches the tags on the lookup port in *t + 1*
+and is compared there with the update resolving in *t + 1*, which was accepted
+at *t - 1*. In the same cycle it compares its line with both write-buffer
+slots, loaded or only reserved, and keeps the youngest match. That choice is
+carried to *t + 3*. (This was decided after the first plan, as finding 18 of
+the design review. Matching the slots only in *t + 3* could pick a slot
+reserved after the search whose line was not loaded yet.) A slot reserved by
+a close at edge *t - 1* or earlier holds its line by *t + 3*, because its line
+read is two edges after the close and the merged line is loaded into the slot
+at the edge after the line read.
+
+In *t + 2* the lookup drives the read address of data SRAM ``word`` and of the
+mask SRAM. The update accepted at *t - 1* writes at the same edge. We assume
+of the macro only that bits not being written read their stored value when a
+row is read and written at one edge (see Memories). So every bit that this
+update writes in the lookup's entry is forwarded from the pipeline. For an
+allocating write this covers the whole mask row, so the other words of a new
+entry read as empty.
+
+A lookup that finds an OPEN or FETCH entry overlays its bytes on the chosen
+write-buffer slot, if any. A lookup that finds the line only CLOSED, or only in
+the write buffer, takes the slot's line. In *t + 3* the merged word and mask
+are registered, and the response is on the ports in *t + 4*. Because every
+update is one masked write at one edge and forwarding takes all of its bits or
+none, a lookup never returns part of an update. The outcome of each case is
+tabled in the interface under Lookup port and Requests that meet on one line.
+
+Eviction and merge
+------------------
+
+A line leaves through a close and a line read. The close is made at an edge at
+which no lookup is accepted. It reserves a write-buffer slot and records the
+line address there, and updates that resolve after the close allocate a new
+entry. The line read (all nine SRAMs at one entry) follows two edges later,
+on the read cycle that the missing lookup leaves free. It sees every update
+that resolved before the close, since such an update writes the SRAMs one edge
+after resolving. The entry is FREE after the line read.
+
+A line that waits for an edge without a lookup is given one after a bounded
+wait, by dropping ``n_lookup_ready`` for one cycle (interface, Lookup port).
+This is the one exception to lookups first.
+
+Full lines (all eight flags set) are closed without a fetch. A partial line
+goes to FETCH when its idle stamp passes the timeout, when the number of OPEN
+entries reaches the watermark, on a flush, or when fewer than four entries are
+free. The victim is the partial OPEN entry with the oldest idle stamp, one at
+a time. The watermark counts OPEN entries only, so FETCH entries waiting for
+their fills do not keep it triggered, and it is clamped to ``ENTRIES - 4``. A
+sequential stream's newest line is never the oldest, so it is not chosen.
+
+A FETCH entry sends a fetch with its index as id, keeps taking updates and
+answering lookups, and stays in FETCH until its fill arrives, even if it
+becomes full. An entry index is therefore never in use for two fetches at once.
+The entry is closed once its fill is in the fill buffer, and at the line read
+the merge takes each byte from the buffer where its mask bit is set and from
+the fill otherwise. The merged line waits in its write-buffer slot until the
+South write port accepts it. Lines leave in the order in which they closed.
+
+A fetch of a line is held while the write buffer holds or has reserved a slot
+for that line. ``cwb_south`` in turn never presents a fetch of a line while a
+write of that line, taken from the core, is not yet accepted on ``s_write``,
+and the South partner serves each fetch after every write of its line that it
+accepted earlier. Together these make every fill contain every earlier write
+of its line. This too was decided after the first plan (finding 16).
+
+South ports
+-----------
+
+``cwb_south`` holds the ``clk_half`` registers that drive or capture every
+South port, and their handshakes with the ``clk_core`` logic. The 512-bit
+write line goes from a write-buffer slot (``clk_core``) into the ``clk_half``
+write register, and a fill goes from the ``clk_half`` fill register into the
+fill buffer (``clk_core``). Both are ordinary single-cycle paths between the
+two clocks (see Clocks).
+
+``half_phase`` is the phase register. It is high in each ``clk_core`` cycle
+that ends on a ``clk_half`` rising edge, so a partner on ``clk_core`` can use
+it directly as its clock enable. A core reset can stretch one ``clk_half``
+cycle, so the partner must follow ``half_phase`` in every cycle rather than
+count cycles. (The first plan had ``half_phase``
+high in the cycle that begins on a ``clk_half`` edge, which put a partner using
+it as an enable one cycle out of phase. That was finding 17.)
+
+Pass-through
+------------
+
+``cwb_passthru`` carries ``w_dfi_in`` to ``e_dfi_out`` and ``e_dfi_in`` to
+``w_dfi_out`` through two ``clk_nbr`` registers each, with no logic between
+them. The first stage sits at the entry edge and the second at the exit edge,
+so the only long wire is the one between the stages, which has a whole
+``clk_nbr`` period. ``rst_nbr_n`` resets both stages and nothing else.
+
+Model checking
+--------------
+
+Before the tag array and the pipelines were written, the entry life cycle and
+the update and lookup pipelines were checked as two Murphi models at the
+smallest size at which requests collide. The models, what they check and what
+they leave out are described in *Island-CWB models*.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - clock
+     - period
+     - source and tree
+   * - ``clk_core``
+     - 938 ps
+     - port from the DDR PLL, through the ``clk_core`` test mux at the root
+   * - ``clk_half``
+     - 1876 ps
+     - ICG on the mux output at the root, its own tree beside the
+       ``clk_core`` tree
+   * - ``clk_nbr``
+     - 1876 ps
+     - port, the other controller's DFI clock from the same PLL, through its
+       own test mux
+   * - ``scan_clk``
+     - 10 ns
+     - port, shift only, selected by both test muxes
+
+``clk_half`` is made at the root of the clock network by an integrated clock
+gate on ``clk_core``, right beside the ``clk_core`` test mux. The gate's
+enable is the phase register, which toggles on every ``clk_core`` edge, so
+``clk_half`` rises on every other ``clk_core`` rising edge and is high for one
+``clk_core`` high phase. The SDC defines it as a generated clock on the gate
+output with edges 1, 2 and 5 of ``clk_core`` (rise at 0, fall at 469 ps, next
+rise at 1876 ps).
+
+A gate deep in the ``clk_core`` tree would have put about 1,100 ``clk_half``
+registers three buffer levels below ``clk_core`` sink level (finding 9).
+With the gate at the root, ``clk_half`` gets a sibling tree of its own. After
+both trees are built, a clock script measures the mean arrival of each clock
+at the crossing registers and adds delay at the root of the earlier tree, so
+that ``clk_half`` lies within 80 ps of ``clk_core`` there (we aim at 30 ps) at
+every corner. The crossings are then ordinary single-cycle paths of 938 ps
+with no multicycle exception. The same script reports the difference for
+every crossing pair at all three corners.
+
+The phase register is never held by reset. In the first cycle of a core reset
+it is set to the value that closes the gate, and it toggles in every other
+cycle, so ``clk_half`` keeps running, divided, through reset and at most one
+``clk_half`` cycle is stretched to three ``clk_core`` cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 30 32
+
+   * - mode
+     - case analysis
+     - clocks
+     - checked
+   * - ``func``
+     - ``test_mode`` 0, ``scan_en`` 0
+     - ``clk_core``, ``clk_half``, ``clk_nbr``
+     - setup at SS, hold at SS, TT and FF
+   * - ``shift``
+     - ``test_mode`` 1, ``scan_en`` 1
+     - ``scan_clk`` on every tree
+     - setup at SS, hold at SS, TT and FF
+
+In ``shift`` both muxes select ``scan_clk`` and every ICG, the ``clk_half``
+gate included, is held open by its test enable. The 16 chains never cross
+between the ``clk_core`` and ``clk_nbr`` trees. Chains 0 to 13 hold the
+``clk_core`` and ``clk_half`` registers, whose trees are balanced together,
+and chains 14 and 15 the ``clk_nbr`` registers, so no lockup latch is needed
+between the core and neighbour trees. Scan flops are ASAP7 SDFH cells, which
+have no reset, so every register that needs a reset uses a synchronous one.
+
+Resets
+------
+
+Each reset port passes two synchronizer stages on its own clock and one more
+register, which is then replicated. The domain's registers take their reset
+values at as many consecutive edges as the port was sampled low, starting at
+the third edge after it was first sampled low (interface, Resets). The minimum
+length of a reset is what the domain must see in reset, plus an allowance for
+the synchronizer.
+
+We add the three edges of synchronizer latency to the length instead of
+relying on a pulse passing the synchronizer at full length. The reset ports
+are not timed to our clocks, and a fall just before an edge can be sampled one
+edge late, so one of the three edges is needed and two are margin. The rule
+the integrator checks is then simply the time the port is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - what must be cleared
+     - ``clk_core`` edges
+     - ``clk_nbr`` edges
+   * - two ``clk_half`` edges in reset, one ``clk_half`` cycle possibly
+       stretched
+     - 5
+     -
+   * - deepest pipeline (lookup, acceptance to response)
+     - 4
+     -
+   * - both pass-through stages
+     -
+     - 1
+   * - held in reset, the largest of the above
+     - 5
+     - 1
+   * - synchronizer and reset register
+     - 3
+     - 3
+   * - minimum length of the reset port low
+     - 8
+     - 4
+
+The ``clk_half`` registers need two of their own edges in reset. The first
+loads their reset values. The second loads every ``clk_half`` register that is
+fed by another ``clk_half`` register, or by the ``clk_core`` side of a
+crossing, from a register that is already in reset. Two ``clk_half`` edges
+normally take four ``clk_core`` edges. The phase register is forced at the
+start of the reset, however, and in the worst case the reset starts just after
+a ``clk_half`` edge and the stretched cycle comes first. The two edges are then
+the third and fifth ``clk_core`` edges in reset.
+
+The deepest pipeline is the lookup, four edges from acceptance to response.
+Every register that needs a reset (valid bits, tag states, slot, fill and
+fetch flags) takes it at every edge in reset, so the pipelines are empty after
+the first. A register with no reset, such as a pipeline data register, holds a
+value loaded from reset state after at most four edges, which the four-state
+simulation checks. Five edges in reset cover both demands.
+
+The two pass-through stages both reset at the same edge, so one edge in reset
+clears them. Note that 8 ``clk_core`` cycles and 4 ``clk_nbr`` cycles are both
+7.5 ns.
+
+A core reset drops every fetch that is waiting for its fill, but the fill can
+still arrive. The South partner offers a fill within 128 ``clk_half`` cycles of
+its fetch's acceptance (interface, South ports), which is 256 ``clk_core``
+cycles, and after the reset the block accepts it at the next ``clk_half`` edge
+and drops it. Take edges *k* and *j* as in the interface. Even if the last
+fetch from before the reset were accepted as late as *k + 4*, its fill would
+be offered by *k + 260* and dropped by *k + 262*. The guard starts when the
+domain leaves reset after edge *j + 2*, and *j* is at least *k + 8*, so at the
+minimum length a guard of 252 cycles would just do. We use 272 cycles, 17
+ticks of the 16-cycle timeout counter, so the guard can be counted on that tick
+and keeps 20 cycles of margin. During the guard the block issues no fetch, so
+no id from before the reset can meet a new fetch.
+
+Memories
+--------
+
+Nine ``fakeregfile_64x64`` macros (8.36 x 28 um, pins on the left edge on M4,
+blockage on M1 to M4) hold the eight data words and the masks. Both ports of
+every macro are clocked by ``clk_core``. Above 64 entries they become
+``fakeregfile_128x64`` (8.36 x 33.6 um). The kit gives one typical Liberty
+view for them, so their delays carry a 10% derate and every figure that
+depends on them is an estimate.
+
+The kit's Verilog model has the wrong ports, so we write our own behind
+``cwb_sram``. We assume of the macro only this. When a row is read and written
+at one edge, the bits not being written read their stored value and the
+written bits read as unknown. Our model returns unknown for the written bits,
+so any logic that used them would fail in simulation. The lookup therefore
+forwards every bit that is written at its read edge (see Lookup path), and the
+first plan's reliance on a same-edge read of the mask row was finding 3.
+
+Size
+----
+
+``ENTRIES`` sets the size. 64 are planned, and 40 to 80 are accepted after the
+first synthesis, with 128-row macros above 64. The planned size is about
+48,000 instances, counted as cells of the routed netlist without fill, tap and
+decap cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - unit
+     - flip-flops (plan)
+     - what they hold
+   * - tag array and flags
+     - 2,600
+     - about 40 bits per entry (tag, state, full flags, idle stamp)
+   * - pass-through
+     - 1,088
+     - two stages of 288 and 256 bits
+   * - South, fill buffer and write buffer
+     - 3,700
+     - the ``clk_half`` port registers (about 1,090 bits), one fill line, two
+       write-buffer lines with addresses, the crossing handshakes
+   * - pipelines, ingress and eviction
+     - 800
+     - stage registers of the update and lookup pipelines, configuration
+   * - total
+     - 8,200
+     -
+
+With about 30,000 other cells after repair, we expect 35,000 to 40,000 cells
+(plan), short of the planned size. At the first synthesis the count is taken,
+projected to a routed count, and ``ENTRIES`` is set within 40 to 80 to come
+nearest 48,000. If 80 entries still fall short, the planned size is corrected.
+No logic is added to reach a size.
+
+The projection starts from the synthesized cell count. To it we add the
+buffers and resized cells that repair adds at the trial placement, one clock
+buffer for about every 20 clock sinks, and hold buffers up to the 8% area
+bound (about 480 um\ :sup:`2`, or 6,500 ``BUFx2`` cells, an upper bound).
+Once a routed run exists, its ratio of routed to synthesized cells replaces
+these allowances.
+
+Floorplan
+---------
+
+The outline is 1.3:1 wide and sized for 52% utilization, which counts standard
+cells and macros over the core area and is measured on the final layout by our
+own script. The width has a second bound, from the macro row and the two
+pass-through columns beside it. The trial outline comes from the first
+synthesis, and the outline is fixed from measured area at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 24 42
+
+   * - quantity
+     - value
+     - derivation
+   * - standard cells after repair
+     - 6,000 um\ :sup:`2` (plan)
+     - 8,200 SDFHx1 at 0.36 um\ :sup:`2` and about 30,000 cells at about
+       0.1 um\ :sup:`2`
+   * - macros
+     - 2,107 um\ :sup:`2`
+     - 9 x 8.36 x 28 um
+   * - core from area
+     - 15,600 um\ :sup:`2`, 142 x 110 um (plan)
+     - (6,000 + 2,107) / 0.52, at 1.3:1
+   * - macro row
+     - 146.5 x 28 um
+     - nine macros (75.2 um), five 12.96 um pin channels, three 2.16 um gaps
+       between macro backs
+   * - core width from the row
+     - at least 162.5 um
+     - the row and two 8 um pass-through columns
+   * - core from the row
+     - at least 20,300 um\ :sup:`2`
+     - 162.5 x 125 um at 1.3:1, which is 52% once cells reach
+       8,450 um\ :sup:`2`
+   * - trial core
+     - 168.3 x 129.1 um
+     - first synthesis, with allowances for the scan swap, repair, hold
+       buffers, clock trees and taps
+   * - M6 tracks over the row
+     - 437
+     - 28 um at the 64 nm M6 pitch
+
+At the planned cell area the row would not fit, so the outline is set by
+whichever bound is larger. If the measured area at RTL freeze gives an outline
+narrower than 162.5 um, the row is split into two rows of five and four macros,
+83 and 62 um wide.
+
+The nine macros stand upright in one row a little south of the core centre
+(its centre at 45% of the core height), from West to East w0 w1, w2 w3, mask,
+w4 w5, w6 w7. Each pair faces across a shared pin channel, the West macro
+mirrored (MY) and the East one in R0, and the mask macro has a channel of its
+own on its pin side. A channel carries the 416 signal pins of its pair out on
+M3 and M5, which have about 360 and 270 tracks across it, and its rows, about
+10 um between the halos, take the macros' input buffers. Channel rows are
+shorter than the tap distance, so they get tap cells of their own. The mask
+macro is in the middle because every update, lookup and line read uses it
+together with one data word.
+
+The North band, above the row, holds the ingress, the tag array with both
+search ports, the update and lookup pipelines and the eviction control. It
+carries the larger part of the logic, which is why the row sits south of the
+centre. The South band holds the merge, the fill and write buffers and the
+South registers along the South edge. The West and East columns hold the
+pass-through stages. Each column has 544 flip-flops, about 200 um\ :sup:`2`,
+which at 50% would need about 3 um over the whole height, and we keep 8 um so
+that the bus buffers fit beside them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 66
+
+   * - edge
+     - pins
+     - layers
+     - placement
+   * - North
+     - 246
+     - M5, M7
+     - clock, reset and test pins (scan included) at the middle, the update
+       port to the West of them, the lookup port, ``n_idle`` and
+       ``half_phase`` to the East
+   * - South
+     - 1,090
+     - M5, M7
+     - fill and write data bits side by side from West to East, so that each
+       word's pins lie under its macro, and the control pins of the three
+       ports in the middle under the mask macro
+   * - West
+     - 544
+     - M4, M6
+     - spread over the whole height
+   * - East
+     - 544
+     - M4, M6
+     - spread over the whole height, each bit at the height of its West pin
+
+The South count is for ``ENTRIES`` of 64 and grows by two with 7-bit ids. On
+the trial outline the South pins are about 155 nm apart, 310 nm on each layer.
+
+M7 is vertical, so the 544 pass-through nets cross the die on M6, and on M4 in
+the logic bands. Over the macro row M1 to M4 are blocked and M6 is the only
+free horizontal layer, with 437 tracks. With the West and East pins spread over
+the whole height and every bit's two pins at one height, the nets run straight
+across, and about 120 of them (plan) cross over the row. That leaves more than
+two thirds of its M6 tracks free. M6 power straps are kept out of the row to
+keep those tracks.
+
+Power grid
+----------
+
+The followpins are on M1 and M2. Straps run on M5, also over the macros to
+reach their M4 supply rails, and sparsely on M6, kept out of the macro row.
+M7 serves only as a via landing between M6 and M8, and the main mesh is on M8
+and M9, where the block's supply pins are. Signals use M1 to M7 only.
+
+The static IR drop limit is 3% of the supply per rail, 21 mV at the typical
+0.7 V, with 1.2 mW per macro. That is 1.7 mA per macro and 15.4 mA for the
+nine, drawn through the M5 straps over the row into each macro's M4 rails. The
+3% is the block's share, counted from its M9 pins, since the chip grid's own
+drop adds to it.
+
+Clock trees
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - target
+     - ``clk_core``
+     - ``clk_half``
+     - ``clk_nbr``
+   * - insertion delay, at most
+     - 350 ps
+     - 420 ps
+     - 350 ps
+   * - skew within the domain, at most
+     - 80 ps
+     - 80 ps
+     - 80 ps
+   * - ``clk_half`` against ``clk_core`` at the crossing registers
+     - 80 ps (aim 30 ps)
+     -
+     -
+
+The ``clk_core`` tree carries the flip-flops, the ICGs and the 18 macro clock
+pins. Clock gates sit on wide registers with a shared enable (write-buffer and
+fill slots, South and crossing registers, pipeline data registers, tag
+entries). The tree builder balances gated branches only coarsely, so skew is
+measured on the first tree, and gates are grouped where it exceeds the target.
+The macro clock pins are connected to the register tree after it is built,
+with a small early offset allowed to ease the 50 ps hold of the macro inputs.
+The ``clk_nbr`` tree is a balanced trunk from the middle of the North edge to
+the two edge columns. Clock wires are estimated at M5 resistance.
+
+Timing budgets
+--------------
+
+Setup uncertainty is 3% of each period (28 ps on ``clk_core``, 56 ps on
+``clk_half`` and ``clk_nbr``), hold uncertainty 8 ps, and derates 5% early and
+late. All port budgets count from the mean clock arrival at the port
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - path
+     - budget inside the block
+   * - North input to first register
+     - 938 - 420 - 28 = 490 ps, less OCV
+   * - register to North output, ``half_phase``
+     - 938 - 420 - 28 = 490 ps, less OCV
+   * - South input and output
+     - 1876 - 940 - 56 = 880 ps
+   * - West and East input and output
+     - 1876 - 1030 - 56 = 790 ps
+   * - pass-through stage to stage
+     - 1876 - 56 = 1820 ps, across the die
+   * - ``clk_core`` to ``clk_half``
+     - 938 - 56 - crossing skew, register to register
+   * - ``clk_half`` to ``clk_core``
+     - 938 - 28 - crossing skew, register to register
+   * - SRAM read to register
+     - 938 - 240 - 28 - 35 = 635 ps, less OCV
+
+A ``clk_core`` launch can be one ``clk_core`` period before the next
+``clk_half`` edge, and a ``clk_half`` launch one period before the next
+``clk_core`` edge, so both crossings get 938 ps. The core-to-half row carries
+``clk_half``'s 56 ps uncertainty, not 28 ps (finding 14). The SRAM row takes
+the macro's 218 ps clock-to-output with the 10% derate (240 ps) and the
+capture scan flop's setup of about 35 ps at SS, which leaves about 640 ps for
+wire, mux and merge before their own 5% derate. The trial placement aims at a
+worst setup slack at SS no worse than 5% of the period, with scan flops, clock
+gates, OCV and uncertainty in.
+
+Known risks
+-----------
+
+* The 512-bit South crossings run both ways between ``clk_core`` and the
+  later, divided ``clk_half``. Core-to-half paths fail hold at FF while
+  half-to-core paths are setup-critical at SS, and padding a thousand bits for
+  hold eats the 8% hold-buffer budget. The root-delay matching is what keeps
+  both in range, so the crossing difference is measured at all three corners
+  after the first tree.
+* Hold at FF also binds at the macro inputs (50 ps), which the early offset of
+  the macro clock pins is meant to ease.
+* In ``shift``, ``scan_clk`` runs through all three trees, so every chain link
+  between registers on different trees is a hold check at FF against the full
+  difference between the trees. The ``clk_nbr`` chains are kept apart for
+  this reason, and the ``clk_core`` and ``clk_half`` trees are balanced
+  together.
+* The pass-through crosses over the macro row on M6 only. About 120 of 437
+  tracks are planned, which holds only while the West and East pins stay
+  spread over the whole height and no M6 strap enters the row.
+* The macro row and the pass-through columns set a width of at least
+  162.5 um. An outline fixed narrower than that at RTL freeze splits the row,
+  which moves the pass-through crossing and the merge wiring.
+* SRAM timing rests on a typical-only view, so every SRAM figure is an
+  estimate.
