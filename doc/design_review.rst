@@ -26,7 +26,7 @@ their record under ``runs/``.
      - serious
      - An accepted update never stalls. ``n_update_ready`` needs three free
        entries, and an update to a closed line allocates a new entry.
-     - pipeline model, ``full_buffer``, ``review``
+     - ``model/update_lookup_pipeline.m``, ``full_buffer``, ``review``
    * - 2
      - Update B hits CLOSED entry 7 (line N) at 12 and is held behind a
        stall. Entry 7 is freed at 20 and taken for line L at 21. B resolves at
@@ -34,21 +34,22 @@ their record under ``runs/``.
      - serious
      - No stalls after acceptance (row 1), and a hit counts at resolve only
        if the entry is still OPEN or FETCH.
-     - pipeline model, ``review``
+     - ``model/update_lookup_pipeline.m``, ``review``
    * - 3
      - Updates A (L, word 0) and B (L, word 1) are accepted at *t - 2* and
-       *t - 1*, lookup Q (L, word 0) at *t*. In *t + 2* the mask row of L's entry is read
-       and written at one edge, the macro model returns unknown, and
-       forwarding covered only the same word, so Q's mask is unknown. Two
-       partial updates of one word back to back fail the same way on the data
-       SRAM.
+       *t - 1*, lookup Q (L, word 0) at *t*. In *t + 2* the mask row of L's
+       entry is read and written at one edge, the macro model returns
+       unknown, and forwarding covered only the same word, so Q's mask is
+       unknown. Two partial updates of one word back to back fail the same
+       way on the data SRAM.
      - serious
      - We assume only that unwritten bits keep their value on a same-edge
        read and write. Our macro model returns unknown for written bits, and
        every bit written at the lookup's read edge is forwarded (the whole
        mask row for an allocating write).
-     - ``collisions`` (every word pair, allocating and not), ``review``, and
-       the same runs on the netlist with our macro model
+     - ``model/update_lookup_pipeline.m``, ``collisions`` (every word pair,
+       allocating and not), ``review``, and the same runs on the netlist with
+       our macro model
    * - 4
      - The scheduler offers a lookup in every cycle during a sequential
        stream. No line read is ever issued, every entry ends up waiting to
@@ -56,8 +57,9 @@ their record under ``runs/``.
      - serious
      - A close needs an edge without an accepted lookup, and after a close
        has waited eight cycles ``n_lookup_ready`` is low for one cycle.
-     - ``model/entry_lifecycle.m`` (no deadlock with lookups in every cycle),
-       ``lookup_stream`` (update rate measured), ``review``
+     - ``model/entry_lifecycle.m`` and ``model/update_lookup_pipeline.m``
+       (no deadlock with lookups in every cycle), ``lookup_stream`` (update
+       rate measured), ``review``
    * - 5
      - Entry 5 (line L) goes to FETCH with id 5, fills up and leaves before
        its fill returns. Entry 5 is reused for line M and fetched with id 5.
@@ -118,7 +120,7 @@ their record under ``runs/``.
      - A closed line goes to a two-slot write buffer, the entry is freed at
        the line read, and later updates allocate a new entry, which lookups
        overlay on the write buffer.
-     - pipeline model, ``rewrite``, ``review``
+     - ``model/update_lookup_pipeline.m``, ``rewrite``, ``review``
    * - 11
      - M7 is vertical, so over the macro row only M6 runs East-West, with
        437 tracks for 544 pass-through nets.
@@ -170,8 +172,8 @@ their record under ``runs/``.
        that line. ``cwb_south`` presents no fetch of a line whose write it has
        taken and not yet handed over, and the South partner serves a fetch
        after every earlier write of its line.
-     - ``model/entry_lifecycle.m`` (fails without the fetch hold),
-       ``review``
+     - ``model/entry_lifecycle.m`` and ``model/update_lookup_pipeline.m``
+       (both fail without the fetch hold), ``review``
    * - 17
      - With ``half_phase`` high in the cycle that begins on a ``clk_half``
        edge, a partner on ``clk_core`` that uses it as a clock enable acts at
@@ -193,4 +195,4 @@ their record under ``runs/``.
      - serious
      - The lookup matches the write-buffer slots in *t + 1* together with the
        tag search and carries its choice to *t + 3*.
-     - pipeline model, ``review``
+     - ``model/update_lookup_pipeline.m``, ``review``

@@ -122,12 +122,13 @@ A lookup accepted at edge *t* searches the tags on the lookup port in *t + 1*
 and is compared there with the update resolving in *t + 1*, which was accepted
 at *t - 1*. In the same cycle it compares its line with both write-buffer
 slots, loaded or only reserved, and keeps the youngest match. That choice is
-carried to *t + 3*. (This was decided after the first plan, as finding 18 of
-the design review. Matching the slots only in *t + 3* could pick a slot
-reserved after the search whose line was not loaded yet.) A slot reserved by
-a close at edge *t - 1* or earlier holds its line by *t + 3*, because its line
-read is two edges after the close and the merged line is loaded into the slot
-at the edge after the line read.
+carried to *t + 3*. We decided this after the first plan, because matching
+the slots only in *t + 3* could pick a slot reserved after the search, before
+its line was loaded. (It is row 18 of *Island-CWB design review*, and the row
+numbers quoted below are that table's.) A slot reserved by a close at edge
+*t - 1* or earlier holds its line by *t + 3*, because its line read is two
+edges after the close and the merged line is loaded into the slot at the edge
+after the line read.
 
 In *t + 2* the lookup drives the read address of data SRAM ``word`` and of the
 mask SRAM. The update accepted at *t - 1* writes at the same edge. We assume
@@ -181,16 +182,18 @@ for that line. ``cwb_south`` in turn never presents a fetch of a line while a
 write of that line, taken from the core, is not yet accepted on ``s_write``,
 and the South partner serves each fetch after every write of its line that it
 accepted earlier. Together these make every fill contain every earlier write
-of its line. This too was decided after the first plan (finding 16).
+of its line. This too was decided after the first plan (review row 16).
 
 South ports
 -----------
 
 ``cwb_south`` holds the ``clk_half`` registers that drive or capture every
-South port, and their handshakes with the ``clk_core`` logic. The 512-bit
-write line goes from a write-buffer slot (``clk_core``) into the ``clk_half``
-write register, and a fill goes from the ``clk_half`` fill register into the
-fill buffer (``clk_core``). Both are ordinary single-cycle paths between the
+South port, and their handshakes with the ``clk_core`` logic. Each direction
+has a port register and a skid register, so one transfer per ``clk_half``
+cycle is kept up although every ready is a register. The 512-bit write line
+goes from a write-buffer slot (``clk_core``) into the ``clk_half`` write
+register, and a fill goes from the ``clk_half`` fill registers into the fill
+buffer (``clk_core``). Both are ordinary single-cycle paths between the
 two clocks (see Clocks).
 
 ``half_phase`` is the phase register. It is high in each ``clk_core`` cycle
@@ -199,7 +202,7 @@ it directly as its clock enable. A core reset can stretch one ``clk_half``
 cycle, so the partner must follow ``half_phase`` in every cycle rather than
 count cycles. (The first plan had ``half_phase``
 high in the cycle that begins on a ``clk_half`` edge, which put a partner using
-it as an enable one cycle out of phase. That was finding 17.)
+it as an enable one cycle out of phase. That was review row 17.)
 
 Pass-through
 ------------
@@ -213,10 +216,13 @@ so the only long wire is the one between the stages, which has a whole
 Model checking
 --------------
 
-Before the tag array and the pipelines were written, the entry life cycle and
-the update and lookup pipelines were checked as two Murphi models at the
-smallest size at which requests collide. The models, what they check and what
-they leave out are described in *Island-CWB models*.
+Before the tag array and the pipelines were written, two Murphi models were
+checked at the smallest size at which requests collide. One is the entry life
+cycle as messages between the core, ``cwb_south`` and the South partner
+(``model/entry_lifecycle.m``), the other the update and lookup pipelines cycle
+by cycle (``model/update_lookup_pipeline.m``). Each has broken variants that
+must fail. The model-checking document gives what they check, what they leave
+out and what had to be decided to write them.
 
 Clocks and modes
 ----------------
@@ -252,7 +258,7 @@ output with edges 1, 2 and 5 of ``clk_core`` (rise at 0, fall at 469 ps, next
 rise at 1876 ps).
 
 A gate deep in the ``clk_core`` tree would have put about 1,100 ``clk_half``
-registers three buffer levels below ``clk_core`` sink level (finding 9).
+registers three buffer levels below ``clk_core`` sink level (review row 9).
 With the gate at the root, ``clk_half`` gets a sibling tree of its own. After
 both trees are built, a clock script measures the mean arrival of each clock
 at the crossing registers and adds delay at the root of the earlier tree, so
@@ -358,13 +364,13 @@ A core reset drops every fetch that is waiting for its fill, but the fill can
 still arrive. The South partner offers a fill within 128 ``clk_half`` cycles of
 its fetch's acceptance (interface, South ports), which is 256 ``clk_core``
 cycles, and after the reset the block accepts it at the next ``clk_half`` edge
-and drops it. Take edges *k* and *j* as in the interface. Even if the last
-fetch from before the reset were accepted as late as *k + 4*, its fill would
-be offered by *k + 260* and dropped by *k + 262*. The guard starts when the
-domain leaves reset after edge *j + 2*, and *j* is at least *k + 8*, so at the
-minimum length a guard of 252 cycles would just do. We use 272 cycles, 17
-ticks of the 16-cycle timeout counter, so the guard can be counted on that tick
-and keeps 20 cycles of margin. During the guard the block issues no fetch, so
+and drops it. Take edges *k* and *j* as in the interface. The last fetch from
+before the reset is accepted at edge *k + 3* at the latest, so its fill is
+offered, taken and dropped by *k + 259*. At the minimum length *j* is
+*k + 8*, which puts that edge at *j + 251*, so a guard of 251 cycles after the
+reset would just do. We use 272 cycles, 17 ticks of the 16-cycle timeout
+counter, so the guard can be counted on that tick and keeps 21 cycles of
+margin. During the guard the block issues no fetch, so
 no id from before the reset can meet a new fetch.
 
 Memories
@@ -383,7 +389,7 @@ at one edge, the bits not being written read their stored value and the
 written bits read as unknown. Our model returns unknown for the written bits,
 so any logic that used them would fail in simulation. The lookup therefore
 forwards every bit that is written at its read edge (see Lookup path), and the
-first plan's reliance on a same-edge read of the mask row was finding 3.
+first plan's reliance on a same-edge read of the mask row was review row 3.
 
 Size
 ----
@@ -408,8 +414,8 @@ decap cells.
      - two stages of 288 and 256 bits
    * - South, fill buffer and write buffer
      - 3,700
-     - the ``clk_half`` port registers (about 1,090 bits), one fill line, two
-       write-buffer lines with addresses, the crossing handshakes
+     - the ``clk_half`` port and skid registers (about 2,200 bits), one fill
+       line, two write-buffer lines with addresses
    * - pipelines, ingress and eviction
      - 800
      - stage registers of the update and lookup pipelines, configuration
@@ -622,7 +628,7 @@ registers.
 A ``clk_core`` launch can be one ``clk_core`` period before the next
 ``clk_half`` edge, and a ``clk_half`` launch one period before the next
 ``clk_core`` edge, so both crossings get 938 ps. The core-to-half row carries
-``clk_half``'s 56 ps uncertainty, not 28 ps (finding 14). The SRAM row takes
+``clk_half``'s 56 ps uncertainty, not 28 ps (review row 14). The SRAM row takes
 the macro's 218 ps clock-to-output with the 10% derate (240 ps) and the
 capture scan flop's setup of about 35 ps at SS, which leaves about 640 ps for
 wire, mux and merge before their own 5% derate. The trial placement aims at a
