@@ -1,0 +1,317 @@
+// Victim choice, fetch issue, close, line read and the SRAM read-port arbiter. The oldest
+// partial OPEN entry is found by a pipelined tree over the idle counts, with flush-marked entries
+// first, and goes to FETCH when the buffer is under pressure. Full lines and fetched lines with
+// their fill are closed at an edge with no lookup accepted, which leaves the read port free for
+// the line read two edges later. A close that has waited eight cycles drops n_lookup_ready once.
+module cwb_evict #(
+  parameter int ENTRIES = 64,
+  parameter int ID_BITS = $clog2(ENTRIES)
+) (
+  input  logic clock,
+  input  logic reset,
+
+  // lookup handshake
+  input  logic lookup_accepted,
+  output logic n_lookup_ready,
+
+  // tag array views
+  input  logic [ENTRIES-1:0] victim_candidate,
+  input  logic [ENTRIES-1:0][12:0] victim_key,
+  input  logic full_close_valid,
+  input  logic [ID_BITS-1:0] full_close_index,
+  input  logic [ID_BITS:0] free_count,
+  input  logic [ID_BITS:0] open_count,
+  input  logic write_valid,
+  input  logic [ID_BITS-1:0] write_index,
+
+  // tag array events
+  output logic fetch_start,
+  output logic [ID_BITS-1:0] fetch_start_index,
+  output logic close_valid,
+  output logic close_fill,
+  output logic [ID_BITS-1:0] close_index,
+  output logic release_valid,
+  output logic [ID_BITS-1:0] release_index,
+  output logic [ID_BITS-1:0] tag_read_index,
+  input  logic [23:0] tag_read,
+
+  // configuration
+  input  logic [6:0] watermark_threshold,
+  input  logic [7:0] timeout,
+
+  // merge
+  input  logic fill_close_request,
+  input  logic [ID_BITS-1:0] fill_close_index,
+  input  logic slot_available,
+  input  logic [1:0] slot_held,
+  input  logic [1:0][23:0] slot_line,
+  output logic merge_valid,
+  output logic merge_fill,
+
+  // SRAM read port
+  input  logic lookup_read_valid,
+  input  logic [ID_BITS-1:0] lookup_read_index,
+  input  logic [2:0] lookup_read_word,
+  output logic [ID_BITS-1:0] read_address,
+  output logic [7:0] read_data_enable,
+  output logic read_mask_enable,
+
+  // fetch to the South registers
+  output logic fetch_valid,
+  input  logic fetch_ready,
+  output logic [23:0] fetch_line,
+  output logic [ID_BITS-1:0] fetch_id,
+  output logic fetch_pending,
+
+  // idle status
+  input  logic all_free,
+  input  logic merge_empty,
+  input  logic pipeline_busy,
+  input  logic update_accepted,
+  output logic n_idle
+);
+
+  localparam int SIZE = 1 << ID_BITS;
+  localparam int STAGES = (ID_BITS + 1) / 2;
+  localparam int LEAF_BITS = 2 * STAGES;
+  localparam int LEAVES = 1 << LEAF_BITS;
+  localparam logic [8:0] FETCH_GUARD = 9'd272;
+
+  function automatic logic older(input logic first_valid, input logic [12:0] first_key, input logic second_valid, input logic [12:0] second_key);
+    return first_valid & (~second_valid | (first_key >= second_key));
+  endfunction
+
+  // Victim tree
+  // Each stage picks the oldest of four by comparing all six pairs at once, so that a stage is
+  // one compare deep. A key is {flush mark, idle count}, and on equal keys the lower index wins.
+  for (genvar s = 0; s <= STAGES; s++) begin : level
+    localparam int COUNT = LEAVES >> (2 * s);
+
+    logic [COUNT-1:0] valid;
+    logic [COUNT-1:0][12:0] key;
+    logic [COUNT-1:0][LEAF_BITS-1:0] index;
+
+    if (s == 0) begin : leaves
+      for (genvar k = 0; k < COUNT; k++) begin : leaf
+        if (k < ENTRIES) begin : used
+          assign valid[k] = victim_candidate[k];
+          assign key[k] = victim_key[k];
+        end else begin : unused
+          assign valid[k] = 1'b0;
+          assign key[k] = '0;
+        end
+        assign index[k] = LEAF_BITS'(k);
+      end
+    end else begin : stage
+      for (genvar g = 0; g < COUNT; g++) begin : group
+        logic [3:0] in_valid;
+        logic [3:0][12:0] in_key;
+        logic [3:0][LEAF_BITS-1:0] in_index;
+        logic [3:0][3:0] beats;
+        logic [3:0] winner;
+        logic [12:0] winner_key;
+        logic [LEAF_BITS-1:0] winner_index;
+
+        assign in_valid = level[s-1].valid[4*g +: 4];
+        assign in_key = level[s-1].key[4*g +: 4];
+        assign in_index = level[s-1].index[4*g +: 4];
+
+        for (genvar i = 0; i < 4; i++) begin : first
+          for (genvar j = 0; j < 4; j++) begin : second
+            if (i < j) begin : compare
+              assign beats[i][j] = older(in_valid[i], in_key[i], in_valid[j], in_key[j]);
+            end else if (i > j) begin : mirror
+              assign beats[i][j] = in_valid[i] & ~beats[j][i];
+            end else begin : self
+              assign beats[i][j] = 1'b1;
+            end
+          end
+          assign winner[i] = &beats[i];
+        end
+
+        always_comb begin
+          winner_key = '0;
+          winner_index = '0;
+          for (int i = 0; i < 4; i++) begin
+            winner_key = winner_key | ({13{winner[i]}} & in_key[i]);
+            winner_index = winner_index | ({LEAF_BITS{winner[i]}} & in_index[i]);
+          end
+        end
+
+        always_ff @(posedge clock) begin
+          valid[g] <= |in_valid;
+          key[g] <= winner_key;
+          index[g] <= winner_index;
+        end
+      end
+    end
+  end
+
+  logic victim_valid;
+  logic [12:0] victim_age;
+  logic [ID_BITS-1:0] victim_index;
+
+  assign victim_valid = level[STAGES].valid[0];
+  assign victim_age = level[STAGES].key[0];
+  assign victim_index = ID_BITS'(level[STAGES].index[0]);
+
+  // The tree's answer is STAGES cycles old, and an update to the victim since then makes it
+  // young. The writes of those cycles are kept and compared, and the write of this cycle too.
+  logic [STAGES-1:0] history_valid;
+  logic [STAGES-1:0][ID_BITS-1:0] history_index;
+  logic [STAGES:0] touched;
+
+  always_ff @(posedge clock) begin
+    history_valid <= STAGES'({history_valid, write_valid});
+    history_index <= (STAGES*ID_BITS)'({history_index, write_index});
+  end
+
+  for (genvar h = 0; h < STAGES; h++) begin : history
+    assign touched[h] = history_valid[h] & (history_index[h] == victim_index);
+  end
+
+  assign touched[STAGES] = write_valid & (write_index == victim_index);
+
+  // Fetch decision
+  // The watermark and free-entry terms are registered from registered counts, so they are two
+  // edges late. A fetch start holds off the next choice for three edges, which covers that.
+  logic [SIZE-1:0] candidate_index;
+  logic victim_live;
+  logic timeout_expired;
+  logic watermark_reached;
+  logic entries_scarce;
+  logic pressure;
+  logic fetch_line_ready;
+  logic fetch_line_checked;
+  logic [8:0] fetch_guard;
+
+  always_ff @(posedge clock) begin
+    watermark_reached <= 8'(open_count) >= 8'(watermark_threshold);
+    entries_scarce <= free_count < (ID_BITS+1)'(4);
+  end
+
+  assign candidate_index = SIZE'(victim_candidate);
+  assign victim_live = victim_valid & candidate_index[victim_index] & ~(|touched);
+  assign timeout_expired = (timeout != 8'd0) & (victim_age[11:0] > {timeout, 4'h0});
+  assign pressure = victim_age[12] | timeout_expired | watermark_reached | entries_scarce;
+
+  assign fetch_start = victim_live & pressure & ~fetch_pending;
+  assign fetch_start_index = victim_index;
+
+  // Fetch register
+  // Its line comes from the shared tag read port, which a close takes first.
+  logic line_conflict;
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      fetch_pending <= 1'b0;
+    else if (fetch_start)
+      fetch_pending <= 1'b1;
+    else if (fetch_valid & fetch_ready)
+      fetch_pending <= 1'b0;
+  end
+
+  always_ff @(posedge clock) begin
+    if (fetch_start) begin
+      fetch_id <= victim_index;
+      fetch_line_ready <= 1'b0;
+    end else if (fetch_pending & ~fetch_line_ready & ~close_valid) begin
+      fetch_line <= tag_read;
+      fetch_line_ready <= 1'b1;
+    end
+    fetch_line_checked <= fetch_line_ready & ~fetch_start;
+  end
+
+  assign tag_read_index = close_valid ? close_index : fetch_id;
+
+  // A fetch waits while a write-buffer slot holds or has reserved its line, so the partner
+  // serves it after that write. The compare is registered and the fetch waits a cycle after its
+  // line is loaded. A slot reserved later never holds the line, because the fetching entry is
+  // the only one left for it, and it cannot close before its fill.
+  always_ff @(posedge clock) begin
+    line_conflict <= (slot_held[0] & (slot_line[0] == fetch_line)) | (slot_held[1] & (slot_line[1] == fetch_line));
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      fetch_guard <= FETCH_GUARD;
+    else if (fetch_guard != 9'd0)
+      fetch_guard <= fetch_guard - 9'd1;
+  end
+
+  assign fetch_valid = fetch_pending & fetch_line_checked & ~line_conflict & (fetch_guard == 9'd0);
+
+  // Close candidate
+  logic candidate_valid;
+  logic candidate_fill;
+  logic [ID_BITS-1:0] candidate;
+
+  always_ff @(posedge clock) begin
+    candidate_valid <= fill_close_request | full_close_valid;
+    candidate_fill <= fill_close_request;
+    candidate <= fill_close_request ? fill_close_index : full_close_index;
+  end
+
+  // Close, line read and merge
+  // The candidate registered at a close edge does not yet know of that close, so the next edge
+  // never closes. Each close therefore uses a candidate chosen after the last close took effect.
+  logic close_waiting;
+  logic close_ready;
+  logic close_now;
+  logic reading_fill;
+  logic [2:0] close_wait;
+  logic lookup_ready;
+
+  assign close_waiting = candidate_valid & slot_available;
+  assign close_ready = close_waiting & ~close_valid;
+  assign close_now = close_ready & ~lookup_accepted;
+
+  always_ff @(posedge clock) begin
+    close_valid <= close_now;
+    release_valid <= close_valid;
+    merge_valid <= release_valid;
+    close_index <= candidate;
+    close_fill <= candidate_fill;
+    release_index <= close_index;
+    reading_fill <= close_fill;
+    merge_fill <= reading_fill;
+  end
+
+  // Lookup hold
+  // The edge after a close counts as waiting too, so that a line read waits at most nine edges.
+  always_ff @(posedge clock) begin
+    if (~close_waiting | ~lookup_accepted)
+      close_wait <= 3'd0;
+    else
+      close_wait <= close_wait + 3'd1;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      lookup_ready <= 1'b0;
+    else
+      lookup_ready <= ~(close_waiting & lookup_accepted & (close_wait == 3'd7));
+  end
+
+  assign n_lookup_ready = lookup_ready & ~reset;
+
+  // Read port
+  // A lookup reads at t+2 and a line read follows a close at an edge without an accepted
+  // lookup, so the two never meet.
+  assign read_address = release_valid ? release_index : lookup_read_index;
+  assign read_data_enable = release_valid ? 8'hFF : (lookup_read_valid ? 8'b1 << lookup_read_word : 8'h00);
+  assign read_mask_enable = release_valid | lookup_read_valid;
+
+  // Idle status
+  logic idle;
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      idle <= 1'b0;
+    else
+      idle <= all_free & merge_empty & ~pipeline_busy & ~update_accepted & ~fetch_pending;
+  end
+
+  assign n_idle = idle & ~reset;
+
+endmodule

@@ -1,0 +1,221 @@
+// Tags, states, full flags, idle counts and flush marks of every entry, with the update and lookup
+// search ports, which give a match vector each. Entry states change on registered events from the
+// eviction unit and on the allocation decided in the update resolve cycle. A closing entry stops
+// matching updates in the cycle before it turns CLOSED, so that they allocate a new entry.
+module cwb_tag_array #(
+  parameter int ENTRIES = 64,
+  parameter int ID_BITS = $clog2(ENTRIES)
+) (
+  input  logic clock,
+  input  logic reset,
+  input  logic test_enable,
+
+  // search ports
+  input  logic [23:0] update_line,
+  output logic [ENTRIES-1:0] update_match,
+  input  logic [23:0] lookup_line,
+  output logic [ENTRIES-1:0] lookup_match,
+
+  // allocation
+  input  logic allocate_request,
+  input  logic allocate,
+  input  logic [23:0] allocate_line,
+  output logic [ID_BITS-1:0] free_index,
+  output logic [ID_BITS:0] free_count,
+  output logic [ID_BITS:0] free_count_next,
+  output logic [ID_BITS:0] open_count,
+  output logic all_free,
+
+  // write stage
+  input  logic write_valid,
+  input  logic write_full,
+  input  logic [ID_BITS-1:0] write_index,
+  input  logic [2:0] write_word,
+
+  input  logic flush_mark,
+
+  // eviction events
+  input  logic fetch_start,
+  input  logic [ID_BITS-1:0] fetch_start_index,
+  input  logic close_valid,
+  input  logic [ID_BITS-1:0] close_index,
+  output logic [ENTRIES-1:0] closing,
+  input  logic release_valid,
+  input  logic [ID_BITS-1:0] release_index,
+
+  // eviction views
+  output logic [ENTRIES-1:0] victim_candidate,
+  output logic [ENTRIES-1:0][12:0] victim_key,
+  output logic full_close_valid,
+  output logic [ID_BITS-1:0] full_close_index,
+  output logic [ENTRIES-1:0] fetching,
+  input  logic [ID_BITS-1:0] read_index,
+  output logic [23:0] read_tag
+);
+
+  localparam int SIZE = 1 << ID_BITS;
+  localparam int IDLE_BITS = 12;
+
+  localparam logic [1:0] FREE = 2'd0;
+  localparam logic [1:0] OPEN = 2'd1;
+  localparam logic [1:0] FETCH = 2'd2;
+  localparam logic [1:0] CLOSED = 2'd3;
+
+  // Prefix OR of the lower bits in ID_BITS levels, then the lowest set bit alone
+  function automatic logic [SIZE-1:0] lowest_onehot(input logic [SIZE-1:0] vector);
+    logic [SIZE-1:0] below;
+    below = vector << 1;
+    for (int level = 0; level < ID_BITS; level++)
+      below = below | (below << (1 << level));
+    return vector & ~below;
+  endfunction
+
+  // Index of the lowest set bit, by a tree of halves, each taking its lower half if that has one
+  function automatic logic [ID_BITS-1:0] lowest_index(input logic [SIZE-1:0] vector);
+    logic [SIZE-1:0] found;
+    logic [SIZE-1:0][ID_BITS-1:0] offset;
+    found = vector;
+    offset = '0;
+    for (int level = 0; level < ID_BITS; level++) begin
+      for (int node = 0; node < (SIZE >> (level + 1)); node++) begin
+        offset[node] = found[2*node] ? offset[2*node] : (offset[2*node+1] | ID_BITS'(1 << level));
+        found[node] = found[2*node] | found[2*node+1];
+      end
+    end
+    return offset[0];
+  endfunction
+
+  // Entries
+  logic [SIZE-1:0] free_vector;
+  logic [ENTRIES-1:0] free_onehot;
+  logic [SIZE-1:0] full_closable;
+  logic [SIZE-1:0] open_vector;
+  logic [ENTRIES-1:0][23:0] tags;
+
+  if (SIZE > ENTRIES) begin : unused_indices
+    assign free_vector[SIZE-1:ENTRIES] = '0;
+    assign full_closable[SIZE-1:ENTRIES] = '0;
+    assign open_vector[SIZE-1:ENTRIES] = '0;
+  end
+
+  assign free_onehot = ENTRIES'(lowest_onehot(free_vector));
+
+  for (genvar k = 0; k < ENTRIES; k++) begin : entry
+    logic [1:0] state;
+    logic [23:0] tag;
+    logic [7:0] full;
+    logic [IDLE_BITS-1:0] idle;
+    logic mark;
+    logic tag_clock;
+    logic is_free;
+    logic is_open;
+    logic in_use;
+    logic line_full;
+    logic releasing;
+    logic fetch_starting;
+    logic written;
+
+    assign is_free = state == FREE;
+    assign is_open = state == OPEN;
+    assign in_use = is_open | (state == FETCH);
+    assign line_full = &full;
+    assign closing[k] = close_valid & (close_index == ID_BITS'(k));
+    assign releasing = release_valid & (release_index == ID_BITS'(k));
+    assign fetch_starting = fetch_start & (fetch_start_index == ID_BITS'(k));
+    assign written = write_valid & (write_index == ID_BITS'(k));
+
+    // The lowest free entry takes the resolving update's line whether or not the update
+    // allocates, which keeps the hit decision off the clock gate's enable. A free entry's tag
+    // is never matched.
+    cwb_clock_gate tag_gate (
+      .clock       (clock),
+      .enable      (allocate_request & free_onehot[k]),
+      .test_enable (test_enable),
+      .gated_clock (tag_clock)
+    );
+
+    always_ff @(posedge tag_clock) begin
+      tag <= allocate_line;
+    end
+
+    // State
+    always_ff @(posedge clock) begin
+      if (reset | releasing)
+        state <= FREE;
+      else if (closing[k])
+        state <= CLOSED;
+      else if (fetch_starting)
+        state <= FETCH;
+      else if (allocate & free_onehot[k])
+        state <= OPEN;
+    end
+
+    // Full flags, idle count and flush mark, cleared while the entry is free
+    always_ff @(posedge clock) begin
+      if (is_free) begin
+        full <= '0;
+        idle <= '0;
+        mark <= 1'b0;
+      end else begin
+        if (written & write_full)
+          full[write_word] <= 1'b1;
+        if (written)
+          idle <= '0;
+        else if (~&idle)
+          idle <= idle + 1'b1;
+        if (flush_mark)
+          mark <= 1'b1;
+      end
+    end
+
+    // Views
+    assign free_vector[k] = is_free;
+    assign update_match[k] = in_use & ~closing[k] & (tag == update_line);
+    assign lookup_match[k] = in_use & (tag == lookup_line);
+    assign victim_candidate[k] = is_open & ~line_full;
+    assign victim_key[k] = {mark, idle};
+    assign full_closable[k] = is_open & line_full & ~closing[k];
+    assign fetching[k] = state == FETCH;
+    assign open_vector[k] = is_open;
+    assign tags[k] = tag;
+  end
+
+  // Allocation
+  // The index comes from its own tree beside the one-hot, so that neither waits for the other.
+  assign free_index = lowest_index(free_vector);
+  assign all_free = &free_vector[ENTRIES-1:0];
+
+  // Full lines to close
+  assign full_close_valid = |full_closable;
+  assign full_close_index = lowest_index(full_closable);
+
+  // Tag read port
+  assign read_tag = tags[read_index];
+
+  // Entry counts
+  // Allocations and fetch starts are counted one edge late, from registered copies, and a close
+  // when the entry turns CLOSED.
+  logic allocated;
+  logic fetch_started;
+  logic open_closing;
+
+  assign open_closing = close_valid & open_vector[close_index];
+
+  always_ff @(posedge clock) begin
+    allocated <= allocate;
+    fetch_started <= fetch_start;
+  end
+
+  assign free_count_next = free_count + (ID_BITS+1)'(release_valid) - (ID_BITS+1)'(allocated);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      free_count <= (ID_BITS+1)'(ENTRIES);
+      open_count <= '0;
+    end else begin
+      free_count <= free_count_next;
+      open_count <= open_count + (ID_BITS+1)'(allocated) - (ID_BITS+1)'(fetch_started) - (ID_BITS+1)'(open_closing);
+    end
+  end
+
+endmodule
