@@ -1,8 +1,10 @@
 // South port registers. Every South output comes straight from a clk_half register, every South
-// input goes only into clk_half registers, and each direction has a port register and a skid
-// register, so one transfer per clk_half cycle is kept up although each side's ready is a register.
-// The core-side ready and fill valid are clk_core registers that are high only in cycles ending on
-// a clk_half edge, and a fetch is not presented while a taken write of its line waits on s_write.
+// input goes only into clk_half registers, and the fetch and fill directions each have a port
+// register and a skid register, so one transfer per clk_half cycle is kept up although each
+// side's ready is a register. The write buffer offers a line only to an empty write register, so
+// writes need no skid. The core-side ready and fill valid are clk_core registers that are high
+// only in cycles ending on a clk_half edge, and a fetch is not presented while a taken write of
+// its line waits on s_write.
 module cwb_south #(
   parameter int ID_BITS = 6
 ) (
@@ -11,6 +13,7 @@ module cwb_south #(
   input  logic               core_reset,
   input  logic               core_reset_soon,
   input  logic               half_phase,
+  input  logic               test_enable,
 
   input  logic               fetch_valid,
   output logic               fetch_ready,
@@ -52,35 +55,27 @@ module cwb_south #(
   assign write_take = write_valid & write_ready;
   assign fill_given = fill_valid & fill_ready;
 
-  // Write port and skid
-  logic         write_skid_valid;
-  logic [23:0]  write_skid_line;
-  logic [511:0] write_skid_data;
-  logic         write_port_free;
-  logic         write_port_load;
+  // Write port
+  logic write_clock;
 
-  assign write_port_free = ~s_write_valid | s_write_ready;
-  assign write_port_load = write_port_free & (write_skid_valid | write_take);
+  cwb_clock_gate write_gate (
+    .clock       (half_clock),
+    .enable      (write_take),
+    .test_enable (test_enable),
+    .gated_clock (write_clock)
+  );
 
   always_ff @(posedge half_clock) begin
     if (core_reset_soon) begin
       s_write_valid <= 1'b0;
-      write_skid_valid <= 1'b0;
     end else begin
-      s_write_valid <= write_port_load | ~write_port_free;
-      write_skid_valid <= ~write_port_free & (write_skid_valid | write_take);
+      s_write_valid <= write_take | (s_write_valid & ~s_write_ready);
     end
   end
 
-  always_ff @(posedge half_clock) begin
-    if (write_port_load) begin
-      s_write_line <= write_skid_valid ? write_skid_line : write_line;
-      s_write_data <= write_skid_valid ? write_skid_data : write_data;
-    end
-    if (write_take) begin
-      write_skid_line <= write_line;
-      write_skid_data <= write_data;
-    end
+  always_ff @(posedge write_clock) begin
+    s_write_line <= write_line;
+    s_write_data <= write_data;
   end
 
   // Fetch ordering against taken writes
@@ -91,7 +86,6 @@ module cwb_south #(
   logic [23:0]        fetch_offered_line;
   logic [ID_BITS-1:0] fetch_offered_id;
   logic               fetch_behind_port;
-  logic               fetch_behind_skid;
   logic               fetch_behind_take;
   logic               fetch_held;
 
@@ -100,9 +94,8 @@ module cwb_south #(
   assign fetch_offered_id = fetch_skid_valid ? fetch_skid_id : fetch_id;
 
   assign fetch_behind_port = s_write_valid & (s_write_line == fetch_offered_line);
-  assign fetch_behind_skid = write_skid_valid & (write_skid_line == fetch_offered_line);
   assign fetch_behind_take = write_take & (write_line == fetch_offered_line);
-  assign fetch_held = (fetch_behind_port & ~s_write_ready) | fetch_behind_skid | fetch_behind_take;
+  assign fetch_held = (fetch_behind_port & ~s_write_ready) | fetch_behind_take;
 
   // Fetch port and skid
   logic fetch_port_free;
@@ -158,15 +151,34 @@ module cwb_south #(
     end
   end
 
-  always_ff @(posedge half_clock) begin
-    if (fill_hold_free) begin
-      fill_id <= fill_skid_valid ? fill_skid_id : s_fill_id;
-      fill_data <= fill_skid_valid ? fill_skid_data : s_fill_data;
-    end
-    if (fill_hold_free | ~fill_skid_valid) begin
-      fill_skid_id <= s_fill_id;
-      fill_skid_data <= s_fill_data;
-    end
+  logic fill_hold_clock;
+  logic fill_skid_clock;
+  logic fill_skid_load;
+
+  assign fill_skid_load = fill_hold_free | ~fill_skid_valid;
+
+  cwb_clock_gate fill_hold_gate (
+    .clock       (half_clock),
+    .enable      (fill_hold_free),
+    .test_enable (test_enable),
+    .gated_clock (fill_hold_clock)
+  );
+
+  cwb_clock_gate fill_skid_gate (
+    .clock       (half_clock),
+    .enable      (fill_skid_load),
+    .test_enable (test_enable),
+    .gated_clock (fill_skid_clock)
+  );
+
+  always_ff @(posedge fill_hold_clock) begin
+    fill_id <= fill_skid_valid ? fill_skid_id : s_fill_id;
+    fill_data <= fill_skid_valid ? fill_skid_data : s_fill_data;
+  end
+
+  always_ff @(posedge fill_skid_clock) begin
+    fill_skid_id <= s_fill_id;
+    fill_skid_data <= s_fill_data;
   end
 
   // Core-side handshake registers
@@ -179,7 +191,7 @@ module cwb_south #(
       fill_valid <= 1'b0;
     end else begin
       fetch_ready <= ~half_phase & ~fetch_skid_valid;
-      write_ready <= ~half_phase & ~write_skid_valid;
+      write_ready <= ~half_phase & ~s_write_valid;
       fill_valid <= ~half_phase & fill_hold_valid;
     end
   end

@@ -429,6 +429,7 @@ module island_cwb #(
     .core_reset      (core_reset),
     .core_reset_soon (core_reset_soon),
     .half_phase      (half_phase),
+    .test_enable     (scan_en),
     .fetch_valid     (fetch_valid),
     .fetch_ready     (fetch_ready),
     .fetch_line      (fetch_line),
