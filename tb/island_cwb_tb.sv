@@ -1,0 +1,1626 @@
+// Top-level testbench of island_cwb
+
+`timescale 1ns/1ps
+
+module island_cwb_tb;
+  // The bench cannot read the top's parameter, so this copies its default.
+  localparam int ENTRIES = 64;
+  localparam int ID_BITS = $clog2(ENTRIES);
+  localparam int NEVER = 32'h3FFF_FFFF;
+  localparam int EDGE_LIMIT = 24000;
+  localparam int NO_FETCH_AFTER_RESET = 272;
+  localparam int SOUTH_BITS = 1 + 24 + ID_BITS + 1 + 1 + 24 + 512;
+
+  // Design ports
+  logic clk_core;
+  logic clk_nbr;
+  logic scan_clk;
+  logic rst_core_n;
+  logic rst_nbr_n;
+  logic test_mode;
+  logic scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+  logic n_update_valid;
+  logic n_update_ready;
+  logic n_update_config;
+  logic [23:0] n_update_line;
+  logic [2:0] n_update_word;
+  logic [63:0] n_update_data;
+  logic [7:0] n_update_mask;
+  logic n_lookup_valid;
+  logic n_lookup_ready;
+  logic [23:0] n_lookup_line;
+  logic [2:0] n_lookup_word;
+  logic n_response_valid;
+  logic n_response_hit;
+  logic [63:0] n_response_data;
+  logic [7:0] n_response_mask;
+  logic n_idle;
+  logic half_phase;
+  logic s_fetch_valid;
+  logic s_fetch_ready;
+  logic [23:0] s_fetch_line;
+  logic [ID_BITS-1:0] s_fetch_id;
+  logic s_fill_valid;
+  logic s_fill_ready;
+  logic [ID_BITS-1:0] s_fill_id;
+  logic [511:0] s_fill_data;
+  logic s_write_valid;
+  logic s_write_ready;
+  logic [23:0] s_write_line;
+  logic [511:0] s_write_data;
+  logic [287:0] w_dfi_in;
+  logic [255:0] w_dfi_out;
+  logic [255:0] e_dfi_in;
+  logic [287:0] e_dfi_out;
+
+  island_cwb dut (.*);
+
+  // Run settings
+  real period_ns;
+  real drive_delay;
+  string test_name;
+  int unsigned seed;
+  bit started;
+
+  cwb_random random;
+  cwb_reference reference;
+  cwb_dram_model dram;
+  int errors;
+
+  // Core monitor state
+  int edge_number;
+  int core_k;
+  int core_j;
+  int first_core_k;
+  bit core_released;
+  bit previous_half_phase;
+  bit [SOUTH_BITS-1:0] south_previous;
+  bit update_taken;
+  bit lookup_taken;
+  bit idle_sampled;
+  bit lookup_ready_previous;
+  int lookup_streak;
+  int lookup_offer_edge;
+  bit lookup_offering;
+  int longest_lookup_wait;
+  int quiet_edges;
+  int update_ready_low_edges;
+  int updates_accepted;
+  int last_update_line;
+  int last_update_word;
+  bit fetch_waiting;
+  bit [23:0] fetch_waiting_line;
+  bit [ID_BITS-1:0] fetch_waiting_id;
+  bit write_waiting;
+  bit [23:0] write_waiting_line;
+  bit [511:0] write_waiting_data;
+  bit sequential[int];
+  int sequential_fetches;
+
+  // Pass-through monitor state
+  int nbr_edge;
+  int nbr_k;
+  int nbr_j;
+  int nbr_zero_until;
+  int first_nbr_k;
+  bit nbr_released;
+  bit [287:0] west_history[2];
+  bit [255:0] east_history[2];
+  int passthru_checked;
+
+  // Test state
+  bit traffic_on;
+  int fresh_base;
+  int fresh_count;
+  int stream_base;
+  int line_pool[$];
+  int stream_first_edge;
+  int stream_last_edge;
+  int stream_updates;
+  int collision_misses;
+
+  function void error(string text);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR edge %0d: %s", edge_number, text);
+  endfunction
+
+  // Clock generation
+  // clk_nbr toggles at every clk_core rising edge, so that its rising edges fall on every other one.
+  task automatic run_clocks();
+    fork
+      forever begin
+        #(period_ns / 2.0);
+        clk_core = ~clk_core;
+        if (clk_core)
+          clk_nbr = ~clk_nbr;
+      end
+      forever begin
+        #5.0;
+        scan_clk = ~scan_clk;
+      end
+    join_none
+  endtask
+
+  // South partner outputs
+  always @(posedge clk_core) begin
+    #(drive_delay);
+    if (started) begin
+      s_fetch_ready = dram.fetch_ready;
+      s_write_ready = dram.write_ready;
+      s_fill_valid = dram.fill_valid;
+      s_fill_id = ID_BITS'(dram.fill_id);
+      s_fill_data = dram.fill_data;
+    end
+  end
+
+  // Pass-through inputs
+  always @(posedge clk_nbr) begin
+    #(drive_delay);
+    if (started) begin
+      w_dfi_in = random.line()[287:0];
+      e_dfi_in = random.line()[255:0];
+    end
+  end
+
+  always @(negedge clk_core)
+    if (started)
+      monitor_core();
+
+  always @(negedge clk_nbr)
+    if (started)
+      monitor_nbr();
+
+  // Core monitor
+  // It runs at the falling edge, where inputs and outputs hold the values that the next rising edge samples.
+  function void monitor_core();
+    bit half_edge;
+    bit judged;
+    bit in_core_window;
+    bit in_half_window;
+    bit after_reset;
+    bit [SOUTH_BITS-1:0] south_now;
+    int fills_before;
+    edge_number++;
+    half_edge = half_phase;
+
+    if (edge_number > EDGE_LIMIT) begin
+      $display("ERROR edge %0d: watchdog, the run did not end within %0d edges", edge_number, EDGE_LIMIT);
+      $display("BENCH FAIL watchdog");
+      $finish;
+    end
+
+    // Core reset edges
+    if (!rst_core_n && core_released) begin
+      core_k = edge_number;
+      core_j = NEVER;
+      core_released = 0;
+      if (first_core_k == NEVER)
+        first_core_k = edge_number;
+    end
+    if (rst_core_n && !core_released) begin
+      core_j = edge_number;
+      core_released = 1;
+    end
+    if (core_k != NEVER && edge_number == core_k + 3)
+      reference.drop_lookups(edge_number);
+    judged = first_core_k != NEVER && edge_number >= first_core_k + 3;
+    in_core_window = core_k != NEVER && edge_number >= core_k + 3 && edge_number <= core_j + 3;
+    in_half_window = core_k != NEVER && edge_number >= core_k + 4 && edge_number <= core_j + 4;
+    after_reset = core_j != NEVER && edge_number >= core_j + 4;
+    south_now = {s_fetch_valid, s_fetch_line, s_fetch_id, s_fill_ready, s_write_valid, s_write_line, s_write_data};
+    update_taken = 0;
+    lookup_taken = 0;
+    if (!judged) begin
+      previous_half_phase = half_phase;
+      south_previous = south_now;
+      return;
+    end
+
+    // Divider and South edges
+    if (edge_number >= first_core_k + 4) begin
+      if (half_phase !== (edge_number == core_k + 4 ? 1'b0 : !previous_half_phase))
+        error($sformatf("half_phase %0b after %0b (core reset from edge %0d)", half_phase, previous_half_phase, core_k));
+      if (south_now != south_previous && !previous_half_phase)
+        error("South outputs changed at an edge that ends a cycle with half_phase low");
+    end
+    previous_half_phase = half_phase;
+    south_previous = south_now;
+
+    // North ports
+    if (in_core_window && (n_update_ready || n_lookup_ready || n_response_valid || n_idle))
+      error($sformatf("n_update_ready %0b, n_lookup_ready %0b, n_response_valid %0b, n_idle %0b in a core reset (from edge %0d)",
+                      n_update_ready, n_lookup_ready, n_response_valid, n_idle, core_k));
+    update_taken = n_update_valid && n_update_ready;
+    lookup_taken = n_lookup_valid && n_lookup_ready;
+    idle_sampled = n_idle;
+    reference.response(edge_number, n_response_valid, n_response_hit, n_response_mask, n_response_data);
+
+    if (n_lookup_valid && !lookup_offering) begin
+      lookup_offering = 1;
+      lookup_offer_edge = edge_number;
+    end
+    if (lookup_taken) begin
+      reference.lookup_accepted(edge_number, n_lookup_line, n_lookup_word);
+      if (lookup_offer_edge > core_j + 3 && edge_number - lookup_offer_edge > longest_lookup_wait)
+        longest_lookup_wait = edge_number - lookup_offer_edge;
+      if (lookup_offer_edge > core_j + 3 && edge_number - lookup_offer_edge > 1)
+        error($sformatf("lookup waited %0d edges for n_lookup_ready", edge_number - lookup_offer_edge));
+    end
+    if (lookup_taken || !n_lookup_valid)
+      lookup_offering = 0;
+
+    if (update_taken) begin
+      quiet_edges = 0;
+      if (!n_update_config) begin
+        reference.update_accepted(edge_number, n_update_line, n_update_word, n_update_data, n_update_mask);
+        updates_accepted++;
+        last_update_line = n_update_line;
+        last_update_word = n_update_word;
+      end
+    end
+
+    if (after_reset) begin
+      if (!n_lookup_ready && !lookup_ready_previous && edge_number > core_j + 4)
+        error("n_lookup_ready low at two edges in a row");
+      if (!n_lookup_ready && lookup_streak < 8)
+        error($sformatf("n_lookup_ready low after only %0d edges in a row with a lookup accepted", lookup_streak));
+      if (!n_update_ready)
+        update_ready_low_edges++;
+      if (!n_update_ready && edge_number >= core_j + 6 && reference.open_line_count() <= ENTRIES - 12)
+        error($sformatf("n_update_ready low while only %0d lines hold updates", reference.open_line_count()));
+      if (n_idle && reference.holds_since(edge_number - 3))
+        error($sformatf("n_idle high while the buffer holds updates or waits for a fill (%0d lines)", reference.open_line_count()));
+      if (!n_idle && quiet_edges >= 10)
+        error($sformatf("n_idle low %0d edges after the buffer emptied", quiet_edges));
+    end
+    lookup_streak = lookup_taken ? lookup_streak + 1 : 0;
+    lookup_ready_previous = n_lookup_ready;
+    if (after_reset && !update_taken && reference.open_line_count() == 0 && reference.unfilled_fetches() == 0)
+      quiet_edges++;
+    else
+      quiet_edges = 0;
+
+    // South ports at clk_half edges
+    if (half_edge) begin
+      if (in_half_window && (s_fill_ready || s_fetch_valid || s_write_valid))
+        error($sformatf("s_fill_ready %0b, s_fetch_valid %0b, s_write_valid %0b in a core reset (from edge %0d)",
+                        s_fill_ready, s_fetch_valid, s_write_valid, core_k));
+      if (!in_half_window) begin
+        if (fetch_waiting && (!s_fetch_valid || s_fetch_line != fetch_waiting_line || s_fetch_id != fetch_waiting_id))
+          error($sformatf("fetch of line %06h withdrawn or changed before its transfer", fetch_waiting_line));
+        if (write_waiting && (!s_write_valid || s_write_line != write_waiting_line || s_write_data != write_waiting_data))
+          error($sformatf("write of line %06h withdrawn or changed before its transfer", write_waiting_line));
+        if (s_fetch_valid && core_j != NEVER && edge_number <= core_j + NO_FETCH_AFTER_RESET)
+          error($sformatf("fetch of line %06h only %0d edges after the core reset ended", s_fetch_line, edge_number - core_j));
+      end
+      if (s_fetch_valid && s_fetch_ready && sequential.exists(s_fetch_line))
+        sequential_fetches++;
+      fetch_waiting = !in_half_window && s_fetch_valid && !s_fetch_ready;
+      fetch_waiting_line = s_fetch_line;
+      fetch_waiting_id = s_fetch_id;
+      write_waiting = !in_half_window && s_write_valid && !s_write_ready;
+      write_waiting_line = s_write_line;
+      write_waiting_data = s_write_data;
+      fills_before = dram.fills;
+      dram.step(edge_number, s_fetch_valid, s_fetch_line, s_fetch_id, s_fill_ready, s_write_valid, s_write_line, s_write_data);
+      if (dram.fills != fills_before)
+        quiet_edges = 0;
+    end
+
+    // A South transfer at edge k+3 is still taken in, and counts as made before the reset.
+    if (core_k != NEVER && edge_number == core_k + 3) begin
+      reference.end_epoch(edge_number, 0);
+      dram.core_reset();
+      fetch_waiting = 0;
+      write_waiting = 0;
+    end
+  endfunction
+
+  // Pass-through monitor
+  function void monitor_nbr();
+    nbr_edge++;
+    if (!rst_nbr_n && nbr_released) begin
+      if (nbr_k != NEVER)
+        nbr_zero_until = nbr_j + 4;
+      nbr_k = nbr_edge;
+      nbr_j = NEVER;
+      nbr_released = 0;
+      if (first_nbr_k == NEVER)
+        first_nbr_k = nbr_edge;
+    end
+    if (rst_nbr_n && !nbr_released) begin
+      nbr_j = nbr_edge;
+      nbr_released = 1;
+    end
+    if (first_nbr_k != NEVER && nbr_edge >= first_nbr_k + 4) begin
+      if ((nbr_edge >= nbr_k + 4 && nbr_edge <= nbr_j + 4) || nbr_edge <= nbr_zero_until) begin
+        if (e_dfi_out != 0 || w_dfi_out != 0)
+          error($sformatf("pass-through not zero at clk_nbr edge %0d of its reset from edge %0d", nbr_edge, nbr_k));
+      end
+      else begin
+        if (e_dfi_out != west_history[1])
+          error($sformatf("e_dfi_out at clk_nbr edge %0d is not w_dfi_in of edge %0d", nbr_edge, nbr_edge - 2));
+        if (w_dfi_out != east_history[1])
+          error($sformatf("w_dfi_out at clk_nbr edge %0d is not e_dfi_in of edge %0d", nbr_edge, nbr_edge - 2));
+      end
+      passthru_checked++;
+    end
+    west_history[1] = west_history[0];
+    west_history[0] = w_dfi_in;
+    east_history[1] = east_history[0];
+    east_history[0] = e_dfi_in;
+  endfunction
+
+  // Stimulus steps
+  task automatic next_cycle();
+    @(posedge clk_core);
+    #(drive_delay);
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count)
+      next_cycle();
+  endtask
+
+  task automatic update(input int line, input int word, input bit [63:0] data, input bit [7:0] mask);
+    n_update_valid = 1;
+    n_update_config = 0;
+    n_update_line = 24'(line);
+    n_update_word = 3'(word);
+    n_update_data = data;
+    n_update_mask = mask;
+    do
+      next_cycle();
+    while (!update_taken);
+    n_update_valid = 0;
+  endtask
+
+  task automatic configure(input int address, input bit [63:0] value);
+    n_update_valid = 1;
+    n_update_config = 1;
+    n_update_line = 24'(random.next());
+    n_update_word = 3'(address);
+    n_update_data = value;
+    n_update_mask = 8'(random.next());
+    do
+      next_cycle();
+    while (!update_taken);
+    n_update_valid = 0;
+    n_update_config = 0;
+  endtask
+
+  task automatic lookup(input int line, input int word);
+    n_lookup_valid = 1;
+    n_lookup_line = 24'(line);
+    n_lookup_word = 3'(word);
+    do
+      next_cycle();
+    while (!lookup_taken);
+    n_lookup_valid = 0;
+  endtask
+
+  task automatic full_line(input int line);
+    for (int word = 0; word < 8; word++)
+      update(line, word, random.next(), 8'hFF);
+  endtask
+
+  function bit [7:0] partial_mask();
+    bit [7:0] mask;
+    mask = random.mask();
+    if (mask == 8'hFF)
+      mask = 8'(8'hFF ^ (1 << random.below(8)));
+    return mask;
+  endfunction
+
+  function int next_fresh_line();
+    fresh_count++;
+    return fresh_base + 3 * fresh_count;
+  endfunction
+
+  // Stream lines apart from the rest
+  function int next_stream_base(int lines);
+    stream_base += lines + 16;
+    return stream_base - lines;
+  endfunction
+
+  task automatic core_reset(input int length);
+    rst_core_n = 0;
+    wait_cycles(length);
+    rst_core_n = 1;
+  endtask
+
+  task automatic nbr_reset(input int length);
+    @(posedge clk_nbr);
+    #(drive_delay);
+    rst_nbr_n = 0;
+    repeat (length)
+      @(posedge clk_nbr);
+    #(drive_delay);
+    rst_nbr_n = 1;
+  endtask
+
+  function bit in_core_reset();
+    return !rst_core_n || (core_j != NEVER && edge_number < core_j + 4);
+  endfunction
+
+  task automatic wait_after_reset(input int cycles);
+    while (edge_number < core_j + cycles)
+      next_cycle();
+  endtask
+
+  task automatic wait_quiet(input int limit);
+    int start;
+    start = edge_number;
+    while (!(idle_sampled && reference.open_line_count() == 0 && reference.unfilled_fetches() == 0 && !in_core_reset())) begin
+      if (edge_number - start > limit) begin
+        error($sformatf("buffer not empty %0d edges on (%0d lines hold updates, %0d fills outstanding, n_idle %0b)",
+                        limit, reference.open_line_count(), reference.unfilled_fetches(), idle_sampled));
+        return;
+      end
+      next_cycle();
+    end
+  endtask
+
+  task automatic drain();
+    configure(2, 0);
+    wait_quiet(4000);
+  endtask
+
+  // First fetch of a line
+  task automatic wait_fetch(input int line, input int after_edge, input int limit, output int fetch_edge);
+    int start;
+    start = edge_number;
+    fetch_edge = reference.first_fetch_edge(line, after_edge);
+    while (fetch_edge == NEVER && edge_number - start < limit) begin
+      next_cycle();
+      fetch_edge = reference.first_fetch_edge(line, after_edge);
+    end
+  endtask
+
+  function void check_range(string name, int value, int low, int high);
+    if (value < low || value > high)
+      error($sformatf("%s: %0d edges, expected %0d to %0d", name, value, low, high));
+  endfunction
+
+  function void report_rate(string name);
+    real rate;
+    rate = 1000.0 * real'(stream_updates) / real'(stream_last_edge - stream_first_edge + 1);
+    $display("FIGURE %s %0.1f", name, rate);
+  endfunction
+
+  // Background traffic
+  task automatic stream(input int base_line, input int lines, input int background_every, input int background_base);
+    stream_updates = 0;
+    for (int index = 0; index < 8 * lines; index++) begin
+      if (background_every > 0 && index % background_every == background_every - 1) begin
+        update(background_base + 5 * random.below(40), random.below(8), random.next(), partial_mask());
+        stream_updates++;
+      end
+      update(base_line + index / 8, index % 8, random.next(), 8'hFF);
+      if (stream_updates == 0)
+        stream_first_edge = edge_number;
+      stream_last_edge = edge_number;
+      stream_updates++;
+    end
+  endtask
+
+  task automatic background_lookups(input int percent);
+    while (traffic_on) begin
+      if (random.chance(percent)) begin
+        case (random.below(3))
+          0: lookup(last_update_line, last_update_word);
+          1: lookup(last_update_line - random.below(6), random.below(8));
+          default: lookup(random.below(1 << 24), random.below(8));
+        endcase
+      end
+      else
+        next_cycle();
+    end
+  endtask
+
+  task automatic newest_lookups();
+    while (traffic_on)
+      lookup(last_update_line, last_update_word);
+  endtask
+
+  task automatic pool_lookups(input int percent);
+    while (traffic_on) begin
+      if (in_core_reset() || random.chance(percent)) begin
+        if (random.chance(85))
+          lookup(line_pool[random.below(line_pool.size())], random.below(8));
+        else
+          lookup(random.below(1 << 24), random.below(8));
+      end
+      else
+        next_cycle();
+    end
+  endtask
+
+  task automatic pool_updates(input int count, input int idle_percent, input int config_per_mille);
+    int choice;
+    for (int index = 0; index < count; index++) begin
+      choice = random.below(1000);
+      if (choice < config_per_mille) begin
+        case (random.below(8))
+          0, 1: configure(0, random.chance(50) ? random.below(128) : 2 * random.below(3));
+          2, 3: configure(1, random.below(6));
+          4: configure(2, 0);
+          5: configure(0, 127);
+          default: configure(3 + random.below(5), random.next());
+        endcase
+      end
+      else if (!in_core_reset() && random.chance(idle_percent))
+        next_cycle();
+      else
+        update(line_pool[random.below(line_pool.size())], random.below(8), random.next(), random.mask());
+    end
+  endtask
+
+  function void make_pool(int size);
+    int base;
+    base = random.range(24'h20_0000, 24'h2F_0000);
+    line_pool.delete();
+    for (int index = 0; index < size; index++)
+      line_pool.push_back(random.chance(50) ? base + index : base + 64 * random.below(1024));
+  endfunction
+
+  // Run start and end
+  // The resets are first asserted after a few edges, so that their synchronizers start from a known value.
+  task automatic start();
+    wait_cycles(6);
+    @(posedge clk_nbr);
+    #(drive_delay);
+    rst_core_n = 0;
+    rst_nbr_n = 0;
+    wait_cycles(10);
+    rst_core_n = 1;
+    rst_nbr_n = 1;
+    wait_cycles(4);
+  endtask
+
+  task automatic finish_run();
+    int compared;
+    traffic_on = 0;
+    n_update_valid = 0;
+    n_lookup_valid = 0;
+    drain();
+    wait_cycles(12);
+    compared = 0;
+    foreach (reference.updates[line]) begin
+      if (dram.read(line) != reference.expected_line(line))
+        error($sformatf("DRAM line %06h differs from the latest accepted updates", line));
+      compared++;
+    end
+    reference.end_epoch(edge_number, 1);
+    if (passthru_checked == 0)
+      error("pass-through never checked");
+    $display("run %s: %0d edges, %0d updates, %0d lookups checked, %0d fetches, %0d fills (%0d stale), %0d writes, %0d lines compared",
+             test_name, edge_number, updates_accepted, reference.lookups_checked, dram.fetches, dram.fills, dram.stale_fills,
+             dram.writes, compared);
+    $display("run %s: a fill waited up to %0d clk_half cycles for s_fill_ready", test_name, dram.longest_fill_block);
+    if (reference.lookups_checked > 0) begin
+      $display("FIGURE lookup_cycles %0d", reference.longest_latency);
+      $display("FIGURE lookup_wait_cycles %0d", longest_lookup_wait);
+    end
+    errors += reference.errors + dram.errors;
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  // Runs
+  task automatic test_workload();
+    int base_line;
+    start();
+    base_line = next_stream_base(520);
+    for (int index = 0; index < 520; index++)
+      sequential[base_line + index] = 1;
+    traffic_on = 1;
+    fork
+      begin
+        stream(base_line, 520, 0, 0);
+        traffic_on = 0;
+      end
+      background_lookups(35);
+    join
+    report_rate("updates_per_kcycle");
+    $display("FIGURE sequential_fetches %0d", sequential_fetches);
+    if (sequential_fetches != 0)
+      error($sformatf("%0d fetches of lines of the sequential stream", sequential_fetches));
+    finish_run();
+  endtask
+
+  task automatic test_lookup_stream();
+    int base_line;
+    start();
+    base_line = next_stream_base(260);
+    for (int index = 0; index < 260; index++)
+      sequential[base_line + index] = 1;
+    traffic_on = 1;
+    fork
+      begin
+        stream(base_line, 260, 0, 0);
+        traffic_on = 0;
+      end
+      while (traffic_on) begin
+        if (random.chance(50))
+          lookup(last_update_line, last_update_word);
+        else
+          lookup(last_update_line - random.below(4), random.below(8));
+      end
+    join
+    report_rate("lookup_stream_updates_per_kcycle");
+    if (sequential_fetches != 0)
+      error($sformatf("%0d fetches of lines of the sequential stream", sequential_fetches));
+    finish_run();
+  endtask
+
+  task automatic test_random();
+    start();
+    make_pool(6 + random.below(14));
+    dram.fetch_ready_percent = 70;
+    dram.write_ready_percent = 60;
+    dram.fill_gap_percent = 20;
+    dram.latency_low = 1;
+    dram.latency_high = 50;
+    traffic_on = 1;
+    fork
+      begin
+        pool_updates(3000, 25, 25);
+        traffic_on = 0;
+      end
+      pool_lookups(55);
+    join
+    finish_run();
+  endtask
+
+  // Lookups around one update
+  task automatic collision_case(input bit allocating, input int update_word, input int lookup_word);
+    int line;
+    int update_edge;
+    bit met;
+    for (int attempt = 0; attempt < 3; attempt++) begin
+      line = next_fresh_line();
+      if (!allocating) begin
+        update(line, (update_word + 3) % 8, random.next(), random.mask());
+        update(line, lookup_word, random.next(), random.mask());
+        wait_cycles(3);
+      end
+      met = 1;
+      n_lookup_valid = 1;
+      n_lookup_line = 24'(line);
+      n_lookup_word = 3'(lookup_word);
+      next_cycle();
+      met &= lookup_taken;
+      n_update_valid = 1;
+      n_update_config = 0;
+      n_update_line = 24'(line);
+      n_update_word = 3'(update_word);
+      n_update_data = random.next();
+      n_update_mask = random.mask();
+      next_cycle();
+      met &= lookup_taken && update_taken;
+      update_edge = edge_number;
+      n_update_valid = 0;
+      next_cycle();
+      met &= lookup_taken;
+      next_cycle();
+      met &= lookup_taken && edge_number == update_edge + 2;
+      n_lookup_valid = 0;
+      wait_cycles(2);
+      if (met)
+        return;
+    end
+    collision_misses++;
+  endtask
+
+  // Back-to-back partial updates
+  task automatic back_to_back_case(input bit allocating, input int word);
+    int line;
+    bit [7:0] mask;
+    line = next_fresh_line();
+    if (!allocating) begin
+      update(line, word, random.next(), random.mask());
+      wait_cycles(3);
+    end
+    mask = partial_mask();
+    n_update_valid = 1;
+    n_update_config = 0;
+    n_update_line = 24'(line);
+    n_update_word = 3'(word);
+    n_update_data = random.next();
+    n_update_mask = mask;
+    next_cycle();
+    if (!update_taken)
+      collision_misses++;
+    n_update_data = random.next();
+    n_update_mask = mask ^ 8'(random.next()) | 8'h01;
+    n_lookup_valid = 1;
+    n_lookup_line = 24'(line);
+    n_lookup_word = 3'(word);
+    next_cycle();
+    if (!update_taken || !lookup_taken)
+      collision_misses++;
+    n_update_valid = 0;
+    next_cycle();
+    n_lookup_word = 3'(word ^ 1);
+    next_cycle();
+    n_lookup_word = 3'(word);
+    next_cycle();
+    n_lookup_valid = 0;
+    wait_cycles(2);
+  endtask
+
+  task automatic test_collisions();
+    start();
+    configure(1, 0);
+    for (int allocating = 1; allocating >= 0; allocating--)
+      for (int update_word = 0; update_word < 8; update_word++)
+        for (int lookup_word = 0; lookup_word < 8; lookup_word++)
+          collision_case(allocating[0], update_word, lookup_word);
+    for (int allocating = 1; allocating >= 0; allocating--)
+      for (int word = 0; word < 8; word++)
+        back_to_back_case(allocating[0], word);
+    if (collision_misses > 0)
+      error($sformatf("%0d collision cases did not get their edges", collision_misses));
+    finish_run();
+  endtask
+
+  // Lines rewritten while leaving
+  task automatic test_rewrite();
+    int order[8];
+    int line;
+    int swap;
+    int other;
+    start();
+    make_pool(6);
+    wait_after_reset(NO_FETCH_AFTER_RESET + 8);
+
+    // A low watermark and a short timeout fetch the partial copies while older ones wait to be written
+    configure(0, 2);
+    configure(1, 1);
+    dram.write_ready_percent = 25;
+    dram.latency_low = 2;
+    dram.latency_high = 30;
+    traffic_on = 1;
+    fork
+      begin
+        for (int round = 0; round < 70; round++) begin
+          line = line_pool[random.below(line_pool.size())];
+          for (int word = 0; word < 8; word++)
+            order[word] = word;
+          for (int word = 7; word > 0; word--) begin
+            other = random.below(word + 1);
+            swap = order[word];
+            order[word] = order[other];
+            order[other] = swap;
+          end
+          for (int word = 0; word < 8; word++)
+            update(line, order[word], random.next(), 8'hFF);
+          repeat (random.range(2, 10))
+            update(line, random.below(8), random.next(), random.mask());
+          if (random.chance(30))
+            wait_cycles(random.range(1, 12));
+        end
+        traffic_on = 0;
+      end
+      pool_lookups(60);
+    join
+    finish_run();
+  endtask
+
+  // Full buffer of partial lines
+  task automatic test_full_buffer();
+    int recent[$];
+    int line;
+    start();
+    configure(0, 127);
+    configure(1, 0);
+    dram.latency_low = 20;
+    dram.latency_high = 60;
+    traffic_on = 1;
+    fork
+      begin
+        for (int index = 0; index < 700; index++) begin
+          if (recent.size() < 8 || random.chance(65)) begin
+            line = next_fresh_line();
+            recent.push_back(line);
+            if (recent.size() > 60)
+              void'(recent.pop_front());
+          end
+          else
+            line = recent[random.below(recent.size())];
+          update(line, random.below(8), random.next(), partial_mask());
+        end
+        traffic_on = 0;
+      end
+      newest_lookups();
+    join
+    $display("run full_buffer: n_update_ready low at %0d edges", update_ready_low_edges);
+    if (update_ready_low_edges == 0)
+      error("the buffer never filled");
+    finish_run();
+  endtask
+
+  // Extreme configuration values
+  task automatic test_config();
+    int line;
+    int accepted_edge;
+    int fetch_edge;
+    int phase_edge;
+    int flushed[int];
+    int start_edge;
+    int fetches_before;
+    bit done;
+    start();
+    dram.latency_low = 2;
+    dram.latency_high = 20;
+    wait_after_reset(NO_FETCH_AFTER_RESET + 8);
+
+    // TIMEOUT 1
+    configure(0, 127);
+    configure(1, 1);
+    line = next_fresh_line();
+    update(line, 2, random.next(), 8'h0F);
+    accepted_edge = edge_number;
+    wait_fetch(line, accepted_edge, 200, fetch_edge);
+    check_range("fetch after the last update with TIMEOUT 1", fetch_edge - accepted_edge, 14, 16 + 32 + 8);
+    wait_quiet(400);
+
+    // TIMEOUT 255
+    configure(1, 255);
+    line = next_fresh_line();
+    update(line, 5, random.next(), 8'h30);
+    accepted_edge = edge_number;
+    wait_fetch(line, accepted_edge, 16 * 255 + 200, fetch_edge);
+    check_range("fetch after the last update with TIMEOUT 255", fetch_edge - accepted_edge, 16 * 255 - 2, 16 * 255 + 32 + 8);
+    wait_quiet(400);
+
+    // TIMEOUT 0 disables
+    configure(1, 0);
+    line = next_fresh_line();
+    update(line, 7, random.next(), 8'h81);
+    accepted_edge = edge_number;
+    wait_cycles(700);
+    if (reference.fetch_count(line, accepted_edge) != 0)
+      error("line fetched with TIMEOUT 0 and the watermark not reached");
+
+    // WATERMARK 0 fetches at once
+    configure(0, 0);
+    phase_edge = edge_number;
+    wait_fetch(line, phase_edge, 100, fetch_edge);
+    check_range("fetch after WATERMARK 0", fetch_edge - phase_edge, 1, 24);
+    line = next_fresh_line();
+    update(line, 0, random.next(), 8'h01);
+    accepted_edge = edge_number;
+    wait_fetch(line, accepted_edge, 100, fetch_edge);
+    check_range("fetch of a new partial line with WATERMARK 0", fetch_edge - accepted_edge, 1, 24);
+    wait_quiet(400);
+
+    // WATERMARK 127 clamped
+    configure(0, 127);
+    fetches_before = dram.fetches;
+    for (int index = 0; index < ENTRIES - 5; index++)
+      update(next_fresh_line(), random.below(8), random.next(), partial_mask());
+    wait_cycles(64);
+    if (dram.fetches != fetches_before)
+      error($sformatf("%0d fetches with %0d partial lines and WATERMARK 127", dram.fetches - fetches_before, ENTRIES - 5));
+    line = next_fresh_line();
+    update(line, 3, random.next(), 8'h3C);
+    accepted_edge = edge_number;
+    fetches_before = dram.fetches;
+    wait_cycles(100);
+    if (dram.fetches - fetches_before != 1)
+      error($sformatf("%0d fetches with %0d partial lines and WATERMARK 127, expected 1", dram.fetches - fetches_before, ENTRIES - 4));
+    else
+      check_range("fetch at the clamped watermark", reference.fetches[$].accept_edge - accepted_edge, 1, 24);
+
+    // Fewer than four free
+    for (int index = 0; index < 24; index++)
+      update(next_fresh_line(), random.below(8), random.next(), partial_mask());
+    wait_cycles(50);
+
+    // Flush during updates
+    configure(2, 0);
+    phase_edge = edge_number;
+    foreach (reference.unwritten[held])
+      flushed[held] = reference.updates[held].size();
+    for (int index = 0; index < 30; index++)
+      update(next_fresh_line(), random.below(8), random.next(), partial_mask());
+    start_edge = edge_number;
+    done = 0;
+    while (!done && edge_number - start_edge < 3000) begin
+      next_cycle();
+      done = 1;
+      foreach (flushed[held])
+        if (reference.written_count(held) < flushed[held])
+          done = 0;
+    end
+    if (!done)
+      error("lines holding updates from before a flush still buffered 3000 edges after it");
+
+    // Unused addresses
+    wait_cycles(40);
+    phase_edge = edge_number;
+    configure(3, 0);
+    configure(4, 0);
+    configure(5, 1);
+    configure(6, 0);
+    configure(7, 0);
+    update(next_fresh_line(), 1, random.next(), 8'h02);
+    fetches_before = dram.fetches;
+    wait_cycles(120);
+    if (dram.fetches != fetches_before)
+      error("fetch after writes to unused configuration addresses");
+    finish_run();
+  endtask
+
+  // Watermark during a stream
+  task automatic test_watermark_stream();
+    int base_line;
+    int background_base;
+    int fetches_before;
+    start();
+    configure(0, 16);
+    configure(1, 0);
+    dram.latency_low = 10;
+    dram.latency_high = 60;
+    base_line = next_stream_base(256);
+    background_base = random.range(24'h30_0000, 24'h3F_0000);
+    for (int index = 0; index < 256; index++)
+      sequential[base_line + index] = 1;
+    for (int index = 0; index < 15; index++)
+      update(background_base + 5 * index, random.below(8), random.next(), partial_mask());
+    fetches_before = dram.fetches;
+    traffic_on = 1;
+    fork
+      begin
+        stream(base_line, 256, 10, background_base);
+        traffic_on = 0;
+      end
+      background_lookups(25);
+    join
+    report_rate("watermark_updates_per_kcycle");
+    $display("FIGURE sequential_fetches %0d", sequential_fetches);
+    $display("FIGURE background_fetches %0d", dram.fetches - fetches_before - sequential_fetches);
+    if (sequential_fetches != 0)
+      error($sformatf("%0d fetches of lines of the sequential stream", sequential_fetches));
+    if (dram.fetches - fetches_before - sequential_fetches == 0)
+      error("the background traffic never reached the watermark");
+    finish_run();
+  endtask
+
+  // Resets in mid-traffic
+  task automatic test_resets();
+    int line;
+    int accepted_edge;
+    start();
+    make_pool(16);
+    dram.latency_low = 30;
+    dram.latency_high = 120;
+    traffic_on = 1;
+    fork
+      begin
+        while (traffic_on) begin
+          if (!in_core_reset() && random.chance(3))
+            configure(0, random.below(3));
+          else if (!in_core_reset() && random.chance(2))
+            configure(1, random.below(3));
+          else
+            pool_updates(1, 30, 0);
+        end
+      end
+      pool_lookups(50);
+      begin
+        wait_cycles(300);
+        core_reset(8);
+        wait_cycles(400);
+        nbr_reset(4);
+        wait_cycles(200);
+        fork
+          core_reset(random.range(8, 20));
+          nbr_reset(random.range(4, 10));
+        join
+        repeat (3) begin
+          wait_cycles(random.range(300, 420));
+          core_reset(random.range(8, 24));
+        end
+        wait_cycles(300);
+        traffic_on = 0;
+      end
+    join
+    n_update_valid = 0;
+    n_lookup_valid = 0;
+
+    // Configuration reset values
+    drain();
+    configure(0, 0);
+    configure(1, 1);
+    core_reset(8);
+    wait_after_reset(NO_FETCH_AFTER_RESET + 20);
+    line = next_fresh_line();
+    update(line, 4, random.next(), 8'h10);
+    accepted_edge = edge_number;
+    wait_cycles(300);
+    if (reference.fetch_count(line, accepted_edge) != 0)
+      error("partial line fetched within 300 edges after a core reset; WATERMARK or TIMEOUT kept its old value");
+    finish_run();
+  endtask
+
+  // Core reset around a transfer
+  task automatic reset_transfer_case(input int offset);
+    int line_fetched;
+    int line_waiting;
+    int line_written;
+    int transfer_edge;
+    int reset_edge;
+    int limit;
+    wait_after_reset(NO_FETCH_AFTER_RESET + 8);
+    configure(0, 0);
+    dram.fill_hold_until = NEVER;
+    dram.write_hold_until = NEVER;
+    dram.fetch_hold_until = 0;
+    line_fetched = next_fresh_line();
+    update(line_fetched, 1, random.next(), 8'h01);
+    limit = edge_number + 100;
+    while (reference.first_fetch_edge(line_fetched, 0) == NEVER && edge_number < limit)
+      next_cycle();
+    dram.fetch_hold_until = NEVER;
+    line_waiting = next_fresh_line();
+    update(line_waiting, 2, random.next(), 8'h02);
+    limit = edge_number + 100;
+    while (!(s_fetch_valid && s_fetch_line == 24'(line_waiting)) && edge_number < limit)
+      next_cycle();
+
+    // With WATERMARK 0 the full line would be taken for a fetch while it is still partial.
+    configure(0, 48);
+    line_written = next_fresh_line();
+    full_line(line_written);
+    limit = edge_number + 100;
+    while (!(s_fetch_valid && s_fetch_line == 24'(line_waiting) && s_write_valid && s_write_line == 24'(line_written)) && edge_number < limit)
+      next_cycle();
+    if (edge_number >= limit)
+      error($sformatf("reset case %0d: fetch and write did not both wait", offset));
+
+    // half_phase high now means that the coming edge is a clk_half edge.
+    transfer_edge = edge_number + (half_phase ? 7 : 6);
+    reset_edge = transfer_edge + offset;
+    dram.fetch_hold_until = transfer_edge;
+    dram.fill_hold_until = transfer_edge;
+    dram.write_hold_until = transfer_edge;
+    wait_cycles(reset_edge - 1 - edge_number);
+    core_reset(8);
+    dram.fetch_hold_until = 0;
+    dram.fill_hold_until = 0;
+    dram.write_hold_until = 0;
+    if (offset >= -3 && !(dram.write_edge_of.exists(line_written) && dram.write_edge_of[line_written] == transfer_edge))
+      error($sformatf("reset case %0d: the write waiting at edge %0d was not taken", offset, transfer_edge));
+    if (offset >= -3 && !(dram.fill_edge_of.exists(line_fetched) && dram.fill_edge_of[line_fetched] == transfer_edge))
+      error($sformatf("reset case %0d: the fill offered at edge %0d was not taken", offset, transfer_edge));
+    if (offset >= -3 && !(dram.fetch_edge_of.exists(line_waiting) && dram.fetch_edge_of[line_waiting] == transfer_edge))
+      error($sformatf("reset case %0d: the fetch waiting at edge %0d was not taken", offset, transfer_edge));
+    if (offset < -3 && (dram.write_edge_of.exists(line_written) || dram.fill_edge_of.exists(line_fetched)
+                        || dram.fetch_edge_of.exists(line_waiting)))
+      error($sformatf("reset case %0d: a transfer at edge %0d, inside the reset", offset, transfer_edge));
+  endtask
+
+  task automatic test_reset_offsets();
+    start();
+    make_pool(8);
+    dram.latency_low = 2;
+    dram.latency_high = 6;
+    traffic_on = 1;
+    fork
+      begin
+        for (int offset = -4; offset <= 3; offset++)
+          reset_transfer_case(offset);
+        wait_after_reset(40);
+        traffic_on = 0;
+      end
+      pool_lookups(40);
+    join
+    finish_run();
+  endtask
+
+  // Pass-through under resets
+  task automatic test_passthru();
+    start();
+    make_pool(10);
+    traffic_on = 1;
+    fork
+      begin
+        pool_updates(2200, 60, 0);
+        traffic_on = 0;
+      end
+      pool_lookups(30);
+      begin
+        nbr_reset(4);
+        repeat (4) begin
+          wait_cycles(random.range(60, 200));
+          nbr_reset(random.range(4, 9));
+        end
+        wait_cycles(100);
+        core_reset(8);
+        wait_cycles(200);
+        fork
+          core_reset(12);
+          begin
+            wait_cycles(3);
+            nbr_reset(4);
+          end
+        join
+        wait_cycles(100);
+        fork
+          nbr_reset(6);
+          begin
+            wait_cycles(2);
+            core_reset(8);
+          end
+        join
+      end
+    join
+    finish_run();
+  endtask
+
+  // Design review cases
+  // Stalled updates and lookups
+  task automatic review_stalled_updates();
+    configure(0, 127);
+    configure(1, 0);
+    dram.latency_low = 60;
+    dram.latency_high = 100;
+    update_ready_low_edges = 0;
+    traffic_on = 1;
+    fork
+      begin
+        for (int index = 0; index < 90; index++)
+          update(next_fresh_line(), index % 8, random.next(), 8'h5A);
+        traffic_on = 0;
+      end
+      newest_lookups();
+    join
+    if (update_ready_low_edges == 0)
+      error("stalled-update case: n_update_ready never went low");
+    dram.latency_low = 2;
+    dram.latency_high = 10;
+    drain();
+    configure(0, 48);
+  endtask
+
+  // Close with updates in flight
+  task automatic review_reused_entry();
+    int closing;
+    int fresh;
+    for (int round = 0; round < 8; round++) begin
+      closing = next_fresh_line();
+      fresh = next_fresh_line();
+      traffic_on = 1;
+      fork
+        begin
+          full_line(closing);
+          for (int word = 0; word < 6; word++)
+            update(closing, word, random.next(), 8'h0F << (word % 5));
+          for (int word = 0; word < 4; word++)
+            update(fresh, word, random.next(), 8'h11);
+          traffic_on = 0;
+        end
+        while (traffic_on) begin
+          lookup(closing, random.below(8));
+          lookup(fresh, random.below(4));
+        end
+      join
+    end
+    drain();
+  endtask
+
+  // Mask row read and written
+  task automatic review_mask_row();
+    int line;
+    for (int allocating = 1; allocating >= 0; allocating--) begin
+      line = next_fresh_line();
+      if (allocating == 0) begin
+        update(line, 4, random.next(), 8'hF0);
+        wait_cycles(3);
+      end
+      n_update_valid = 1;
+      n_update_config = 0;
+      n_update_line = 24'(line);
+      n_update_word = 0;
+      n_update_data = random.next();
+      n_update_mask = 8'h33;
+      next_cycle();
+      n_update_word = 1;
+      n_update_data = random.next();
+      n_update_mask = 8'hC3;
+      next_cycle();
+      n_update_valid = 0;
+      n_lookup_valid = 1;
+      n_lookup_line = 24'(line);
+      n_lookup_word = 0;
+      next_cycle();
+      n_lookup_word = 1;
+      next_cycle();
+      n_lookup_valid = 0;
+      wait_cycles(4);
+    end
+    for (int allocating = 1; allocating >= 0; allocating--)
+      back_to_back_case(allocating[0], 6);
+  endtask
+
+  // Line reads under lookups
+  task automatic review_line_read_starvation();
+    int base_line;
+    int writes_before;
+    int ready_low_before;
+    base_line = next_stream_base(72);
+    writes_before = dram.writes;
+    ready_low_before = update_ready_low_edges;
+    traffic_on = 1;
+    fork
+      begin
+        stream(base_line, 72, 0, 0);
+        traffic_on = 0;
+      end
+      while (traffic_on)
+        lookup(last_update_line, random.below(8));
+    join
+    if (update_ready_low_edges != ready_low_before)
+      error("line-read case: n_update_ready went low under lookups on every edge");
+
+    // A line read waits at most nine edges, so at least one full line leaves in every nine edges of the stream.
+    if (dram.writes - writes_before < (stream_last_edge - stream_first_edge) / 9 - 4)
+      error($sformatf("line-read case: only %0d lines written in %0d edges of lookups on every edge",
+                      dram.writes - writes_before, stream_last_edge - stream_first_edge));
+    drain();
+  endtask
+
+  // Stale fills
+  task automatic review_stale_fill();
+    int line;
+    int other;
+    int accepted_edge;
+    int fetch_edge;
+
+    // Fetched line that fills up
+    configure(0, 0);
+    line = next_fresh_line();
+    dram.fill_hold_until = edge_number + 300;
+    update(line, 3, random.next(), 8'h04);
+    accepted_edge = edge_number;
+    wait_fetch(line, accepted_edge, 60, fetch_edge);
+    if (fetch_edge == NEVER)
+      error("stale-fill case: no fetch with WATERMARK 0");
+    full_line(line);
+    other = next_fresh_line();
+    update(other, 6, random.next(), 8'h40);
+    wait_cycles(120);
+    dram.fill_hold_until = 0;
+    drain();
+
+    // Fill outstanding over a reset
+    // The line changes in DRAM before its next fetch, so that merging the stale fill would show.
+    configure(0, 0);
+    line = next_fresh_line();
+    dram.fill_hold_until = edge_number + 100;
+    update(line, 2, random.next(), 8'h20);
+    accepted_edge = edge_number;
+    wait_fetch(line, accepted_edge, 60, fetch_edge);
+    wait_cycles(5);
+    core_reset(8);
+    wait_after_reset(4);
+    full_line(line);
+    update(line, 2, random.next(), 8'h01);
+    configure(0, 0);
+    for (int index = 0; index < 6; index++)
+      update(next_fresh_line(), index, random.next(), 8'h80);
+    wait_after_reset(NO_FETCH_AFTER_RESET + 60);
+    if (dram.stale_fills == 0)
+      error("stale-fill case: the fill from before the reset was not taken");
+    drain();
+  endtask
+
+  // Watermark and sequential lines
+  task automatic review_watermark();
+    int base_line;
+    int background_base;
+    int fetches_before;
+    configure(0, 8);
+    configure(1, 0);
+    dram.latency_low = 80;
+    dram.latency_high = 120;
+    background_base = next_fresh_line();
+    fresh_count += 40;
+    for (int index = 0; index < 8; index++)
+      update(background_base + 3 * index, index, random.next(), 8'h0F);
+    base_line = next_stream_base(32);
+    for (int index = 0; index < 32; index++)
+      sequential[base_line + index] = 1;
+    fetches_before = sequential_fetches;
+    stream(base_line, 32, 0, 0);
+    if (sequential_fetches != fetches_before)
+      error($sformatf("watermark case: %0d fetches of sequential lines", sequential_fetches - fetches_before));
+    dram.latency_low = 2;
+    dram.latency_high = 10;
+    drain();
+    configure(0, 48);
+  endtask
+
+  // Reset from both phases
+  task automatic review_phases();
+    for (int phase = 0; phase < 2; phase++) begin
+      // The reset starts once at a clk_half edge and once between two.
+      while (half_phase != phase[0])
+        next_cycle();
+      core_reset(8);
+      wait_after_reset(6);
+      update(next_fresh_line(), 0, random.next(), 8'hFF);
+      wait_cycles(20);
+    end
+  endtask
+
+  // Update to a closed line
+  task automatic review_closed_line_update();
+    int line;
+    int first_edge;
+    line = next_fresh_line();
+    dram.write_hold_until = NEVER;
+    full_line(line);
+    wait_cycles(30);
+    update(line, 3, random.next(), 8'h0C);
+    first_edge = edge_number;
+    for (int index = 0; index < 40; index++)
+      update(next_fresh_line(), index % 8, random.next(), 8'hFF);
+    if (edge_number - first_edge != 40)
+      error($sformatf("closed-line case: 41 updates took %0d edges", edge_number - first_edge + 1));
+    dram.write_hold_until = 0;
+    drain();
+  endtask
+
+  // Configuration past a full buffer
+  task automatic review_config_stall();
+    int start_edge;
+    configure(0, 127);
+    configure(1, 255);
+    dram.latency_low = 30;
+    dram.latency_high = 60;
+    update_ready_low_edges = 0;
+    start_edge = edge_number;
+    while (update_ready_low_edges == 0 && edge_number - start_edge < 400)
+      update(next_fresh_line(), random.below(8), random.next(), 8'h18);
+    update(next_fresh_line(), 5, random.next(), 8'h18);
+    configure(2, 0);
+    if (edge_number - start_edge > 1000)
+      error("configuration-stall case: flush not accepted in time");
+    dram.latency_low = 2;
+    dram.latency_high = 10;
+    wait_quiet(3000);
+    configure(0, 48);
+    configure(1, 64);
+  endtask
+
+  // Accesses at reset assertion
+  task automatic review_reset_assertion();
+    int lines[$];
+    traffic_on = 1;
+    fork
+      begin
+        while (traffic_on) begin
+          lines.push_back(next_fresh_line());
+          update(lines[$], 2, random.next(), 8'hFF);
+        end
+      end
+      begin
+        wait_cycles(6);
+        core_reset(8);
+        wait_after_reset(4);
+        traffic_on = 0;
+      end
+    join
+    foreach (lines[index])
+      lookup(lines[index], 2);
+    wait_cycles(6);
+    drain();
+  endtask
+
+  // Rewrite of a waiting line
+  task automatic case_write_buffer_merge(input bit behind_other);
+    int line;
+    int limit;
+    bit [511:0] expected;
+    line = next_fresh_line();
+    dram.write_hold_until = NEVER;
+    if (behind_other)
+      full_line(next_fresh_line());
+    full_line(line);
+    limit = edge_number + 100;
+    while (!s_write_valid && edge_number < limit)
+      next_cycle();
+    wait_cycles(20);
+    update(line, 0, random.next(), 8'h01);
+    expected = reference.expected_line(line);
+    configure(2, 0);
+    wait_cycles(60);
+    dram.write_hold_until = 0;
+    wait_quiet(2000);
+    if (dram.read(line) != expected)
+      error("write-buffer case: DRAM does not hold the first write with byte 0 replaced");
+  endtask
+
+  // Partner enable across a stretch
+  // The partner uses half_phase as its clock enable across a reset that stretches one clk_half cycle.
+  task automatic case_half_phase_enable();
+    configure(0, 0);
+    while (half_phase != 1'b1)
+      next_cycle();
+    core_reset(8);
+    wait_after_reset(NO_FETCH_AFTER_RESET + 4);
+    configure(0, 0);
+    for (int index = 0; index < 12; index++)
+      update(next_fresh_line(), index % 8, random.next(), 8'h21);
+    wait_quiet(600);
+  endtask
+
+  // Close after a lookup
+  // A line holding one valid byte closes at the one edge without a lookup, at every delay after its fill.
+  task automatic case_close_after_lookup();
+    int line;
+    int fills_before;
+    configure(0, 0);
+    dram.latency_low = 6;
+    dram.latency_high = 6;
+    for (int delay = 0; delay < 10; delay++) begin
+      line = next_fresh_line();
+      fills_before = dram.fills;
+      update(line, delay % 8, random.next(), 8'(1 << (delay % 8)));
+      n_lookup_valid = 1;
+      n_lookup_line = 24'(line);
+      n_lookup_word = 3'(delay % 8);
+      while (dram.fills == fills_before)
+        next_cycle();
+      wait_cycles(delay);
+      n_lookup_valid = 0;
+      next_cycle();
+      n_lookup_valid = 1;
+      wait_cycles(12);
+      n_lookup_valid = 0;
+      wait_quiet(400);
+    end
+    dram.latency_low = 2;
+    dram.latency_high = 10;
+  endtask
+
+  task automatic test_review();
+    start();
+    dram.latency_low = 2;
+    dram.latency_high = 10;
+    review_stalled_updates();
+    review_reused_entry();
+    review_mask_row();
+    review_line_read_starvation();
+    review_stale_fill();
+    review_watermark();
+    review_phases();
+    review_closed_line_update();
+    review_config_stall();
+    review_reset_assertion();
+    for (int round = 0; round < 4; round++)
+      case_write_buffer_merge(round[0]);
+    case_half_phase_enable();
+    case_close_after_lookup();
+    finish_run();
+  endtask
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.938;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    drive_delay = period_ns / 8.0;
+
+    random = new(seed);
+    reference = new();
+    dram = new(reference, random, ENTRIES);
+    errors = 0;
+    edge_number = 0;
+    core_k = NEVER;
+    core_j = NEVER;
+    first_core_k = NEVER;
+    core_released = 1;
+    previous_half_phase = 0;
+    south_previous = 0;
+    update_taken = 0;
+    lookup_taken = 0;
+    idle_sampled = 0;
+    lookup_ready_previous = 1;
+    lookup_streak = 0;
+    lookup_offer_edge = 0;
+    lookup_offering = 0;
+    longest_lookup_wait = 0;
+    quiet_edges = 0;
+    update_ready_low_edges = 0;
+    updates_accepted = 0;
+    last_update_line = 0;
+    last_update_word = 0;
+    fetch_waiting = 0;
+    fetch_waiting_line = 0;
+    fetch_waiting_id = 0;
+    write_waiting = 0;
+    write_waiting_line = 0;
+    write_waiting_data = 0;
+    sequential_fetches = 0;
+    nbr_edge = 0;
+    nbr_k = NEVER;
+    nbr_j = NEVER;
+    nbr_zero_until = 0;
+    first_nbr_k = NEVER;
+    nbr_released = 1;
+    west_history[0] = 0;
+    west_history[1] = 0;
+    east_history[0] = 0;
+    east_history[1] = 0;
+    passthru_checked = 0;
+    traffic_on = 0;
+    fresh_base = random.range(24'h80_0000, 24'hE0_0000);
+    fresh_count = 0;
+    stream_base = random.range(24'h40_0000, 24'h4F_0000);
+    stream_first_edge = 0;
+    stream_last_edge = 0;
+    stream_updates = 0;
+    collision_misses = 0;
+
+    clk_core = 0;
+    clk_nbr = 0;
+    scan_clk = 0;
+    rst_core_n = 1;
+    rst_nbr_n = 1;
+    test_mode = 0;
+    scan_en = 0;
+    scan_in = 0;
+    n_update_valid = 0;
+    n_update_config = 0;
+    n_update_line = 0;
+    n_update_word = 0;
+    n_update_data = 0;
+    n_update_mask = 0;
+    n_lookup_valid = 0;
+    n_lookup_line = 0;
+    n_lookup_word = 0;
+    s_fetch_ready = 0;
+    s_fill_valid = 0;
+    s_fill_id = 0;
+    s_fill_data = 0;
+    s_write_ready = 0;
+    w_dfi_in = 0;
+    e_dfi_in = 0;
+    started = 1;
+    $display("run %s, seed %0d, clk_core %0.3f ns", test_name, seed, period_ns);
+    run_clocks();
+
+    case (test_name)
+      "workload": test_workload();
+      "random": test_random();
+      "collisions": test_collisions();
+      "lookup_stream": test_lookup_stream();
+      "rewrite": test_rewrite();
+      "full_buffer": test_full_buffer();
+      "config": test_config();
+      "watermark_stream": test_watermark_stream();
+      "resets": test_resets();
+      "reset_offsets": test_reset_offsets();
+      "passthru": test_passthru();
+      "review": test_review();
+      default: begin
+        $display("ERROR: no run named %s", test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    endcase
+  end
+endmodule
