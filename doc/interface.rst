@@ -425,6 +425,49 @@ is empty and no update is in the pipeline. After a flush with no further
 updates, ``n_idle`` rises once the last line has been accepted on
 ``s_write``. ``n_idle`` is low during a core reset.
 
+Timing that the order leaves free
+---------------------------------
+
+Some events inside the block are seen at the ports only within a window. The
+testbench accepts any outcome inside these windows, and the data bytes are
+always exact.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - event
+     - window
+   * - close of a line that is full, or whose fill has arrived
+     - within 20 edges of the later of that event, the last ``s_write``
+       transfer that freed a slot, and the previous close
+   * - lookup near the ``s_write`` transfer of its line
+     - a lookup accepted from 2 edges before to 3 edges after the transfer
+       may return the write-buffer copy or miss; both are right, because
+       DRAM holds the line from the transfer on
+   * - ``n_lookup_ready`` low
+     - only at an edge that follows eight edges in a row with an accepted
+       lookup, and never at two edges in a row
+   * - ``n_idle``
+     - low at edge *n* while an update accepted at *n - 3* or earlier has not
+       left on ``s_write``, or a fetch accepted at *n - 3* or earlier has no
+       fill; high once nothing is held and no packet or fill has been
+       accepted for 10 edges
+   * - timeout fetch, with ``s_fetch_ready`` high
+     - accepted on ``s_fetch`` between ``16 * TIMEOUT - 2`` and
+       ``16 * TIMEOUT + 40`` edges after the line's last update
+   * - watermark fetch
+     - accepted within 24 edges of the update or configuration write that
+       reaches the watermark
+   * - fetch guard after a core reset
+     - ``s_fetch_valid`` low at every ``clk_half`` edge through *j + 272*
+   * - update with no byte enable
+     - it may take an entry for its line, which then leaves unchanged
+
+A sequential stream, which writes whole words of consecutive lines, fills
+each line before it is the oldest partial line, so it issues no fetch while
+at least four entries stay free.
+
 South ports
 -----------
 
