@@ -398,9 +398,10 @@ Requests that meet on one line
      - both apply, the later one wins where both enable a byte
    * - back-to-back updates to a line not in the buffer
      - the first allocates an entry, the second joins it
-   * - update to a line that is being closed
-     - an update accepted before the close is in the line that leaves; one
-       accepted after it starts a new entry for the line
+   * - update to a line that is being closed at edge *c*
+     - an update accepted at edge *c - 2* or earlier is in the line that
+       leaves; one accepted at *c - 1* or later, which resolves after the
+       close, starts a new entry for the line
    * - lookup of a FETCH line
      - the entry's bytes, as for an OPEN line
    * - lookup of a CLOSED line, or of a line only in the write buffer
@@ -490,7 +491,9 @@ The South partner must:
 * return exactly one fill for each accepted fetch, with the fetch's id, in any
   order, offered within 128 ``clk_half`` cycles of the fetch's acceptance;
 * serve each fetch after every write to the same line that it accepted
-  earlier, so that the fill contains those writes;
+  earlier, so that the fill contains those writes, and hold every accepted
+  write for later reads, because the block forgets a line once its write is
+  accepted;
 * write each line on ``s_write`` in the order accepted.
 
 Resets
