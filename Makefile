@@ -1,0 +1,51 @@
+# Island-CWB build
+
+FLOW_HOME ?= /opt/orfs/flow
+ENTRIES ?= 64
+NUM_CORES ?= 8
+FLOW_WORK ?= $(CURDIR)/build/flow
+FLOW_VARIANT ?= base
+
+# The platform assigns DONT_USE_CELLS itself, so only the command line can extend it.
+# DFFHQx4 has no scan twin, and without it every flop maps to DFFHQN.
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = cd $(FLOW_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	NUM_CORES=$(NUM_CORES) \
+	ENTRIES=$(ENTRIES) \
+	DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/island_cwb
+
+.PHONY: synth units floorplan place cts route final views model signoff clean-flow
+
+# Flow stages
+synth floorplan place cts route: | $(FLOW_WORK)
+	$(ORFS) $@
+
+final: | $(FLOW_WORK)
+	$(ORFS) finish
+
+# Cells by unit, from a hierarchical synthesis of its own
+units: | $(FLOW_WORK)
+	$(ORFS) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 $(FLOW_WORK)/results/asap7/island_cwb/units/1_2_yosys.v
+	tclsh flow/unit_cells.tcl $(FLOW_REPORTS)/units/synth_stat.txt
+
+# Hand-off and sign-off
+views: final
+	$(ORFS) generate_abstract
+
+model:
+	$(MAKE) -C model
+
+signoff: final
+	signoff run signoff/island_cwb.toml
+
+$(FLOW_WORK):
+	mkdir -p $@
+
+clean-flow:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects

@@ -1,0 +1,75 @@
+# Island-CWB settings for OpenROAD-flow-scripts
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR ?= $(abspath $(FLOW_DIR)/..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = island_cwb
+export DESIGN_NICKNAME = island_cwb
+
+# Design
+ENTRIES ?= 64
+SRAM_DEPTH := $(shell test $(ENTRIES) -gt 64 && echo 128 || echo 64)
+export SRAM_MACRO = fakeregfile_$(SRAM_DEPTH)x64
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export VERILOG_TOP_PARAMS = ENTRIES $(ENTRIES)
+export SDC_FILE ?= $(PROJECT_DIR)/constraints/island_cwb.sdc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_MACRO).lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MACRO).lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners
+# Synthesis maps at the slow corner. Every later stage loads both corners, with the
+# macro's one typical view in each list.
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+# LVT comes first, so flops and clock buffers are LVT. The stock adder map and the
+# generic ABC pass are left out, because they cost delay on this kit.
+export ASAP7_USE_VT = LVT RVT SLVT
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL ?= 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+export ABC_AREA = 0
+export ABC_CLOCK_PERIOD_IN_PS = 938
+
+# Floorplan
+# Synthesis at ENTRIES = 64 gives 5,770 um2 of standard cells, and the nine SRAMs
+# take 9 x 8.36 x 28 = 2,107 um2. We expect the cells to grow by 30% up to the
+# final layout: 11% for the scan swap (8,510 flops from 0.292 to 0.365 um2), 7% for
+# timing repair, 8% for hold buffers (the specification's limit) and 4% for the
+# clock trees and taps. For 52% the core then needs
+# (1.30 x 5,770 + 2,107) / 0.52 = 18,480 um2, and 155.63 x 118.53 um (2,882 sites
+# by 439 rows) comes nearest. A margin of about 2 um on each side for the pins
+# makes the die 159.73 x 122.85 um, at 1.30:1.
+export DIE_AREA = 0 0 159.732 122.85
+export CORE_AREA = 2.052 2.16 157.68 120.69
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
+export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TAPCELL_TCL = $(FLOW_DIR)/tapcell.tcl
+export POST_TAPCELL_TCL = $(FLOW_DIR)/passthru.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_checks.tcl
+export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
+
+# Clock tree and repair
+export HOLD_SLACK_MARGIN = 10
