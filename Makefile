@@ -20,7 +20,7 @@ ORFS = cd $(FLOW_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile 
 
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/island_cwb
 
-.PHONY: synth units floorplan place cts route final views model signoff clean-flow
+.PHONY: synth units floorplan place cts route final views model signoff ci clean-flow
 
 # Flow stages
 synth floorplan place cts route: | $(FLOW_WORK)
@@ -49,3 +49,7 @@ $(FLOW_WORK):
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/reports $(FLOW_WORK)/objects
+
+# Landing checks, as CI runs them
+ci:
+	NUM_CORES=$(NUM_CORES) tests/run_ci.sh
