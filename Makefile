@@ -3,6 +3,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 ENTRIES ?= 64
 NUM_CORES ?= 8
+PYTHON_EXE ?= python3
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_VARIANT ?= base
 
@@ -20,7 +21,7 @@ ORFS = cd $(FLOW_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile 
 
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/island_cwb
 
-.PHONY: synth units floorplan place cts route final views model signoff ci clean-flow
+.PHONY: synth units floorplan place cts route final views model signoff ci picture clean-flow
 
 # Flow stages
 synth floorplan place cts route: | $(FLOW_WORK)
@@ -53,3 +54,10 @@ clean-flow:
 # Landing checks, as CI runs them
 ci:
 	NUM_CORES=$(NUM_CORES) tests/run_ci.sh
+
+# Layout picture of a stage's database, e.g. make picture STAGE=3_place
+STAGE ?= 3_place
+picture:
+	mkdir -p build/picture
+	PICTURE_ODB=$(FLOW_WORK)/results/asap7/island_cwb/$(FLOW_VARIANT)/$(STAGE).odb PICTURE_BOXES=build/picture/$(STAGE).boxes openroad -no_init -no_splash -exit flow/picture.tcl
+	$(PYTHON_EXE) flow/picture.py build/picture/$(STAGE).boxes build/picture/$(STAGE).gds runs/$(STAGE).png

@@ -1,0 +1,45 @@
+# Layout picture from the boxes that flow/picture.tcl writes
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+boxes_path, gds_path, png_path = sys.argv[1:4]
+
+kinds = {
+    "die": 0xffffff,
+    "filler": 0xd8d8d8,
+    "cell": 0x9aa8e8,
+    "register_core": 0x2030b0,
+    "register_south": 0x119911,
+    "register_nbr": 0xff8800,
+    "macro": 0xdd2222,
+    "strap": 0xaa00aa,
+}
+
+layout = db.Layout()
+layout.dbu = 0.00025
+top = layout.create_cell("picture")
+layers = {kind: layout.layer(number + 1, 0) for number, kind in enumerate(kinds)}
+with open(boxes_path) as stream:
+    for line in stream:
+        kind, *corners = line.split()
+        top.shapes(layers[kind]).insert(db.Box(*map(int, corners)))
+layout.write(gds_path)
+
+view = lay.LayoutView()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.load_layout(gds_path)
+entry = view.begin_layers()
+while not entry.at_end():
+    properties = entry.current()
+    kind = list(kinds)[properties.source_layer - 1]
+    properties.fill_color = kinds[kind]
+    properties.frame_color = 0x000000 if kind == "die" else kinds[kind]
+    properties.dither_pattern = 1 if kind == "die" else 0
+    view.set_layer_properties(entry, properties)
+    entry.next()
+view.max_hier()
+view.zoom_fit()
+view.save_image(png_path, 800, 620)
