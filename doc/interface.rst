@@ -306,7 +306,9 @@ accepted and ignored.
      - unused
 
 Eviction picks one partial line at a time, the OPEN line with the oldest last
-update. A timeout is detected within one tick, so a line with no update for
+update. Lines idle for 4,095 cycles or more count as equally old, and among
+them the lowest entry goes first. During a flush, the lines that hold updates
+accepted before the flush packet go ahead of the others. A timeout is detected within one tick, so a line with no update for
 ``16 * TIMEOUT + 32`` cycles has been chosen unless the fetch port or the
 fetch ordering rule below holds it. Independently of the registers, a line is
 chosen when fewer than four entries are free.
@@ -463,7 +465,11 @@ always exact.
    * - fetch guard after a core reset
      - ``s_fetch_valid`` low at every ``clk_half`` edge through *j + 272*
    * - update with no byte enable
-     - it may take an entry for its line, which then leaves unchanged
+     - it may take an entry for its line, which then leaves unchanged, and it
+       may count as the line's last update
+   * - update that races the eviction choice of its line
+     - an update accepted up to 4 edges before the line's fetch is presented
+       may leave the line chosen
 
 A sequential stream, which writes whole words of consecutive lines, fills
 each line before it is the oldest partial line, so it issues no fetch while

@@ -485,6 +485,32 @@ module island_cwb_tb;
       error($sformatf("%s: %0d edges, expected %0d to %0d", name, value, low, high));
   endfunction
 
+  // Fetch order of a set of lines
+  // Each line is fetched once, and no line before another line of the set whose last update is older.
+  function void check_fetch_order(string name, int lines[$]);
+    int last_update[$];
+    int fetch_edge[$];
+    int overtaken;
+    overtaken = 0;
+    foreach (lines[index]) begin
+      last_update.push_back(reference.updates[lines[index]][$].edge_number);
+      fetch_edge.push_back(reference.first_fetch_edge(lines[index], 0));
+      if (reference.fetch_count(lines[index], 0) != 1)
+        error($sformatf("%s: line %06h fetched %0d times, expected once", name, lines[index], reference.fetch_count(lines[index], 0)));
+    end
+    foreach (lines[later])
+      foreach (lines[earlier])
+        if (last_update[earlier] < last_update[later] && fetch_edge[earlier] > fetch_edge[later]) begin
+          overtaken++;
+          if (overtaken <= 4)
+            error($sformatf("%s: line %06h (last update at edge %0d) fetched at edge %0d, before line %06h (last update at edge %0d, fetched at edge %s)",
+                            name, lines[later], last_update[later], fetch_edge[later], lines[earlier], last_update[earlier],
+                            reference.edge_text(fetch_edge[earlier])));
+        end
+    if (overtaken > 4)
+      error($sformatf("%s: %0d pairs of lines fetched out of order in all", name, overtaken));
+  endfunction
+
   function void report_rate(string name);
     real rate;
     rate = 1000.0 * real'(stream_updates) / real'(stream_last_edge - stream_first_edge + 1);
@@ -817,6 +843,7 @@ module island_cwb_tb;
   // Full buffer of partial lines
   task automatic test_full_buffer();
     int recent[$];
+    int lines[$];
     int line;
     start();
     configure(0, 127);
@@ -844,6 +871,26 @@ module island_cwb_tb;
     $display("run full_buffer: n_update_ready low at %0d edges", update_ready_low_edges);
     if (update_ready_low_edges == 0)
       error("the buffer never filled");
+
+    // Eviction order with every entry taken
+    // New lines back to back take every entry of the empty buffer. The three before the last are written
+    // again, so that the last is older than they are. The fetch port is held at first, so that fetches
+    // queue behind it.
+    drain();
+    configure(0, 127);
+    dram.latency_low = 2;
+    dram.latency_high = 10;
+    dram.fetch_hold_until = NEVER;
+    for (int index = 0; index < ENTRIES; index++) begin
+      lines.push_back(next_fresh_line());
+      update(lines[index], random.below(8), random.next(), partial_mask());
+    end
+    dram.fetch_hold_until = edge_number + 30;
+    for (int index = ENTRIES - 4; index < ENTRIES - 1; index++)
+      update(lines[index], random.below(8), random.next(), partial_mask());
+    configure(0, 0);
+    wait_quiet(3000);
+    check_fetch_order("eviction order with every entry taken", lines);
     finish_run();
   endtask
 
@@ -854,6 +901,7 @@ module island_cwb_tb;
     int fetch_edge;
     int phase_edge;
     int flushed[int];
+    int lines[$];
     int start_edge;
     int fetches_before;
     bit done;
@@ -880,6 +928,31 @@ module island_cwb_tb;
     wait_fetch(line, accepted_edge, 16 * 255 + 200, fetch_edge);
     check_range("fetch after the last update with TIMEOUT 255", fetch_edge - accepted_edge, 16 * 255 - 2, 16 * 255 + 32 + 8);
     wait_quiet(400);
+
+    // TIMEOUT in every entry
+    // A new line starts every 12 edges and takes a second update 96 edges later, so that 58 entries hold a
+    // line at once and each timeout expires on its own.
+    configure(1, 44);
+    for (int slot = 0; slot < 66; slot++) begin
+      start_edge = edge_number;
+      if (slot < 58) begin
+        lines.push_back(next_fresh_line());
+        update(lines[slot], random.below(8), random.next(), partial_mask());
+      end
+      if (slot >= 8)
+        update(lines[slot - 8], random.below(8), random.next(), partial_mask());
+      wait_cycles(start_edge + 12 - edge_number);
+    end
+    wait_quiet(16 * 44 + 400);
+    foreach (lines[index]) begin
+      accepted_edge = reference.updates[lines[index]][$].edge_number;
+      fetch_edge = reference.first_fetch_edge(lines[index], 0);
+      if (fetch_edge == NEVER)
+        error($sformatf("line %06h never fetched with TIMEOUT 44", lines[index]));
+      else
+        check_range($sformatf("fetch of line %06h after its last update with TIMEOUT 44", lines[index]),
+                    fetch_edge - accepted_edge, 16 * 44 - 2, 16 * 44 + 40);
+    end
 
     // TIMEOUT 0 disables
     configure(1, 0);

@@ -36,7 +36,7 @@ signoff_step() {
 mkdir -p build/signoff build/floorplan_cases
 
 # RTL, testbench, mutants and coverage
-step function signoff_step build/signoff/ci_function --only lock,design,bench,mutants,coverage
+step function signoff_step build/signoff/ci_function --only lock,design,bench,mutants,coverage,goals
 
 # Synthesis, floorplan and placement; the placement checks stop the flow on an
 # unconstrained endpoint, an SDC name that matches nothing, an illegal macro or
