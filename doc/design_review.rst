@@ -111,7 +111,7 @@ their record under ``runs/``.
        has a sibling tree, and a clock script adds root delay to the earlier
        tree to match the two at the crossing registers.
      - the crossing-skew script at all three corners on the first clock
-       tree run, and sign-off hold at FF
+       tree run, and sign-off hold at FF (not yet run)
    * - 10
      - An update to a closing line waited until the line's South write was
        accepted, which held up updates to every other line for six cycles or
@@ -128,7 +128,8 @@ their record under ``runs/``.
      - The bus is routed on M6 and M4 with its pins spread over the whole
        West and East edges, so about a quarter crosses over the row, and M6
        straps are kept out of the row.
-     - the global-route congestion report of the trial placement run
+     - ``runs/trial_placement.rst`` (114 nets on M6 over the row, no
+       overflow)
    * - 12
      - At about 250 instances per entry, 80 entries give about 39,000
        instances, short of 48,000.
@@ -136,7 +137,8 @@ their record under ``runs/``.
      - None in the plan, since no logic is added to reach a size. The first
        synthesis counts cells, and the planned size is corrected if 80
        entries still fall short.
-     - the first synthesis run
+     - ``runs/trial_synthesis.rst`` (64 entries kept, routed count
+       projected at 45,600 to 47,100)
    * - 13
      - A watermark above ``ENTRIES`` and a long timeout fill the buffer with
        partial lines. The next new line stalls and a flush packet waits behind

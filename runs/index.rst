@@ -1,0 +1,37 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is the
+worst over the clocks at the slow corner (setup) or the fast corner (hold),
+in ps. Area is standard-cell area without taps, fill and the SRAMs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - `trial synthesis <trial_synthesis.rst>`_
+     - 60bee47
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 5,768
+   * - `trial placement <trial_placement.rst>`_
+     - 60bee47
+     - detailed placement
+     - +132 (ideal clocks)
+     - 0
+     - -8.3 (not repaired)
+     - 0 (side run)
+     - not run
+     - 6,505
