@@ -38,6 +38,9 @@ mkdir -p build/signoff build/floorplan_cases
 # RTL, testbench, mutants and coverage
 step function signoff_step build/signoff/ci_function --only lock,design,bench,mutants,coverage,goals
 
+# No control output unknown after the resets, in four states
+step four_state tests/four_state/run.sh
+
 # Synthesis, floorplan and placement; the placement checks stop the flow on an
 # unconstrained endpoint, an SDC name that matches nothing, an illegal macro or
 # an unconnected supply.
