@@ -323,7 +323,10 @@ edge *t + 4*. One lookup can be accepted at every edge, and the responses
 come in the same order.
 
 For each byte of the word, the response shows the last update accepted before
-the lookup, that is at edge *t - 1* or earlier. Updates accepted at edge *t*
+the lookup, that is at edge *t - 1* or earlier. Where the line is held, in an
+entry or in the write buffer, is taken as it stands between edges *t* and
+*t + 1*, so a lookup accepted one edge before its line closes answers from the
+entry, with the entry's mask. Updates accepted at edge *t*
 or later are not seen. An update is seen as a whole or not at all, never in
 part.
 

@@ -81,6 +81,7 @@ module island_cwb_tb;
   bit lookup_taken;
   bit idle_sampled;
   bit lookup_ready_previous;
+  int lookup_hold_edges[$];
   int lookup_streak;
   int lookup_offer_edge;
   bit lookup_offering;
@@ -262,6 +263,8 @@ module island_cwb_tb;
       end
     end
 
+    if (after_reset && !n_lookup_ready)
+      lookup_hold_edges.push_back(edge_number);
     if (after_reset) begin
       if (!n_lookup_ready && !lookup_ready_previous && edge_number > core_j + 4)
         error("n_lookup_ready low at two edges in a row");
@@ -511,6 +514,52 @@ module island_cwb_tb;
       error($sformatf("%s: %0d pairs of lines fetched out of order in all", name, overtaken));
   endfunction
 
+  function automatic int write_count(int line);
+    int count = 0;
+    foreach (reference.write_lines[index])
+      if (reference.write_lines[index] == line)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int fetch_id_of(int line);
+    foreach (reference.fetches[index])
+      if (reference.fetches[index].line == line)
+        return reference.fetches[index].id;
+    return -1;
+  endfunction
+
+  function automatic int updates_until(int line, int last_edge);
+    int count = 0;
+    foreach (reference.updates[line][index])
+      if (reference.updates[line][index].edge_number <= last_edge)
+        count++;
+    return count;
+  endfunction
+
+  function automatic int holds_between(int first, int last);
+    int count = 0;
+    foreach (lookup_hold_edges[index])
+      if (lookup_hold_edges[index] >= first && lookup_hold_edges[index] <= last)
+        count++;
+    return count;
+  endfunction
+
+  // Lookups of a line accepted in a range of edges, each of which must return the complete line
+  function automatic void check_complete(string name, int line, int first, int last);
+    int checked = 0;
+    foreach (reference.answered[index])
+      if (reference.answered[index].line == line && reference.answered[index].accept_edge >= first
+          && reference.answered[index].accept_edge <= last) begin
+        checked++;
+        if (!reference.answered[index].hit || reference.answered[index].mask != 8'hFF)
+          error($sformatf("%s: lookup accepted at edge %0d returned hit %0b mask %02h, expected hit 1 mask ff", name,
+                          reference.answered[index].accept_edge, reference.answered[index].hit, reference.answered[index].mask));
+      end
+    if (checked < (last - first) / 2)
+      error($sformatf("%s: only %0d lookups accepted from edge %0d to %0d", name, checked, first, last));
+  endfunction
+
   function void report_rate(string name);
     real rate;
     rate = 1000.0 * real'(stream_updates) / real'(stream_last_edge - stream_first_edge + 1);
@@ -607,6 +656,17 @@ module island_cwb_tb;
     wait_cycles(4);
   endtask
 
+  // DRAM against the latest accepted update of every line since the last core reset
+  function automatic int compare_dram();
+    int compared = 0;
+    foreach (reference.updates[line]) begin
+      if (dram.read(line) != reference.expected_line(line))
+        error($sformatf("DRAM line %06h differs from the latest accepted updates", line));
+      compared++;
+    end
+    return compared;
+  endfunction
+
   task automatic finish_run();
     int compared;
     traffic_on = 0;
@@ -614,12 +674,7 @@ module island_cwb_tb;
     n_lookup_valid = 0;
     drain();
     wait_cycles(12);
-    compared = 0;
-    foreach (reference.updates[line]) begin
-      if (dram.read(line) != reference.expected_line(line))
-        error($sformatf("DRAM line %06h differs from the latest accepted updates", line));
-      compared++;
-    end
+    compared = compare_dram();
     reference.end_epoch(edge_number, 1);
     if (passthru_checked == 0)
       error("pass-through never checked");
@@ -706,6 +761,7 @@ module island_cwb_tb;
   endtask
 
   // Lookups around one update
+  // Model cases 4 and 5: lookups after an allocating update
   task automatic collision_case(input bit allocating, input int update_word, input int lookup_word);
     int line;
     int update_edge;
@@ -1326,13 +1382,17 @@ module island_cwb_tb;
   endtask
 
   // Line reads under lookups
+  // Model case 8: close starvation by lookups
   task automatic review_line_read_starvation();
     int base_line;
     int writes_before;
     int ready_low_before;
+    int first_edge;
+    int holds;
     base_line = next_stream_base(72);
     writes_before = dram.writes;
     ready_low_before = update_ready_low_edges;
+    first_edge = edge_number + 1;
     traffic_on = 1;
     fork
       begin
@@ -1349,6 +1409,12 @@ module island_cwb_tb;
     if (dram.writes - writes_before < (stream_last_edge - stream_first_edge) / 9 - 4)
       error($sformatf("line-read case: only %0d lines written in %0d edges of lookups on every edge",
                       dram.writes - writes_before, stream_last_edge - stream_first_edge));
+
+    // Every close needs an edge without an accepted lookup, and here only a low n_lookup_ready gives one.
+    holds = holds_between(first_edge, edge_number);
+    if (dram.writes - writes_before > holds + 2)
+      error($sformatf("line-read case: %0d lines written, but n_lookup_ready was low at only %0d edges",
+                      dram.writes - writes_before, holds));
     drain();
   endtask
 
@@ -1358,8 +1424,9 @@ module island_cwb_tb;
     int other;
     int accepted_edge;
     int fetch_edge;
+    int stale_before;
 
-    // Fetched line that fills up
+    // Model case 10: fetched line that fills up
     configure(0, 0);
     line = next_fresh_line();
     dram.fill_hold_until = edge_number + 300;
@@ -1372,12 +1439,16 @@ module island_cwb_tb;
     other = next_fresh_line();
     update(other, 6, random.next(), 8'h40);
     wait_cycles(120);
+    if (write_count(line) != 0 || reference.fetch_count(line, 0) != 1)
+      error($sformatf("stale-fill case: line written %0d times and fetched %0d times before its fill",
+                      write_count(line), reference.fetch_count(line, 0)));
     dram.fill_hold_until = 0;
     drain();
 
-    // Fill outstanding over a reset
+    // Model case 12: fill outstanding over a reset
     // The line changes in DRAM before its next fetch, so that merging the stale fill would show.
     configure(0, 0);
+    stale_before = dram.stale_fills;
     line = next_fresh_line();
     dram.fill_hold_until = edge_number + 100;
     update(line, 2, random.next(), 8'h20);
@@ -1392,7 +1463,7 @@ module island_cwb_tb;
     for (int index = 0; index < 6; index++)
       update(next_fresh_line(), index, random.next(), 8'h80);
     wait_after_reset(NO_FETCH_AFTER_RESET + 60);
-    if (dram.stale_fills == 0)
+    if (dram.stale_fills != stale_before + 1)
       error("stale-fill case: the fill from before the reset was not taken");
     drain();
   endtask
@@ -1501,6 +1572,7 @@ module island_cwb_tb;
   endtask
 
   // Rewrite of a waiting line
+  // Model case 9: fetch behind a write of its line
   task automatic case_write_buffer_merge(input bit behind_other);
     int line;
     int limit;
@@ -1517,7 +1589,11 @@ module island_cwb_tb;
     update(line, 0, random.next(), 8'h01);
     expected = reference.expected_line(line);
     configure(2, 0);
-    wait_cycles(60);
+    repeat (60) begin
+      next_cycle();
+      if (s_fetch_valid && s_fetch_line == 24'(line))
+        error($sformatf("write-buffer case: fetch of line %06h offered while its write waits", line));
+    end
     dram.write_hold_until = 0;
     wait_quiet(2000);
     if (dram.read(line) != expected)
@@ -1567,6 +1643,230 @@ module island_cwb_tb;
     dram.latency_high = 10;
   endtask
 
+  // Model case 1: lookups of a line that waits to be written
+  task automatic case_waiting_write(input bit behind_other);
+    int line;
+    int first_edge;
+    int limit;
+    dram.write_hold_until = NEVER;
+    if (behind_other)
+      full_line(next_fresh_line());
+    line = next_fresh_line();
+    full_line(line);
+    first_edge = edge_number + 1;
+    n_lookup_valid = 1;
+    n_lookup_line = 24'(line);
+    for (int index = 0; index < 40; index++) begin
+      n_lookup_word = 3'(random.below(8));
+      next_cycle();
+    end
+
+    dram.write_hold_until = edge_number;
+    limit = edge_number + 60;
+    while (write_count(line) == 0 && edge_number < limit) begin
+      n_lookup_word = 3'(random.below(8));
+      next_cycle();
+    end
+    n_lookup_valid = 0;
+    wait_cycles(6);
+    if (write_count(line) != 1)
+      error($sformatf("waiting-write case: line %06h written %0d times", line, write_count(line)));
+    else
+      check_complete("waiting-write case", line, first_edge, dram.write_edge_of[line] - 3);
+    drain();
+  endtask
+
+  // Model case 3: back-to-back updates of a new line
+  task automatic case_back_to_back_line();
+    int line;
+    int first_edge;
+    line = next_fresh_line();
+    update(line, 0, random.next(), 8'hFF);
+    first_edge = edge_number;
+    for (int word = 1; word < 8; word++)
+      update(line, word, random.next(), 8'hFF);
+    if (edge_number != first_edge + 7)
+      error($sformatf("back-to-back case: eight updates took %0d edges", edge_number - first_edge + 1));
+    drain();
+    if (reference.fetch_count(line, first_edge - 1) != 0 || write_count(line) != 1)
+      error($sformatf("back-to-back case: line %06h fetched %0d times and written %0d times, expected 0 and 1",
+                      line, reference.fetch_count(line, first_edge - 1), write_count(line)));
+  endtask
+
+  // Model cases 6 and 7: close under updates and lookups on every edge
+  // The line is either fetched and filled or full. No update of the traffic sets byte 7, so that the new entry
+  // of the line stays partial and only one close waits.
+  task automatic case_close_under_traffic(input bit fetched);
+    int line;
+    int ready_edge;
+    int fetch_edge;
+    int first_edge;
+    int close_edge;
+    int misses;
+    int limit;
+    string name;
+    name = fetched ? "close of a filled line" : "close of a full line";
+    dram.latency_low = 8;
+    dram.latency_high = 8;
+    dram.write_hold_until = NEVER;
+    line = next_fresh_line();
+    if (fetched) begin
+      update(line, 0, random.next(), 8'h0F);
+      configure(0, 0);
+      wait_fetch(line, edge_number, 60, fetch_edge);
+      configure(0, 48);
+    end
+    else begin
+      full_line(line);
+      ready_edge = edge_number;
+    end
+
+    // Traffic
+    misses = 0;
+    first_edge = edge_number + 1;
+    n_update_valid = 1;
+    n_update_config = 0;
+    n_update_line = 24'(line);
+    n_lookup_valid = 1;
+    n_lookup_line = 24'(line);
+    for (int index = 0; index < 60; index++) begin
+      n_update_word = 3'(random.below(8));
+      n_update_data = random.next();
+      n_update_mask = random.mask() & 8'h7F | 8'h01;
+      n_lookup_word = 3'(random.below(8));
+      next_cycle();
+      if (!update_taken)
+        misses++;
+    end
+    n_update_valid = 0;
+    n_lookup_valid = 0;
+    wait_cycles(6);
+    if (misses > 0)
+      error($sformatf("%s: %0d updates not accepted at their edge", name, misses));
+    if (fetched) begin
+      if (!dram.fill_edge_of.exists(line))
+        error($sformatf("%s: no fill", name));
+      ready_edge = dram.fill_edge_of.exists(line) ? dram.fill_edge_of[line] : first_edge;
+    end
+
+    // Only the one line waits to close, so n_lookup_ready is low at exactly one edge, which is the close.
+    if (holds_between(first_edge, first_edge + 59) != 1)
+      error($sformatf("%s: n_lookup_ready low at %0d edges, expected one", name, holds_between(first_edge, first_edge + 59)));
+    else begin
+      foreach (lookup_hold_edges[index])
+        if (lookup_hold_edges[index] >= first_edge && lookup_hold_edges[index] < first_edge + 60)
+          close_edge = lookup_hold_edges[index];
+      if (close_edge - ready_edge > 20)
+        error($sformatf("%s: close at edge %0d, %0d edges after the line was ready", name, close_edge, close_edge - ready_edge));
+      check_complete(name, line, close_edge + 1, first_edge + 59);
+
+      dram.write_hold_until = edge_number;
+      limit = edge_number + 60;
+      while (write_count(line) == 0 && edge_number < limit)
+        next_cycle();
+      if (write_count(line) == 0)
+        error($sformatf("%s: line not written", name));
+      else if (reference.generations[line][0].last != updates_until(line, close_edge - 2))
+        error($sformatf("%s: the line written holds %0d updates, expected the %0d accepted up to edge %0d", name,
+                        reference.generations[line][0].last, updates_until(line, close_edge - 2), close_edge - 2));
+    end
+    dram.write_hold_until = 0;
+    dram.latency_low = 2;
+    dram.latency_high = 10;
+    drain();
+    if (write_count(line) != 2)
+      error($sformatf("%s: line written %0d times, expected twice", name, write_count(line)));
+    if (dram.read(line) != reference.expected_line(line))
+      error($sformatf("%s: DRAM does not hold every update of the line", name));
+  endtask
+
+  // Model case 11: two copies of one line in the write buffer
+  task automatic case_two_copies();
+    int line;
+    int first_edge;
+    int limit;
+    dram.write_hold_until = NEVER;
+    line = next_fresh_line();
+    full_line(line);
+    limit = edge_number + 100;
+    while (!(s_write_valid && s_write_line == 24'(line)) && edge_number < limit)
+      next_cycle();
+    full_line(line);
+    first_edge = edge_number + 1;
+    n_lookup_valid = 1;
+    n_lookup_line = 24'(line);
+    for (int index = 0; index < 40; index++) begin
+      n_lookup_word = 3'(random.below(8));
+      next_cycle();
+    end
+    n_lookup_valid = 0;
+    wait_cycles(6);
+    check_complete("two-copies case", line, first_edge, edge_number);
+    dram.write_hold_until = 0;
+    drain();
+    if (write_count(line) != 2)
+      error($sformatf("two-copies case: line %06h written %0d times, expected twice", line, write_count(line)));
+    else if (reference.generations[line][0].last != 8 || reference.generations[line][1].last != 16)
+      error($sformatf("two-copies case: the writes hold %0d and %0d updates, expected 8 and 16",
+                      reference.generations[line][0].last, reference.generations[line][1].last));
+  endtask
+
+  // Model case 2: stale fill during the fetch holdoff
+  // Both lines are the first to enter an empty buffer, so that the new line takes the entry that the stale
+  // fill names, and the watermark chooses it while the holdoff keeps its fetch back.
+  task automatic case_stale_fill_holdoff();
+    int old_line;
+    int new_line;
+    int fetch_edge;
+    int old_id;
+    int update_edge;
+    int stale_before;
+    wait_after_reset(NO_FETCH_AFTER_RESET + 8);
+    wait_quiet(400);
+    void'(compare_dram());
+    configure(0, 0);
+    old_line = next_fresh_line();
+    dram.fill_hold_until = NEVER;
+    update(old_line, 5, random.next(), 8'h22);
+    wait_fetch(old_line, edge_number, 60, fetch_edge);
+    old_id = fetch_id_of(old_line);
+    stale_before = dram.stale_fills;
+    wait_cycles(4);
+    core_reset(8);
+
+    wait_after_reset(4);
+    configure(0, 0);
+    new_line = next_fresh_line();
+    update(new_line, 1, random.next(), 8'h81);
+    update_edge = edge_number;
+    dram.fill_hold_until = edge_number + 40;
+    wait_after_reset(NO_FETCH_AFTER_RESET + 40);
+    if (!(dram.stale_fills == stale_before + 1 && dram.fill_edge_of.exists(old_line)
+          && dram.fill_edge_of[old_line] > update_edge + 30 && dram.fill_edge_of[old_line] <= core_j + NO_FETCH_AFTER_RESET))
+      error("holdoff case: the stale fill was not taken while the new line waited for its fetch");
+    drain();
+    if (fetch_id_of(new_line) != old_id || reference.fetch_count(new_line, 0) != 1)
+      error($sformatf("holdoff case: the new line was fetched %0d times, with id %0d, and the stale fill has id %0d",
+                      reference.fetch_count(new_line, 0), fetch_id_of(new_line), old_id));
+    dram.fill_hold_until = 0;
+    configure(0, 48);
+  endtask
+
+  task automatic model_cases();
+    configure(0, 48);
+    configure(1, 0);
+    dram.latency_low = 2;
+    dram.latency_high = 10;
+    case_stale_fill_holdoff();
+    configure(1, 0);
+    case_waiting_write(0);
+    case_waiting_write(1);
+    case_back_to_back_line();
+    case_close_under_traffic(1);
+    case_close_under_traffic(0);
+    case_two_copies();
+  endtask
+
   task automatic test_review();
     start();
     dram.latency_low = 2;
@@ -1585,6 +1885,7 @@ module island_cwb_tb;
       case_write_buffer_merge(round[0]);
     case_half_phase_enable();
     case_close_after_lookup();
+    model_cases();
     finish_run();
   endtask
 
