@@ -36,12 +36,14 @@ is needed.
 | insertion delay, skew, clk_half to clk_core at crossings | 350/420 ps, 80 ps, 80 ps | not yet measured | |
 | hold-buffer area | at most 8% of cell area | not yet measured | |
 | static IR drop | at most 3% per rail | not yet measured | |
-| line and branch coverage | 90% | 100% and 100% | `signoff --only coverage`, 60bee47 |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `signoff --only mutants`, d7e0485 |
+| line and branch coverage | 90% | 100% and 100% | `signoff --only coverage`, f7d8038 |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `signoff --only mutants`, f7d8038 |
 
 The bench, coverage and mutant figures come from `signoff run
 signoff/island_cwb.toml --only lock,design,bench,coverage,mutants,goals`.
-Commit d7e0485 changed only the testbench and the documents after 60bee47.
+The commits after 60bee47 up to f7d8038 changed only the testbench, the
+documents and the landing checks, so the flow figures of 60bee47 stand for
+them too.
 
 ## Test command
 
@@ -50,11 +52,12 @@ make ci
 ```
 
 `.ci/run` calls it. It runs the sign-off command on the lock, design.json,
-the bench, coverage, mutants and the locked goals; the flow through
+the bench, coverage, mutants and the locked goals; a four-state Icarus run
+in which no control output may be unknown after the resets; the flow through
 placement, whose own checks stop on an unconstrained endpoint, an SDC name
 that matches nothing, an illegal macro or an unconnected supply; the early
 sign-off on the placed database; and the floorplan check with its two bad
-inputs. It takes about 23 minutes on 8 cores.
+inputs. It took 17.5 minutes at commit f7d8038 on 6 cores.
 
 ## Tools
 
@@ -64,7 +67,8 @@ The project needs these installed tools, used where they lie:
   builds
 - OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang built in), at
   `$FLOW_HOME`, and the ASAP7 kit in it
-- Verilator, for the bench that `signoff` builds
+- Verilator, for the bench that `signoff` builds, and Icarus Verilog for the
+  four-state run
 - KLayout's Python module (`$PYTHON_EXE`), for the layout picture
 - rumur, for `make model` only (Debian package `rumur`)
 
