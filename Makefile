@@ -20,15 +20,37 @@ ORFS = cd $(FLOW_WORK) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile 
 	DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/island_cwb
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/island_cwb/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/island_cwb/$(FLOW_VARIANT)
 
-.PHONY: synth units floorplan place cts route final views model signoff ci picture clean-flow
+.PHONY: synth units floorplan place cts grt route final corners views model signoff ci picture clean-flow
 
 # Flow stages
-synth floorplan place cts route: | $(FLOW_WORK)
+synth floorplan place: | $(FLOW_WORK)
+	$(ORFS) $@
+
+# Timing repair after the tree runs one corner a session, fast for hold and then
+# slow for setup and hold, once for each new tree.
+cts: | $(FLOW_WORK)
+	$(ORFS) cts
+	if [ ! $(FLOW_LOGS)/4_3_repair_slow.log -nt $(FLOW_RESULTS)/4_1_cts.odb ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl REPAIR_STAGE=4_cts REPAIR_CORNER=fast RUN_LOG_NAME_STEM=4_2_repair_fast && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl REPAIR_STAGE=4_cts REPAIR_CORNER=slow RUN_LOG_NAME_STEM=4_3_repair_slow; \
+	fi
+
+# Global routing alone, to judge overflow and timing before detailed routing
+grt route: | $(FLOW_WORK)
 	$(ORFS) $@
 
 final: | $(FLOW_WORK)
 	$(ORFS) finish
+
+# Timing and clock figures of a stage, one corner a session
+REPORT_STAGE ?= 6_final
+corners: | $(FLOW_WORK)
+	for corner in slow typical fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/corner_report.tcl REPORT_STAGE=$(REPORT_STAGE) REPORT_CORNER=$$corner RUN_LOG_NAME_STEM=$(REPORT_STAGE)_report_$$corner || exit 1; \
+	done
 
 # Cells by unit, from a hierarchical synthesis of its own
 units: | $(FLOW_WORK)
@@ -61,3 +83,7 @@ picture:
 	mkdir -p build/picture
 	PICTURE_ODB=$(FLOW_WORK)/results/asap7/island_cwb/$(FLOW_VARIANT)/$(STAGE).odb PICTURE_BOXES=build/picture/$(STAGE).boxes openroad -no_init -no_splash -exit flow/picture.tcl
 	$(PYTHON_EXE) flow/picture.py build/picture/$(STAGE).boxes build/picture/$(STAGE).gds runs/$(STAGE).png
+
+# Four-state Icarus run: no control output unknown after the resets
+four-state:
+	tests/four_state/run.sh

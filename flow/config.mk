@@ -73,3 +73,16 @@ export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 
 # Clock tree and repair
 export HOLD_SLACK_MARGIN = 10
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_DIR)/sram_clocks_detach.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
+# SDC_FILE is unset after synthesis, and the tree step reads the SDC again.
+export PROJECT_SDC_FILE = $(SDC_FILE)
+
+# Routing and final reports
+# Repair after global routing would again see both corners in one session, with
+# the clk_half hold misses that hold_repair.tcl avoids, so it is left out.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_report.tcl
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_parasitics.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_figures.tcl

@@ -1,0 +1,4 @@
+# Global-route figures
+
+source [file join [file dirname [info script]] stage_report.tcl]
+report_stage 5_1_grt

@@ -1,0 +1,78 @@
+# Stage figures for the run records
+
+source [file join [file dirname [info script]] clock_measure.tcl]
+
+proc report_stage {stage} {
+  set block [ord::get_db_block]
+  set file [open [file join $::env(REPORTS_DIR) ${stage}_figures.rpt] w]
+
+  # Slack by corner
+  foreach name [sta::get_scenes] {
+    set corner [sta::find_scene $name]
+    set line [format "%-6s setup %8.1f ps  tns %10.1f ps  hold %8.1f ps  hold tns %10.1f ps" $name \
+      [sta::time_sta_ui [sta::worst_slack_scene $corner max]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner max]] \
+      [sta::time_sta_ui [sta::worst_slack_scene $corner min]] \
+      [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $corner min]]]
+    puts $file $line
+    utl::info FLW 1020 "$stage $line"
+  }
+
+  # Cells
+  # Fill, tap and decap cells do not count. Hold buffers are the repair's hold* instances.
+  set cells 0
+  set cell_area 0.0
+  set slvt 0
+  set hold_cells 0
+  set hold_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP} || [string match *DECAP* [$master getName]] || [string match FILLER* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+    if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+      incr hold_cells
+      set hold_area [expr {$hold_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set master [$inst getMaster]
+      set macro_area [expr {$macro_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+  }
+  set line [format "cells %d  cell area %.1f um2  utilization %.1f%%  hold buffers %d (%.1f um2, %.2f%% of cell area)  SLVT %d (%.1f%% of cells)" \
+    $cells $cell_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $hold_cells $hold_area \
+    [expr {100.0 * $hold_area / $cell_area}] $slvt [expr {100.0 * $slvt / $cells}]]
+  puts $file $line
+  utl::info FLW 1021 "$stage $line"
+
+  # Clocks at the first corner
+  # With both corners loaded, the fast corner's clk_half figures are not reliable,
+  # so only the first one is reported.
+  set corner [lindex [sta::get_scenes] 0]
+  set domains [domain_latencies $corner]
+  foreach clock {clk_core clk_half clk_nbr} {
+    if {[dict exists $domains $clock]} {
+      lassign [dict get $domains $clock] count mean low high skew
+      set line [format "%s %-8s sinks %5d  insertion mean %.1f max %.1f ps  skew %.1f ps" $corner $clock $count $mean $high $skew]
+      puts $file $line
+      utl::info FLW 1022 "$stage $line"
+    }
+  }
+  set crossing [crossing_difference $corner]
+  set line [format "%s crossing clk_half - clk_core %.1f ps (%d and %d registers)" $corner [dict get $crossing difference] \
+    [dict get $crossing clk_half_count] [dict get $crossing clk_core_count]]
+  puts $file $line
+  utl::info FLW 1023 "$stage $line"
+  close $file
+}
