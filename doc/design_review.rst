@@ -110,8 +110,9 @@ their record under ``runs/``.
      - The gate sits at the root beside the ``clk_core`` mux, ``clk_half``
        has a sibling tree, and a clock script adds root delay to the earlier
        tree to match the two at the crossing registers.
-     - the crossing-skew script at all three corners on the first clock
-       tree run, and sign-off hold at FF (not yet run)
+     - the crossing-skew script at all three corners in
+       ``runs/first_full_pass.rst`` (+21.9 ps at SS, +6.8 ps at FF); sign-off
+       hold at FF not yet run
    * - 10
      - An update to a closing line waited until the line's South write was
        accepted, which held up updates to every other line for six cycles or

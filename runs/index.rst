@@ -35,3 +35,12 @@ in ps. Area is standard-cell area without taps, fill and the SRAMs.
      - 0 (side run)
      - not run
      - 6,505
+   * - `first full pass <first_full_pass.rst>`_
+     - 8955dcb
+     - GDS
+     - +33.8
+     - 0
+     - -9.5 (FF)
+     - 0
+     - 0 (router)
+     - 7,348

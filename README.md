@@ -9,33 +9,38 @@ buffered check bytes four cycles after each request, and it carries the
 neighbouring controller's DFI buses across the block. The design is one flat
 level, `island_cwb`, with 64 entries.
 
-![Trial placement](runs/trial_placement.png)
+![First full pass](runs/first_full_pass.png)
 
-Trial placement at commit 60bee47: SRAM row (red), North logic (blue), South
+First full pass at commit 8955dcb: SRAM row (red), North logic (blue), South
 registers (green) and pass-through columns (orange).
 
 ## Status
 
-Not signed off. The design is synthesized and placed on its floorplan, and
-setup at the slow corner is met with ideal clocks. Clock trees, hold repair,
-routing and a full `signoff` run are still to come. Because the block is one
+Not signed off. The design is placed on its floorplan, and a first full pass
+has taken it through clock trees, hold repair and detailed routing to GDS
+with no router violation (runs/first_full_pass.rst). Hold misses by 9.5 ps at
+FF and clk_core's insertion delay by 81 ps at SS there, and the full
+`signoff` run, the scan shift simulation and a post-route ECO have not been
+made. Because the block is one
 flat level, its own timing is the flat timing, and no separate flat analysis
 is needed.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | clk_core setup at SS, placed, ideal clocks | no worse than -47 ps at the trial | +132 ps (clk_half +167, clk_nbr +583) | trial placement, 60bee47 |
-| setup and hold at SS, TT, FF in both modes | 0 or better | not yet measured (no clock tree); hold -8.3 ps at FF before repair | trial placement, 60bee47 |
+| setup and hold at SS, TT, FF (flow, func) | 0 or better | setup +33.8 / +179.2 / +257.5 ps; hold -0.9 / +1.8 / -9.5 ps; shift not yet timed | first full pass, 8955dcb |
 | updates per 1,000 clk_core cycles | at least 999 | 1000 | bench `workload`, 60bee47 |
 | check-line reads by a sequential stream | 0 | 0 | bench `workload`, 60bee47 |
 | lookup latency | at most 5 cycles | 4 | every bench run, 60bee47 |
-| size | about 48,000 instances | 41,977 synthesized, 43,154 placed; 45,600 to 47,100 projected routed | trial synthesis and placement, 60bee47 |
-| utilization | 52% | 47.2% placed (final not yet measured) | trial placement, 60bee47 |
+| size | about 48,000 instances | 49,182 routed (41,977 synthesized) | first full pass, 8955dcb |
+| utilization | 52% | 51.3% routed | first full pass, 8955dcb |
 | outline | 1.3:1 | 159.73 x 122.85 um, 1.30:1 | trial placement, 60bee47 |
-| SLVT share | at most 32% of cells | 20% at synthesis | trial synthesis, 60bee47 |
-| insertion delay, skew, clk_half to clk_core at crossings | 350/420 ps, 80 ps, 80 ps | not yet measured | |
-| hold-buffer area | at most 8% of cell area | not yet measured | |
-| static IR drop | at most 3% per rail | not yet measured | |
+| SLVT share | at most 32% of cells | 12.4% | first full pass, 8955dcb |
+| insertion delay at SS | 350 ps (clk_core, clk_nbr), 420 ps (clk_half) | 431, 252, 423 ps: missed | first full pass, 8955dcb |
+| skew at SS | 80 ps | 66.4, 36.5, 37.1 ps | first full pass, 8955dcb |
+| clk_half to clk_core at crossings | 80 ps | +21.9 / +11.9 / +6.8 ps at SS / TT / FF | first full pass, 8955dcb |
+| hold-buffer area | at most 8% of cell area | 6.94% | first full pass, 8955dcb |
+| static IR drop | at most 3% per rail | 1.5% (flow's own analysis, not sign-off) | first full pass, 8955dcb |
 | line and branch coverage | 90% | 100% and 100% | `signoff --only coverage`, f7d8038 |
 | mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `signoff --only mutants`, f7d8038 |
 
