@@ -86,6 +86,8 @@ Units
 
 Every kit-specific cell sits in a wrapper: ``cwb_sram`` (the macro),
 ``cwb_clock_gate`` (ICG), ``cwb_clock_mux`` and ``cwb_sync``.
+``cwb_clock_gate_bank`` puts one ``cwb_clock_gate`` on each 64-bit word of a
+line register, all with the same enable.
 
 Update path
 -----------
@@ -589,8 +591,14 @@ pins. Clock gates sit on wide registers with a shared enable (write-buffer and
 fill slots, South and crossing registers, pipeline data registers, tag
 entries). The tree builder balances gated branches only coarsely, so skew is
 measured on the first tree, and gates are grouped where it exceeds the target.
-The macro clock pins are connected to the register tree after it is built,
-with a small early offset allowed to ease the 50 ps hold of the macro inputs.
+The six line registers of 512 bits or more (the fill buffer, both slot data
+registers, the South write, fill and fill skid registers) have one gate for
+each 64-bit word. On the first full pass each of them had a single gate,
+which needed four buffer levels below it and set the insertion delay at
+431 ps at SS. The flow builds the muxes and gates in SLVT. Each SRAM gets its
+own clock buffer after the tree is built, fed from the net above the nearest
+leaf buffer, so it is clocked at the depth of the registers, and its 50 fF of
+clock pins stay off the leaf nets.
 The ``clk_nbr`` tree is a balanced trunk from the middle of the North edge to
 the two edge columns. Clock wires are estimated at M5 resistance.
 

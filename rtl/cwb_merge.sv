@@ -57,7 +57,7 @@ module cwb_merge #(
   logic fill_checked;
   logic fill_closing;
   logic fill_take;
-  logic fill_clock;
+  logic [7:0] fill_clocks;
   logic [ID_BITS-1:0] fill_index;
   logic [511:0] fill_line;
   logic [SIZE-1:0] fetching_index;
@@ -66,16 +66,21 @@ module cwb_merge #(
   assign fill_ready = ~fill_held & ~reset;
   assign fill_take = fill_valid & fill_ready;
 
-  cwb_clock_gate fill_gate (
-    .clock       (clock),
-    .enable      (fill_take),
-    .test_enable (test_enable),
-    .gated_clock (fill_clock)
+  cwb_clock_gate_bank fill_gates (
+    .clock        (clock),
+    .enable       (fill_take),
+    .test_enable  (test_enable),
+    .gated_clocks (fill_clocks)
   );
 
-  always_ff @(posedge fill_clock) begin
+  always_ff @(posedge fill_clocks[0]) begin
     fill_index <= fill_id;
-    fill_line <= fill_data;
+  end
+
+  for (genvar w = 0; w < 8; w++) begin : fill_word
+    always_ff @(posedge fill_clocks[w]) begin
+      fill_line[64*w +: 64] <= fill_data[64*w +: 64];
+    end
   end
 
   // A fill for the fetch still waiting to be sent can only be left from before a core reset.
@@ -164,7 +169,7 @@ module cwb_merge #(
   // Slot registers
   for (genvar s = 0; s < 2; s++) begin : slot
     logic line_clock;
-    logic data_clock;
+    logic [7:0] data_clocks;
     logic [23:0] line;
     logic [511:0] data;
 
@@ -175,19 +180,21 @@ module cwb_merge #(
       .gated_clock (line_clock)
     );
 
-    cwb_clock_gate data_gate (
-      .clock       (clock),
-      .enable      (merge_valid & (load_slot == 1'(s))),
-      .test_enable (test_enable),
-      .gated_clock (data_clock)
+    cwb_clock_gate_bank data_gates (
+      .clock        (clock),
+      .enable       (merge_valid & (load_slot == 1'(s))),
+      .test_enable  (test_enable),
+      .gated_clocks (data_clocks)
     );
 
     always_ff @(posedge line_clock) begin
       line <= reserve_line;
     end
 
-    always_ff @(posedge data_clock) begin
-      data <= merged;
+    for (genvar w = 0; w < 8; w++) begin : data_word
+      always_ff @(posedge data_clocks[w]) begin
+        data[64*w +: 64] <= merged[64*w +: 64];
+      end
     end
 
     assign slot_line[s] = line;

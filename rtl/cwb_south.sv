@@ -56,13 +56,13 @@ module cwb_south #(
   assign fill_given = fill_valid & fill_ready;
 
   // Write port
-  logic write_clock;
+  logic [7:0] write_clocks;
 
-  cwb_clock_gate write_gate (
-    .clock       (half_clock),
-    .enable      (write_take),
-    .test_enable (test_enable),
-    .gated_clock (write_clock)
+  cwb_clock_gate_bank write_gates (
+    .clock        (half_clock),
+    .enable       (write_take),
+    .test_enable  (test_enable),
+    .gated_clocks (write_clocks)
   );
 
   always_ff @(posedge half_clock) begin
@@ -73,9 +73,14 @@ module cwb_south #(
     end
   end
 
-  always_ff @(posedge write_clock) begin
+  always_ff @(posedge write_clocks[0]) begin
     s_write_line <= write_line;
-    s_write_data <= write_data;
+  end
+
+  for (genvar w = 0; w < 8; w++) begin : write_word
+    always_ff @(posedge write_clocks[w]) begin
+      s_write_data[64*w +: 64] <= write_data[64*w +: 64];
+    end
   end
 
   // Fetch ordering against taken writes
@@ -151,34 +156,42 @@ module cwb_south #(
     end
   end
 
-  logic fill_hold_clock;
-  logic fill_skid_clock;
+  logic [7:0] fill_hold_clocks;
+  logic [7:0] fill_skid_clocks;
   logic fill_skid_load;
 
   assign fill_skid_load = fill_hold_free | ~fill_skid_valid;
 
-  cwb_clock_gate fill_hold_gate (
-    .clock       (half_clock),
-    .enable      (fill_hold_free),
-    .test_enable (test_enable),
-    .gated_clock (fill_hold_clock)
+  cwb_clock_gate_bank fill_hold_gates (
+    .clock        (half_clock),
+    .enable       (fill_hold_free),
+    .test_enable  (test_enable),
+    .gated_clocks (fill_hold_clocks)
   );
 
-  cwb_clock_gate fill_skid_gate (
-    .clock       (half_clock),
-    .enable      (fill_skid_load),
-    .test_enable (test_enable),
-    .gated_clock (fill_skid_clock)
+  cwb_clock_gate_bank fill_skid_gates (
+    .clock        (half_clock),
+    .enable       (fill_skid_load),
+    .test_enable  (test_enable),
+    .gated_clocks (fill_skid_clocks)
   );
 
-  always_ff @(posedge fill_hold_clock) begin
+  always_ff @(posedge fill_hold_clocks[0]) begin
     fill_id <= fill_skid_valid ? fill_skid_id : s_fill_id;
-    fill_data <= fill_skid_valid ? fill_skid_data : s_fill_data;
   end
 
-  always_ff @(posedge fill_skid_clock) begin
+  always_ff @(posedge fill_skid_clocks[0]) begin
     fill_skid_id <= s_fill_id;
-    fill_skid_data <= s_fill_data;
+  end
+
+  for (genvar w = 0; w < 8; w++) begin : fill_word
+    always_ff @(posedge fill_hold_clocks[w]) begin
+      fill_data[64*w +: 64] <= fill_skid_valid ? fill_skid_data[64*w +: 64] : s_fill_data[64*w +: 64];
+    end
+
+    always_ff @(posedge fill_skid_clocks[w]) begin
+      fill_skid_data[64*w +: 64] <= s_fill_data[64*w +: 64];
+    end
   end
 
   // Core-side handshake registers
