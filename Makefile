@@ -23,24 +23,43 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/island_cwb
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/island_cwb/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/island_cwb/$(FLOW_VARIANT)
 
-.PHONY: synth units floorplan place cts grt route final corners views model signoff ci picture clean-flow
+.PHONY: synth units floorplan place cts grt route eco final corners views model signoff ci picture clean-flow
 
 # Flow stages
 synth floorplan place: | $(FLOW_WORK)
 	$(ORFS) $@
 
-# Timing repair after the tree runs one corner a session, fast for hold and then
-# slow for setup and hold, once for each new tree.
+# Timing repair after the tree runs one corner a session, fast for hold in the
+# flow's SDC and in shift, then slow for setup and hold, once for each new tree.
 cts: | $(FLOW_WORK)
 	$(ORFS) cts
 	if [ ! $(FLOW_LOGS)/4_3_repair_slow.log -nt $(FLOW_RESULTS)/4_1_cts.odb ]; then \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl REPAIR_STAGE=4_cts REPAIR_CORNER=fast RUN_LOG_NAME_STEM=4_2_repair_fast && \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl REPAIR_STAGE=4_cts REPAIR_CORNER=fast REPAIR_MODE=shift RUN_LOG_NAME_STEM=4_2_repair_fast_shift && \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl REPAIR_STAGE=4_cts REPAIR_CORNER=slow RUN_LOG_NAME_STEM=4_3_repair_slow; \
 	fi
 
 # Global routing alone, to judge overflow and timing before detailed routing
-grt route: | $(FLOW_WORK)
-	$(ORFS) $@
+grt: | $(FLOW_WORK)
+	$(ORFS) grt
+
+route: grt
+	$(ORFS) route
+
+# Threshold-voltage ECO on the filled database, once for each new route: setup
+# slack at SS is recorded, hold is mended at FF in both modes and at SS in shift,
+# and then setup and hold at SS. Its cells keep their place and wires, so the final report
+# and the GDS follow from its result.
+ECO = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_STAGE=6_1_fill
+eco: | $(FLOW_WORK)
+	$(ORFS) $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc
+	if [ ! $(FLOW_LOGS)/6_1_eco_5_setup.log -nt $(FLOW_RESULTS)/5_route.odb ]; then \
+	  $(ECO) ECO_CORNER=slow ECO_MODE=func ECO_ACTION=record RUN_LOG_NAME_STEM=6_1_eco_1_record && \
+	  $(ECO) ECO_CORNER=fast ECO_MODE=func ECO_ACTION=hold RUN_LOG_NAME_STEM=6_1_eco_2_hold && \
+	  $(ECO) ECO_CORNER=fast ECO_MODE=shift ECO_ACTION=hold RUN_LOG_NAME_STEM=6_1_eco_3_hold && \
+	  $(ECO) ECO_CORNER=slow ECO_MODE=shift ECO_ACTION=hold RUN_LOG_NAME_STEM=6_1_eco_4_hold && \
+	  $(ECO) ECO_CORNER=slow ECO_MODE=func ECO_ACTION=setup RUN_LOG_NAME_STEM=6_1_eco_5_setup; \
+	fi
 
 final: | $(FLOW_WORK)
 	$(ORFS) finish
@@ -58,14 +77,34 @@ units: | $(FLOW_WORK)
 	tclsh flow/unit_cells.tcl $(FLOW_REPORTS)/units/synth_stat.txt
 
 # Hand-off and sign-off
-views: final
-	$(ORFS) generate_abstract
+views: | $(FLOW_WORK)
+	@for stem in odb spef gds v; do \
+	  test -f $(FLOW_RESULTS)/6_final.$$stem || { echo "views: $(FLOW_RESULTS)/6_final.$$stem is missing, run make final first"; exit 1; }; \
+	done
+	rm -rf build/handoff
+	mkdir -p build/handoff
+	for mode in func shift; do \
+	  for corner in slow typical fast; do \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW_DIR=$(CURDIR)/build/handoff VIEW_MODE=$$mode VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=views_$${mode}_$$corner || exit 1; \
+	  done; \
+	done
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_abstract.tcl VIEW_DIR=$(CURDIR)/build/handoff RUN_LOG_NAME_STEM=views_abstract
+	cp $(FLOW_RESULTS)/6_final.gds build/handoff/island_cwb.gds
+	cp $(FLOW_RESULTS)/6_final.v build/handoff/island_cwb.v
+	for corner in slow typical fast; do cp $(FLOW_RESULTS)/6_final.spef build/handoff/island_cwb_$$corner.spef; done
+	status=0; \
+	for mode in func shift; do \
+	  VIEW_DIR=build/handoff VIEW_MODE=$$mode sta -no_splash -exit flow/views_check.tcl > build/handoff/check_$$mode.log 2>&1 || status=1; \
+	  cat build/handoff/check_$$mode.log; \
+	done; \
+	tclsh flow/views_manifest.tcl build/handoff $(FLOW_RESULTS) $(FLOW_VARIANT) && exit $$status
 
 model:
 	$(MAKE) -C model
 
-signoff: final
-	signoff run signoff/island_cwb.toml
+# Everything from a clean checkout to GDS, the sign-off command and our own checks
+signoff:
+	NUM_CORES=$(NUM_CORES) FLOW_VARIANT=$(FLOW_VARIANT) tests/run_signoff.sh
 
 $(FLOW_WORK):
 	mkdir -p $@

@@ -83,12 +83,32 @@ if {[dict size $leaf_nets] == 0} {
   utl::error FLW 1012 "No ungated clk_core leaf net was found."
 }
 
-# SRAM clock pins on the nearest leaf
+# SRAM clock buffers
+# Each SRAM's two clock pins take 25 fF each. Hung straight on a leaf net, they
+# slowed that leaf's edge to 80 ps at the far registers. Each SRAM gets a buffer of
+# its own beside its pins, fed from the net that feeds the nearest leaf buffer, so
+# it is clocked at the depth of the registers.
+set sram_buffer [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+set srams [dict create]
 foreach entry $::sram_clock_pins {
   lassign $entry inst_name pin_name
+  dict lappend srams $inst_name $pin_name
+}
+set count 0
+dict for {inst_name pin_names} $srams {
   set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin_name]
-  lassign [$iterm getAvgXY] found x y
+  set iterms {}
+  set x 0
+  set y 0
+  foreach pin_name $pin_names {
+    set iterm [$inst findITerm $pin_name]
+    lappend iterms $iterm
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set x [expr {$x / [llength $iterms]}]
+  set y [expr {$y / [llength $iterms]}]
   set best {}
   set best_distance {}
   dict for {name location} $leaf_nets {
@@ -98,9 +118,34 @@ foreach entry $::sram_clock_pins {
       set best_distance $distance
     }
   }
-  $iterm connect [$block findNet $best]
-  utl::info FLW 1013 "$inst_name/$pin_name on $best, [format %.1f [ord::dbu_to_microns $best_distance]] um from its driver."
+  set feed [input_net [[net_driver [$block findNet $best]] getInst]]
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$count]
+  set output [odb::dbNet_create $block clknet_sram_$count]
+  $output setSigType CLOCK
+  foreach iterm [$buffer getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $feed
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  foreach iterm $iterms {
+    $iterm connect $output
+  }
+  # Beside the pins, outside the SRAM and its halo
+  set box [$inst getBBox]
+  set halo [ord::microns_to_dbu 1.5]
+  if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
+    set place_x [expr {[$box xMin] - $halo - [$sram_buffer getWidth]}]
+  } else {
+    set place_x [expr {[$box xMax] + $halo}]
+  }
+  $buffer setLocation $place_x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 1013 "$inst_name clocked by clkbuf_sram_$count, fed from [$feed getName] beside $best."
+  incr count
 }
+global_connect
 
 # Constraints with the built tree
 # The port budgets now count from the mean arrival at the port registers.

@@ -73,16 +73,37 @@ export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 
 # Clock tree and repair
 export HOLD_SLACK_MARGIN = 10
+# The first full pass left 17 to 25 pins up to 2.7 ps over Liberty's 320 ps slew
+# limit at sign-off: repair now aims 10% inside the slew and capacitance limits.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(FLOW_DIR)/sram_clocks_detach.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
+# The first full pass built the whole tree of BUFx24 in LVT, the first Vt named. In
+# SLVT each of its five to nine levels is faster; the 700 or so tree buffers are
+# about 1.5% of the cells, against the 32% SLVT limit.
+export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL
+# The tree builder's own clustering chose 50 um clusters of 20 sinks, and the leaf
+# wires then gave 13 register clock pins more than sign-off's 60 ps of slew at the
+# typical corner (up to 72 ps at global route).
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 25
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 # SDC_FILE is unset after synthesis, and the tree step reads the SDC again.
 export PROJECT_SDC_FILE = $(SDC_FILE)
 
 # Routing and final reports
-# Repair after global routing would again see both corners in one session, with
-# the clk_half hold misses that hold_repair.tcl avoids, so it is left out.
+# The stock repair after global routing would again see both corners in one
+# session, with the clk_half hold misses that hold_repair.tcl avoids, so it is left
+# out. What remains after routing goes to the threshold-voltage ECO (eco.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_report.tcl
+# Threshold-voltage ECO after routing (eco.tcl), on extracted parasitics and so
+# with a smaller hold margin than the repairs before it
+export ECO_HOLD_MARGIN = 5
+# A cell is slowed for hold only where setup at SS has this much room
+export ECO_SETUP_ROOM = 60
+
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_parasitics.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_figures.tcl

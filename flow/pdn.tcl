@@ -53,10 +53,19 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# The stack from M5 to M8 has M6 and M7 pads as tall as the M8 strap is wide, and
+# the rule deck allows an M6 shape at most 0.64 um across (M6.W.2), so the stack's
+# via arrays are held to four rows.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM rails to M5
+# SRAM rails to M5 and M8
+# An SRAM's supply rails are M4 across its 8.36 um width, which the core's M5 pairs
+# at 5.4 um cross once or twice. With those alone, the SRAMs had the worst static
+# drop of the block at sign-off (3.15% against 3%), so each SRAM gets its own M5
+# pairs at 1.62 um, joined to its rails and to the M8 straps above.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $::env(SRAM_MACRO) \
   -halo {1.08 1.08 1.08 1.08} -grid_over_boundary
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.62 -offset 0.5
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch 0.078 -max_rows 4

@@ -69,6 +69,25 @@ proc report_stage {stage} {
       utl::info FLW 1022 "$stage $line"
     }
   }
+  # Clock pin slew
+  # Sign-off holds every register clock pin to 60 ps at the typical corner.
+  set worst_slew 0.0
+  set worst_pin ""
+  set over 0
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [sta::get_full_name $pin]
+    }
+    if {$slew > 60.0} {
+      incr over
+    }
+  }
+  set line [format "%s clock pin slew max %.1f ps at %s, %d pins over 60 ps" $corner $worst_slew $worst_pin $over]
+  puts $file $line
+  utl::info FLW 1024 "$stage $line"
+
   set crossing [crossing_difference $corner]
   set line [format "%s crossing clk_half - clk_core %.1f ps (%d and %d registers)" $corner [dict get $crossing difference] \
     [dict get $crossing clk_half_count] [dict get $crossing clk_core_count]]

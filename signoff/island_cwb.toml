@@ -5,10 +5,14 @@ design = "design.json"
 # We expect a flat block of about 48,000 cells to need more than the stock time-outs in equivalence and gate-level simulation
 patience = 3
 
+# The flow variant whose results are judged (make FLOW_VARIANT=... and signoff run -D variant=...)
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/island_cwb/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/island_cwb/base/6_final.odb"
-gds = "build/flow/results/asap7/island_cwb/base/6_final.gds"
+synth = "build/flow/results/asap7/island_cwb/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/island_cwb/$variant/6_final.odb"
+gds = "build/flow/results/asap7/island_cwb/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
