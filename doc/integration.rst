@@ -117,32 +117,61 @@ pins adds to ours, so the chip needs its own share on top of the block's 3%.
 Hand-off views
 --------------
 
-``make views`` builds every view from the routed database.
+``make views`` writes the views of the routed block into ``build/handoff/``
+from the results of ``make final``, and never runs the flow itself. A
+manifest there (``manifest.rst``) lists every file with its mode, corner,
+flow variant and commit.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 30 70
 
-   * - view
+   * - file
      - content
-   * - GDS
+   * - ``island_cwb.gds``
      - the routed layout merged with the kit's cell and macro layouts
-   * - abstract LEF
-     - outline, signal pins on M4 to M7, supply pins on M9, routing
-       obstruction on M1 to M7
-   * - Liberty
+   * - ``island_cwb.lef``
+     - abstract with the outline, signal pins on M4 to M7, supply pins on M9,
+       an obstruction over the whole block on M1 to M7 and one along each
+       supply strap on M8
+   * - ``island_cwb_func_slow.lib`` and the five others
      - one timing model for each mode (``func``, ``shift``) at each corner
-       (SS, TT, FF)
-   * - SDC
-     - one file for each mode, with a written reason beside every exception
-   * - netlist
-     - the routed Verilog netlist, scan chains included
-   * - SPEF
-     - parasitics extracted from the routed layout
+       (``slow``, ``typical``, ``fast``)
+   * - ``island_cwb_slow.spef`` and the two others
+     - parasitics of the routed layout, one file for each corner
+   * - ``island_cwb.v``
+     - the routed netlist with its scan chains, without fill, tap and decap
+       cells
+   * - ``sdc/``
+     - ``func.sdc`` and ``shift.sdc`` with the files they source, with a
+       written reason beside every exception
 
-Every timing view is written in a session of its own, one corner at a time,
-because a session with several corners loaded gives the fast view the slow
-corner's clock-to-output. The SRAMs have only a typical view in the kit, so
-the SRAM paths in every Liberty view are estimates.
+Every timing model is written in an OpenROAD session of its own with only
+its corner's libraries loaded, because a session with several corners gives
+the fast model the slow corner's clock-to-output. The models are written
+with the clocks propagated, without OCV derates and with no driver on the
+clock ports, so the chip adds its own derate and clock drivers. Our SDC, in
+contrast, assumes a ``BUFx4`` on each clock port. ``clk_half`` is made on the
+block and has no port, so the South ports' arcs refer to ``clk_core``. At
+chip level each South transfer spans two ``clk_core`` cycles.
+
+``make views`` also checks the models in OpenSTA. Each must load, every port
+that its mode times must have an arc, every clock-to-output and insertion arc
+must fall from slow through typical to fast, and each input's setup and hold
+window must be narrower at fast than at slow. The setup and hold arcs alone
+can move either way between corners, because the short input paths are
+mostly wire and speed up less than the clock tree.
+
+The views have these limits:
+
+* The SRAM has only a typical Liberty view in the kit, so every corner's
+  model uses it and the SRAM paths in the slow and fast models are
+  estimates.
+* ASAP7 has one set of extraction rules, so the three SPEF files come from
+  one extraction and are identical.
+* The abstract is taken from the final database, so it has to be written
+  again after every change to the layout.
+* The constraints source the sign-off tool's ``/opt/signoff/sdc.tcl`` for
+  the port budgets, which is not part of the views.
 
 Sign-off status is given in the README.
