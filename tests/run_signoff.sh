@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# Full build to GDS, the sign-off command and the project's own checks of the final layout
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+cores=${NUM_CORES:-8}
+variant=${FLOW_VARIANT:-base}
+results=build/flow/results/asap7/island_cwb/$variant
+reports=build/flow/reports/asap7/island_cwb/$variant
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+finish() {
+    if [ "$failed" -ne 0 ]; then
+        echo "failed: ${failures[*]}"
+    fi
+    echo "$passed passed, $failed failed"
+    [ "$failed" -eq 0 ]
+    exit $?
+}
+
+# Only SIGNOFF PASS passes here; OPEN lists misses that are still pending.
+signoff_step() {
+    local out=build/signoff/island_cwb
+    mkdir -p build/signoff
+    signoff run signoff/island_cwb.toml -D variant="$variant" -j "$cores" --out "$out" | tee "$out.log"
+    [ "${PIPESTATUS[0]}" -eq 0 ] && tail -n 1 "$out.log" | grep -q '^SIGNOFF PASS'
+}
+
+# Stages in order, each once for new inputs
+step flow make place cts grt route eco final NUM_CORES="$cores" FLOW_VARIANT="$variant"
+if [ "$failed" -ne 0 ]; then
+    finish
+fi
+
+# Clock, hold-buffer and SLVT figures at SS, TT and FF, and a bad copy that must fail
+step figures make corners REPORT_STAGE=6_final NUM_CORES="$cores" FLOW_VARIANT="$variant"
+step block_figures python3 tests/check_block_figures.py \
+    "$reports"/6_final_{slow,typical,fast}_figures.rpt
+mkdir -p build/block_cases
+step block_figures_bad bash -c "python3 tests/cases/bad_block_figures.py $reports/6_final_{slow,typical,fast}_figures.rpt build/block_cases && python3 tests/check_block_figures.py build/block_cases/{slow,typical,fast}_figures.rpt --expect insertion,crossing,hold_buffers"
+
+# Utilization and the other floorplan targets on the final layout
+step floorplan openroad -no_init -no_splash -python -exit tests/check_floorplan.py "$results/6_final.odb" --final ENTRIES=64
+
+# Scan shift through every chain of the final netlist
+step scan_shift tests/scan_shift/run.sh --variant "$variant"
+
+# No control output unknown after the resets
+step four_state tests/four_state/run.sh
+
+# The sign-off command
+step signoff signoff_step
+
+finish
