@@ -29,13 +29,12 @@ FLOW_LOGS = $(FLOW_WORK)/logs/asap7/island_cwb/$(FLOW_VARIANT)
 synth floorplan place: | $(FLOW_WORK)
 	$(ORFS) $@
 
-# Timing repair after the tree runs one corner a session, fast for hold in the
-# flow's SDC and in shift, then slow for setup and hold, once for each new tree.
+# Timing repair after the tree runs one corner a session, fast for hold and then
+# slow for setup and hold, once for each new tree.
 cts: | $(FLOW_WORK)
 	$(ORFS) cts
 	if [ ! $(FLOW_LOGS)/4_3_repair_slow.log -nt $(FLOW_RESULTS)/4_1_cts.odb ]; then \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl REPAIR_STAGE=4_cts REPAIR_CORNER=fast RUN_LOG_NAME_STEM=4_2_repair_fast && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl REPAIR_STAGE=4_cts REPAIR_CORNER=fast REPAIR_MODE=shift RUN_LOG_NAME_STEM=4_2_repair_fast_shift && \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl REPAIR_STAGE=4_cts REPAIR_CORNER=slow RUN_LOG_NAME_STEM=4_3_repair_slow; \
 	fi
 
@@ -48,17 +47,19 @@ route: grt
 
 # Threshold-voltage ECO on the filled database, once for each new route: setup
 # slack at SS is recorded, hold is mended at FF in both modes and at SS in shift,
-# and then setup and hold at SS. Its cells keep their place and wires, so the final report
-# and the GDS follow from its result.
+# and then setup and hold at SS, with the drivers of nets over the slew limit sped
+# up at FF and SS. Its cells keep their place and wires, so the final report and
+# the GDS follow from its result.
 ECO = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_STAGE=6_1_fill
 eco: | $(FLOW_WORK)
 	$(ORFS) $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc
-	if [ ! $(FLOW_LOGS)/6_1_eco_5_setup.log -nt $(FLOW_RESULTS)/5_route.odb ]; then \
+	if [ ! $(FLOW_LOGS)/6_1_eco_6_apply.log -nt $(FLOW_RESULTS)/5_route.odb ]; then \
 	  $(ECO) ECO_CORNER=slow ECO_MODE=func ECO_ACTION=record RUN_LOG_NAME_STEM=6_1_eco_1_record && \
 	  $(ECO) ECO_CORNER=fast ECO_MODE=func ECO_ACTION=hold RUN_LOG_NAME_STEM=6_1_eco_2_hold && \
 	  $(ECO) ECO_CORNER=fast ECO_MODE=shift ECO_ACTION=hold RUN_LOG_NAME_STEM=6_1_eco_3_hold && \
 	  $(ECO) ECO_CORNER=slow ECO_MODE=shift ECO_ACTION=hold RUN_LOG_NAME_STEM=6_1_eco_4_hold && \
-	  $(ECO) ECO_CORNER=slow ECO_MODE=func ECO_ACTION=setup RUN_LOG_NAME_STEM=6_1_eco_5_setup; \
+	  $(ECO) ECO_CORNER=slow ECO_MODE=func ECO_ACTION=setup RUN_LOG_NAME_STEM=6_1_eco_5_setup && \
+	  $(ECO) ECO_CORNER=slow ECO_MODE=func ECO_ACTION=apply RUN_LOG_NAME_STEM=6_1_eco_6_apply; \
 	fi
 
 final: | $(FLOW_WORK)

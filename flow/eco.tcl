@@ -23,6 +23,28 @@ close $file
 load_design $stage.odb [file tail $mode_sdc]
 set_propagated_clock [all_clocks]
 
+# Swaps of the earlier sessions
+# Extraction drops the router's patches from the database, so no session that
+# extracts writes it. Each one adds its swaps to a list, and the last session
+# applies the whole list to the routed database and writes it.
+set swap_file [file join $::env(RESULTS_DIR) ${stage}_eco_swaps.txt]
+if {$action eq "record"} {
+  close [open $swap_file w]
+}
+set applied 0
+set file [open $swap_file]
+while {[gets $file line] >= 0} {
+  lassign $line name master
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+  incr applied
+}
+close $file
+if {$action eq "apply"} {
+  utl::info FLW 1047 "$applied swaps applied."
+  orfs_write_db $::env(RESULTS_DIR)/$stage.odb
+  exit
+}
+
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, which would
 # leave every gated register untimed in shift. Only the scan flops' SE pins are
 # held there, so that the clock passes the gates.
@@ -138,6 +160,13 @@ proc write_slacks {name side} {
   close $file
 }
 
+proc swap {cell master} {
+  replace_cell $cell $master
+  set file [open $::swap_file a]
+  puts $file "[get_full_name $cell] [get_name $master]"
+  close $file
+}
+
 # Swap cells on the worst path until the endpoint passes or no cell is left
 proc mend {endpoint side limit slower allowed} {
   set tried {}
@@ -153,7 +182,7 @@ proc mend {endpoint side limit slower allowed} {
       if {$other eq {} || ![{*}$allowed $cell $name]} {
         continue
       }
-      replace_cell $cell $other
+      swap $cell $other
       incr ::swaps
       set swapped 1
       break
@@ -165,6 +194,46 @@ proc mend {endpoint side limit slower allowed} {
       return
     }
   }
+}
+
+# Drivers of nets over Liberty's slew limit, in the next faster threshold voltage
+proc mend_slew {allowed} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} {
+      continue
+    }
+    set pin [get_pins -quiet [lindex $line 0]]
+    if {[llength $pin] == 0} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set cell [get_cells -of_objects $driver]
+      set name [get_full_name $cell]
+      if {$name ni $drivers} {
+        lappend drivers $name
+      }
+    }
+  }
+  foreach name $drivers {
+    set cell [get_cells $name]
+    set faster [next_vt [get_property $cell ref_name] 0]
+    if {$faster eq {} || ![{*}$allowed $cell $name]} {
+      incr ::left
+      utl::warn FLW 1048 "The driver $name of a net over the slew limit can't be swapped."
+      continue
+    }
+    swap $cell $faster
+    incr ::swaps
+  }
+}
+
+# A slew swap at FF keeps hold where it is mended
+proc hold_here {cell name} {
+  return [expr {[worst_output_slack $cell min] >= $::hold_margin + 20}]
 }
 
 # A hold swap needs room for setup at SS in func, and here when this is that session
@@ -196,12 +265,16 @@ if {$action eq "record"} {
   write_slacks ${stage}_eco_${corner}_${mode}_max.txt max
 } elseif {$action eq "hold"} {
   set setup_slacks [read_slacks [list ${stage}_eco_slow_func_max.txt]]
+  if {$mode eq "func"} {
+    mend_slew hold_here
+  }
   foreach endpoint [failing_endpoints min $hold_margin] {
     mend $endpoint min $hold_margin 1 setup_room
   }
   write_slacks ${stage}_eco_${corner}_${mode}_min.txt min
 } else {
   set hold_slacks [read_slacks [string map [list 6_1_fill $stage] $hold_files]]
+  mend_slew hold_room
   foreach endpoint [failing_endpoints max 0] {
     mend $endpoint max 0 0 hold_room
   }
@@ -214,4 +287,3 @@ if {$action eq "record"} {
 
 utl::info FLW 1045 "$action at $corner in $mode: $swaps cells swapped, $left endpoints left failing."
 eco_slack "after the ECO"
-orfs_write_db $::env(RESULTS_DIR)/$stage.odb
