@@ -111,8 +111,8 @@ their record under ``runs/``.
        has a sibling tree, and a clock script adds root delay to the earlier
        tree to match the two at the crossing registers.
      - the crossing-skew script at all three corners in
-       ``runs/first_full_pass.rst`` (+21.9 ps at SS, +6.8 ps at FF); sign-off
-       hold at FF not yet run
+       ``runs/second_full_pass.rst`` (-4.9 ps at SS, -7.2 ps at FF, clk_half
+       insertion 281 ps at SS), and sign-off hold in func at every corner
    * - 10
      - An update to a closing line waited until the line's South write was
        accepted, which held up updates to every other line for six cycles or

@@ -44,3 +44,12 @@ in ps. Area is standard-cell area without taps, fill and the SRAMs.
      - 0
      - 0 (router)
      - 7,348
+   * - `second full pass <second_full_pass.rst>`_
+     - 97668e9
+     - GDS, ECO, full sign-off
+     - +3.7
+     - 0
+     - +5.0 (FF, func); -4.2 (FF, shift)
+     - 0
+     - 0 (sign-off)
+     - 7,312

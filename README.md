@@ -9,46 +9,56 @@ buffered check bytes four cycles after each request, and it carries the
 neighbouring controller's DFI buses across the block. The design is one flat
 level, `island_cwb`, with 64 entries.
 
-![First full pass](runs/first_full_pass.png)
+![Second full pass](runs/second_full_pass.png)
 
-First full pass at commit 8955dcb: SRAM row (red), North logic (blue), South
+Second full pass at commit 97668e9: SRAM row (red), North logic (blue), South
 registers (green) and pass-through columns (orange).
 
 ## Status
 
-Not signed off. The design is placed on its floorplan, and a first full pass
-has taken it through clock trees, hold repair and detailed routing to GDS
-with no router violation (runs/first_full_pass.rst). Hold misses by 9.5 ps at
-FF and clk_core's insertion delay by 81 ps at SS there, and the full
-`signoff` run, the scan shift simulation and a post-route ECO have not been
-made. Because the block is one
-flat level, its own timing is the flat timing, and no separate flat analysis
-is needed.
+Not signed off. The stages that `make signoff` runs, from synthesis to GDS
+with the post-route ECO, were run one by one in a working tree, and the full
+`signoff run` on their result (runs/second_full_pass.rst) passed every check
+but two, slack and electrical, and printed SIGNOFF FAIL. Both items now stand
+in `signoff/pending`, and a run of those two checks against the list prints
+OPEN for each. One
+`make signoff` from a clean checkout has not been run yet. Slew is over Liberty's 0.32 ns on the
+loads of one net (up to 0.341 ns at FF), and hold in the shift mode misses by
+4.2 ps at FF on 16 paths from South inputs. The project's own checks of the
+final layout (clock figures, hold-buffer area, SLVT share, utilization and
+the other floorplan targets, scan shift through all 16 chains, four-state
+run) pass. Because the block is one flat level, its own timing is the flat
+timing, and no separate flat analysis is needed.
+
+The RTL is frozen at commit 02b701c. Later RTL changes need a reason from a
+report, a review or a failing test.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clk_core setup at SS, placed, ideal clocks | no worse than -47 ps at the trial | +132 ps (clk_half +167, clk_nbr +583) | trial placement, 60bee47 |
-| setup and hold at SS, TT, FF (flow, func) | 0 or better | setup +33.8 / +179.2 / +257.5 ps; hold -0.9 / +1.8 / -9.5 ps; shift not yet timed | first full pass, 8955dcb |
-| updates per 1,000 clk_core cycles | at least 999 | 1000 | bench `workload`, 60bee47 |
-| check-line reads by a sequential stream | 0 | 0 | bench `workload`, 60bee47 |
-| lookup latency | at most 5 cycles | 4 | every bench run, 60bee47 |
-| size | about 48,000 instances | 49,182 routed (41,977 synthesized) | first full pass, 8955dcb |
-| utilization | 52% | 51.3% routed | first full pass, 8955dcb |
-| outline | 1.3:1 | 159.73 x 122.85 um, 1.30:1 | trial placement, 60bee47 |
-| SLVT share | at most 32% of cells | 12.4% | first full pass, 8955dcb |
-| insertion delay at SS | 350 ps (clk_core, clk_nbr), 420 ps (clk_half) | 431, 252, 423 ps: missed | first full pass, 8955dcb |
-| skew at SS | 80 ps | 66.4, 36.5, 37.1 ps | first full pass, 8955dcb |
-| clk_half to clk_core at crossings | 80 ps | +21.9 / +11.9 / +6.8 ps at SS / TT / FF | first full pass, 8955dcb |
-| hold-buffer area | at most 8% of cell area | 6.94% | first full pass, 8955dcb |
-| static IR drop | at most 3% per rail | 1.5% (flow's own analysis, not sign-off) | first full pass, 8955dcb |
-| line and branch coverage | 90% | 100% and 100% | `signoff --only coverage`, f7d8038 |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | `signoff --only mutants`, f7d8038 |
+| setup at SS, TT, FF (sign-off, func) | 0 or better | +3.7 / +209.3 / +258.2 ps | second full pass, 97668e9 |
+| hold at SS, TT, FF (sign-off, func) | 0 or better | +15.6 / +12.1 / +5.0 ps | second full pass, 97668e9 |
+| hold at SS, TT, FF (sign-off, shift) | 0 or better | +11.2 / +4.1 / -4.2 ps: missed, pending | second full pass, 97668e9 |
+| slew (sign-off, Liberty) | 0.32 ns | 0.341 ns at FF on one net: missed, pending | second full pass, 97668e9 |
+| static IR drop (sign-off) | at most 3% per rail | passes | second full pass, 97668e9 |
+| DRC, LVS, routing (sign-off) | clean | pass | second full pass, 97668e9 |
+| updates per 1,000 clk_core cycles | at least 999 | 1000 | sign-off bench `workload`, 97668e9 |
+| check-line reads by a sequential stream | 0 | 0 | sign-off bench `workload`, 97668e9 |
+| lookup latency | at most 5 cycles | 4 | sign-off, every bench run, 97668e9 |
+| size | about 48,000 instances | 47,918 routed (41,465 synthesized) | second full pass, 97668e9 |
+| utilization | 52% | 51.1% (cells and SRAMs), 51.6% with taps | second full pass, 97668e9 |
+| outline | 1.3:1 | 159.73 x 122.85 um die, 155.63 x 118.53 um core | trial placement, 60bee47 |
+| SLVT share | at most 32% of cells | 13.1% | second full pass, 97668e9 |
+| insertion delay at SS | 350 ps (clk_core, clk_nbr), 420 ps (clk_half) | 299.7, 194.4, 281.4 ps | second full pass, 97668e9 |
+| skew at SS | 80 ps | 51.9, 21.1, 24.6 ps | second full pass, 97668e9 |
+| clk_half to clk_core at crossings | 80 ps | -4.9 / -6.4 / -7.2 ps at SS / TT / FF | second full pass, 97668e9 |
+| hold-buffer area | at most 8% of cell area | 5.49% | second full pass, 97668e9 |
+| line and branch coverage | 90% | 100% and 100% | sign-off, 97668e9 |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | sign-off, 97668e9 |
+| scan shift through every chain | no mismatch | 16 chains, 0 mismatches | `tests/scan_shift`, 97668e9 |
 
-The bench, coverage and mutant figures come from `signoff run
-signoff/island_cwb.toml --only lock,design,bench,coverage,mutants,goals`.
-The commits after 60bee47 up to f7d8038 changed only the testbench, the
-documents and the landing checks, so the flow figures of 60bee47 stand for
-them too.
+Insertion, skew and the crossing difference are read at SS, TT and FF by the
+flow's own scripts, since the specification names no corner. All corners
+pass.
 
 ## Test command
 
@@ -62,7 +72,16 @@ in which no control output may be unknown after the resets; the flow through
 placement, whose own checks stop on an unconstrained endpoint, an SDC name
 that matches nothing, an illegal macro or an unconnected supply; the early
 sign-off on the placed database; and the floorplan check with its two bad
-inputs. It took 17.5 minutes at commit f7d8038 on 6 cores.
+inputs. It took 16 minutes at commit 75415d9 on 8 cores, with coverage
+(90% of lines and branches) and mutants in the first step.
+
+`make signoff` rebuilds the block from a clean checkout to GDS (`place cts
+grt route eco final`), reads the clock, hold-buffer and SLVT figures at
+every corner (`tests/check_block_figures.py`, with a doctored copy that must
+fail), checks utilization and the floorplan targets on the final layout,
+runs the scan shift simulation and the four-state run, and runs `signoff`
+in full. It fails unless all of them pass and the verdict is SIGNOFF PASS.
+It takes about two hours on 8 cores.
 
 ## Tools
 
@@ -73,7 +92,7 @@ The project needs these installed tools, used where they lie:
 - OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang built in), at
   `$FLOW_HOME`, and the ASAP7 kit in it
 - Verilator, for the bench that `signoff` builds, and Icarus Verilog for the
-  four-state run
+  four-state run and the scan shift simulation
 - KLayout's Python module (`$PYTHON_EXE`), for the layout picture
 - rumur, for `make model` only (Debian package `rumur`)
 
@@ -90,7 +109,7 @@ The project needs these installed tools, used where they lie:
 | `signoff/` | sign-off configuration and the locked limits |
 | `doc/` | specification, interface, integration notes, design review, model checking |
 | `runs/` | run table and records |
-| `tests/` | CI script and the floorplan check with its bad inputs |
+| `tests/` | CI and sign-off scripts, the floorplan, block-figure and scan shift checks with their bad inputs |
 
 ## Make targets
 
@@ -98,8 +117,10 @@ The project needs these installed tools, used where they lie:
 |---|---|
 | `synth`, `floorplan`, `place` | the flow stages, in `build/flow` |
 | `units` | cells by unit from a hierarchical synthesis |
-| `cts`, `route`, `final`, `views` | the later stages and the hand-off views |
+| `cts`, `grt`, `route`, `eco`, `final` | the later stages; `eco` swaps threshold voltages after routing |
+| `corners REPORT_STAGE=6_final` | timing and clock figures at SS, TT and FF |
+| `views` | the hand-off views in `build/handoff/` |
 | `model` | both Murphi models |
 | `picture STAGE=3_place` | the layout picture of a stage in `runs/` |
-| `signoff` | the final layout and the full sign-off run |
+| `signoff` | the whole build, our own checks and the full sign-off run |
 | `ci` | the landing checks |
