@@ -31,7 +31,10 @@ run) pass. Because the block is one flat level, its own timing is the flat
 timing, and no separate flat analysis is needed.
 
 The RTL is frozen at commit 02b701c. Later RTL changes need a reason from a
-report, a review or a failing test.
+report, a review or a failing test. On the second full pass the frozen RTL
+has 7,312 um2 of standard cells (fill, tap and decap apart) and 2,107 um2 of
+SRAM, so 52% utilization at 1.3:1 asks for a core of 153.4 x 118.0 um
+(18,113 um2), against the 155.63 x 118.53 um core of the present floorplan.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
