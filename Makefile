@@ -29,13 +29,16 @@ FLOW_LOGS = $(FLOW_WORK)/logs/asap7/island_cwb/$(FLOW_VARIANT)
 synth floorplan place: | $(FLOW_WORK)
 	$(ORFS) $@
 
-# Timing repair after the tree runs one corner a session, fast for hold and then
-# slow for setup and hold, once for each new tree.
+# Timing repair after the tree runs one corner and mode a session, once for each
+# new tree: fast for hold and then slow for setup and hold in func, and last fast
+# for hold in shift, after the slow session has balanced the crossings.
+REPAIR = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl REPAIR_STAGE=4_cts
 cts: | $(FLOW_WORK)
 	$(ORFS) cts
-	if [ ! $(FLOW_LOGS)/4_3_repair_slow.log -nt $(FLOW_RESULTS)/4_1_cts.odb ]; then \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl REPAIR_STAGE=4_cts REPAIR_CORNER=fast RUN_LOG_NAME_STEM=4_2_repair_fast && \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl REPAIR_STAGE=4_cts REPAIR_CORNER=slow RUN_LOG_NAME_STEM=4_3_repair_slow; \
+	if [ ! $(FLOW_LOGS)/4_4_repair_fast_shift.log -nt $(FLOW_RESULTS)/4_1_cts.odb ]; then \
+	  $(REPAIR) REPAIR_CORNER=fast RUN_LOG_NAME_STEM=4_2_repair_fast && \
+	  $(REPAIR) REPAIR_CORNER=slow RUN_LOG_NAME_STEM=4_3_repair_slow && \
+	  $(REPAIR) REPAIR_CORNER=fast REPAIR_MODE=shift RUN_LOG_NAME_STEM=4_4_repair_fast_shift; \
 	fi
 
 # Global routing alone, to judge overflow and timing before detailed routing

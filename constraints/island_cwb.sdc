@@ -29,3 +29,10 @@ set_false_path -hold -from [get_ports {scan_en test_mode}]
 # their own clocks, so the flow's check stays strict, while the set_max_delay of resets.sdc still sets their bound.
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_input_delay -clock clk_nbr 0 [get_ports rst_nbr_n]
+
+# Fanout
+# In the second full pass one buffer drove 113 mux selects packed into a few rows. Its wire estimate before routing
+# (13.4 fF) matched the extraction (14.2 fF), but the routed slew at its loads was 309 ps at FF against 110 ps on the
+# estimate, and sign-off found 31 pins up to 341 ps over Liberty's 320 ps limit. Repair therefore splits every net of
+# more than 64 loads. Sign-off's modes set no fanout limit; this one is the flow's.
+set_max_fanout 64 [current_design]

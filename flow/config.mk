@@ -73,6 +73,11 @@ export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 
 # Clock tree and repair
 export HOLD_SLACK_MARGIN = 10
+# Added to the hold margin of paths from the inputs in shift mode, in the repair
+# after the tree (hold_repair.tcl) and in the ECO (eco.tcl). In the second full
+# pass, a South input path read 7.9 ps better after the tree than at sign-off,
+# and the ECO's own extraction 6.5 ps better than sign-off's.
+export SHIFT_PORT_HOLD_MARGIN = 8
 # The first full pass left 17 to 25 pins up to 2.7 ps over Liberty's 320 ps slew
 # limit at sign-off: repair now aims 10% inside the slew and capacitance limits.
 export SLEW_MARGIN = 10

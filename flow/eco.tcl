@@ -61,6 +61,9 @@ write_spef $spef
 read_spef $spef
 
 set hold_margin $::env(ECO_HOLD_MARGIN)
+# Paths from the inputs in shift keep more margin (SHIFT_PORT_HOLD_MARGIN): the
+# second full pass read one of them here 6.5 ps better than sign-off did.
+set port_hold_margin [expr {$hold_margin + $::env(SHIFT_PORT_HOLD_MARGIN)}]
 set setup_room $::env(ECO_SETUP_ROOM)
 set slack_folder $::env(RESULTS_DIR)
 
@@ -120,6 +123,15 @@ proc worst_output_slack {cell side} {
 proc failing_endpoints {side limit} {
   set endpoints {}
   foreach path [find_timing_paths -path_delay $side -slack_max $limit -group_path_count 100000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend endpoints [get_property $path endpoint]
+  }
+  return $endpoints
+}
+
+proc failing_port_endpoints {limit} {
+  set endpoints {}
+  foreach path [find_timing_paths -from [all_inputs] -path_delay min -slack_max $limit -group_path_count 100000 \
       -endpoint_path_count 1 -unique_paths_to_endpoint] {
     lappend endpoints [get_property $path endpoint]
   }
@@ -270,6 +282,11 @@ if {$action eq "record"} {
   }
   foreach endpoint [failing_endpoints min $hold_margin] {
     mend $endpoint min $hold_margin 1 setup_room
+  }
+  if {$mode eq "shift"} {
+    foreach endpoint [failing_port_endpoints $port_hold_margin] {
+      mend $endpoint min $port_hold_margin 1 setup_room
+    }
   }
   write_slacks ${stage}_eco_${corner}_${mode}_min.txt min
 } else {

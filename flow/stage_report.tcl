@@ -88,9 +88,25 @@ proc report_stage {stage} {
   puts $file $line
   utl::info FLW 1024 "$stage $line"
 
-  set crossing [crossing_difference $corner]
-  set line [format "%s crossing clk_half - clk_core %.1f ps (%d and %d registers)" $corner [dict get $crossing difference] \
-    [dict get $crossing clk_half_count] [dict get $crossing clk_core_count]]
+  # Slew: the worst slack against Liberty's limit; repair aims SLEW_MARGIN inside it
+  if {[sta::max_slew_check_limit] < 1e30} {
+    # Both come in the SDC's time unit (ps).
+    set line [format "%s slew worst slack %.1f ps of a %.1f ps limit; %d pins over their limit" $corner \
+      [sta::max_slew_check_slack] [sta::max_slew_check_limit] [sta::max_slew_violation_count]]
+  } else {
+    set line "$corner slew: no pin has a slew limit"
+  }
+  puts $file $line
+  utl::info FLW 1025 "$stage $line"
+
+  # The crossing exists only in func, where clk_core and clk_half are defined.
+  if {[llength [get_clocks -quiet clk_half]] && [llength [get_clocks -quiet clk_core]]} {
+    set crossing [crossing_difference $corner]
+    set line [format "%s crossing clk_half - clk_core %.1f ps (%d and %d registers)" $corner [dict get $crossing difference] \
+      [dict get $crossing clk_half_count] [dict get $crossing clk_core_count]]
+  } else {
+    set line "$corner crossing not reported: this mode has no clk_core and clk_half"
+  }
   puts $file $line
   utl::info FLW 1023 "$stage $line"
   close $file

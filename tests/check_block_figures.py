@@ -14,7 +14,7 @@ CELLS = re.compile(r"^cells (\d+)  cell area ([\d.]+) um2  utilization ([\d.]+)%
                    r"\(([\d.]+) um2, ([\d.]+)% of cell area\)  SLVT (\d+) \(([\d.]+)% of cells\)$")
 DOMAIN = re.compile(r"^(\w+) (clk_\w+) +sinks +(\d+)  insertion mean ([-\d.]+) max ([-\d.]+) ps  skew ([-\d.]+) ps$")
 CROSSING = re.compile(r"^(\w+) crossing clk_half - clk_core ([-\d.]+) ps \((\d+) and (\d+) registers\)$")
-KNOWN = re.compile(r"^(\w+ +setup |\w+ clock pin slew )")
+KNOWN = re.compile(r"^(\w+ +setup |\w+ clock pin slew |\w+ slew )")
 
 
 def read_figures(path, corner, report):
