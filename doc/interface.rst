@@ -471,8 +471,8 @@ always exact.
      - it may take an entry for its line, which then leaves unchanged, and it
        may count as the line's last update
    * - update that races the eviction choice of its line
-     - an update accepted up to 4 edges before the line's fetch is presented
-       may leave the line chosen
+     - an update accepted up to 8 edges before the line's fetch is first
+       presented on ``s_fetch`` may leave the line chosen
 
 A sequential stream, which writes whole words of consecutive lines, fills
 each line before it is the oldest partial line, so it issues no fetch while

@@ -11,6 +11,11 @@ module island_cwb_tb;
   localparam int NO_FETCH_AFTER_RESET = 272;
   localparam int SOUTH_BITS = 1 + 24 + ID_BITS + 1 + 1 + 24 + 512;
 
+  // An update accepted up to this many edges before its line's fetch is first sampled on s_fetch_valid may
+  // still race the choice: four edges to the block's own fetch request, then the South register and the
+  // clk_half edge that samples it.
+  localparam int RACE_EDGES = 8;
+
   // Design ports
   logic clk_core;
   logic clk_nbr;
@@ -545,6 +550,14 @@ module island_cwb_tb;
     return count;
   endfunction
 
+  function automatic int last_update_before(int line, int before_edge);
+    int found = -1;
+    foreach (reference.updates[line][index])
+      if (reference.updates[line][index].edge_number < before_edge)
+        found = reference.updates[line][index].edge_number;
+    return found;
+  endfunction
+
   // Lookups of a line accepted in a range of edges, each of which must return the complete line
   function automatic void check_complete(string name, int line, int first, int last);
     int checked = 0;
@@ -947,7 +960,75 @@ module island_cwb_tb;
     configure(0, 0);
     wait_quiet(3000);
     check_fetch_order("eviction order with every entry taken", lines);
+    case_racing_update();
     finish_run();
+  endtask
+
+  // Eviction choice against a racing update
+  // Two lines hold one partial update each. WATERMARK 0 starts eviction at an offset from a second update of
+  // the older line, in both clk_half phases. The fetch port is always ready, so each fetch is accepted at the
+  // edge at which it is first presented.
+  task automatic case_racing_update();
+    int older;
+    int newer;
+    int chosen;
+    int other;
+    int fetch_edge;
+    int chosen_edge;
+    int other_edge;
+    bit [63:0] data;
+    configure(0, 127);
+    configure(1, 0);
+    dram.fetch_ready_percent = 100;
+    dram.fetch_hold_until = 0;
+    for (int phase = 0; phase < 2; phase++)
+      for (int offset = -4; offset <= 4; offset++) begin
+        if (offset == 0)
+          continue;
+        older = next_fresh_line();
+        update(older, 1, random.next(), 8'h01);
+        wait_cycles(20);
+        newer = next_fresh_line();
+        update(newer, 2, random.next(), 8'h02);
+        wait_cycles(20);
+        while (half_phase != phase[0])
+          next_cycle();
+
+        // The second update inverts its byte, so that the line written shows whether it holds that update.
+        data = ~reference.expected_line(older)[64*3 +: 64];
+        if (offset > 0) begin
+          update(older, 3, data, 8'h04);
+          wait_cycles(offset - 1);
+          configure(0, 0);
+        end
+        else begin
+          configure(0, 0);
+          wait_cycles(-offset - 1);
+          update(older, 3, data, 8'h04);
+        end
+        wait_quiet(400);
+        configure(0, 127);
+
+        // The first line fetched must have the older last update, leaving out updates in the race window.
+        if (reference.fetch_count(older, 0) != 1 || reference.fetch_count(newer, 0) != 1) begin
+          error($sformatf("racing-update case %0d: lines fetched %0d and %0d times, expected once each", offset,
+                          reference.fetch_count(older, 0), reference.fetch_count(newer, 0)));
+          continue;
+        end
+        chosen = older;
+        other = newer;
+        if (reference.first_fetch_edge(newer, 0) < reference.first_fetch_edge(older, 0)) begin
+          chosen = newer;
+          other = older;
+        end
+        fetch_edge = reference.first_fetch_edge(chosen, 0);
+        chosen_edge = last_update_before(chosen, fetch_edge - RACE_EDGES);
+        other_edge = last_update_before(other, fetch_edge - RACE_EDGES);
+        if (other_edge < chosen_edge)
+          error($sformatf("racing-update case %0d: line %06h fetched at edge %0d, %0d edges after its update at edge %0d, before line %06h, last updated at edge %0d",
+                          offset, chosen, fetch_edge, fetch_edge - chosen_edge, chosen_edge,
+                          other, other_edge));
+      end
   endtask
 
   // Extreme configuration values
