@@ -9,26 +9,25 @@ buffered check bytes four cycles after each request, and it carries the
 neighbouring controller's DFI buses across the block. The design is one flat
 level, `island_cwb`, with 64 entries.
 
-![Second full pass](runs/second_full_pass.png)
+![Third full pass](runs/third_full_pass.png)
 
-Second full pass at commit 97668e9: SRAM row (red), North logic (blue), South
-registers (green) and pass-through columns (orange).
+Third full pass, built from a clean checkout of commit ee49f3a: SRAM row
+(red), North logic (blue), South registers (green) and pass-through columns
+(orange).
 
 ## Status
 
-Not signed off. The stages that `make signoff` runs, from synthesis to GDS
-with the post-route ECO, were run one by one in a working tree, and the full
-`signoff run` on their result (runs/second_full_pass.rst) passed every check
-but two, slack and electrical, and printed SIGNOFF FAIL. Both items now stand
-in `signoff/pending`, and a run of those two checks against the list prints
-OPEN for each. One
-`make signoff` from a clean checkout has not been run yet. Slew is over Liberty's 0.32 ns on the
-loads of one net (up to 0.341 ns at FF), and hold in the shift mode misses by
-4.2 ps at FF on 16 paths from South inputs. The project's own checks of the
-final layout (clock figures, hold-buffer area, SLVT share, utilization and
-the other floorplan targets, scan shift through all 16 chains, four-state
-run) pass. Because the block is one flat level, its own timing is the flat
-timing, and no separate flat analysis is needed.
+Signed off. `make signoff` from a clean checkout of commit ee49f3a built the
+block to GDS, and the project's own checks of the final layout passed (clock
+figures, hold-buffer area, SLVT share, utilization and the other floorplan
+targets, scan shift through all 16 chains, four-state run). The full
+`signoff run` of commit 031c950 on that layout printed `SIGNOFF PASS` with
+27 checks passed (runs/third_full_pass.rst). Commit 031c950 only removes the
+two pending rows that this layout no longer fails, and the commit before it
+changes the bench and the interface document, so the flow's inputs are
+those of ee49f3a. The pending list is empty. Because the block is one flat
+level, its own timing is the flat timing, and no separate flat analysis is
+needed.
 
 The RTL is frozen at commit 02b701c. Later RTL changes need a reason from a
 report, a review or a failing test. On the second full pass the frozen RTL
@@ -38,26 +37,26 @@ SRAM, so 52% utilization at 1.3:1 asks for a core of 153.4 x 118.0 um
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| setup at SS, TT, FF (sign-off, func) | 0 or better | +3.7 / +209.3 / +258.2 ps | second full pass, 97668e9 |
-| hold at SS, TT, FF (sign-off, func) | 0 or better | +15.6 / +12.1 / +5.0 ps | second full pass, 97668e9 |
-| hold at SS, TT, FF (sign-off, shift) | 0 or better | +11.2 / +4.1 / -4.2 ps: missed, pending | second full pass, 97668e9 |
-| slew (sign-off, Liberty) | 0.32 ns | 0.341 ns at FF on one net: missed, pending | second full pass, 97668e9 |
-| static IR drop (sign-off) | at most 3% per rail | passes | second full pass, 97668e9 |
-| DRC, LVS, routing (sign-off) | clean | pass | second full pass, 97668e9 |
-| updates per 1,000 clk_core cycles | at least 999 | 1000 | sign-off bench `workload`, 97668e9 |
-| check-line reads by a sequential stream | 0 | 0 | sign-off bench `workload`, 97668e9 |
-| lookup latency | at most 5 cycles | 4 | sign-off, every bench run, 97668e9 |
-| size | about 48,000 instances | 47,918 routed (41,465 synthesized) | second full pass, 97668e9 |
-| utilization | 52% | 51.1% (cells and SRAMs), 51.6% with taps | second full pass, 97668e9 |
+| setup at SS, TT, FF (sign-off, func) | 0 or better | +10.4 / +225.8 / +286.6 ps | third full pass, ee49f3a |
+| hold at SS, TT, FF (sign-off, func) | 0 or better | +26.5 / +13.2 / +5.1 ps | third full pass, ee49f3a |
+| hold at SS, TT, FF (sign-off, shift) | 0 or better | +21.9 / +13.2 / +4.6 ps | third full pass, ee49f3a |
+| slew (sign-off, Liberty) | 0.32 ns | 0.286 ns at SS | third full pass, ee49f3a |
+| static IR drop (sign-off) | at most 3% per rail | 2.17% on VDD, 1.63% on VSS | third full pass, ee49f3a |
+| DRC, LVS, routing (sign-off) | clean | pass | third full pass, ee49f3a |
+| updates per 1,000 clk_core cycles | at least 999 | 1000 | sign-off bench `workload`, 031c950 |
+| check-line reads by a sequential stream | 0 | 0 | sign-off bench `workload`, 031c950 |
+| lookup latency | at most 5 cycles | 4 | sign-off, every bench run, 031c950 |
+| size | about 48,000 instances | 48,246 routed (41,465 synthesized) | third full pass, ee49f3a |
+| utilization | 52% | 51.2% (cells and SRAMs), 51.7% with taps | third full pass, ee49f3a |
 | outline | 1.3:1 | 159.73 x 122.85 um die, 155.63 x 118.53 um core | trial placement, 60bee47 |
-| SLVT share | at most 32% of cells | 13.1% | second full pass, 97668e9 |
-| insertion delay at SS | 350 ps (clk_core, clk_nbr), 420 ps (clk_half) | 299.7, 194.4, 281.4 ps | second full pass, 97668e9 |
-| skew at SS | 80 ps | 51.9, 21.1, 24.6 ps | second full pass, 97668e9 |
-| clk_half to clk_core at crossings | 80 ps | -4.9 / -6.4 / -7.2 ps at SS / TT / FF | second full pass, 97668e9 |
-| hold-buffer area | at most 8% of cell area | 5.49% | second full pass, 97668e9 |
-| line and branch coverage | 90% | 100% and 100% | sign-off, 97668e9 |
-| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | sign-off, 97668e9 |
-| scan shift through every chain | no mismatch | 16 chains, 0 mismatches | `tests/scan_shift`, 97668e9 |
+| SLVT share | at most 32% of cells | 13.1% | third full pass, ee49f3a |
+| insertion delay at SS | 350 ps (clk_core, clk_nbr), 420 ps (clk_half) | 289.3, 215.4, 285.4 ps | third full pass, ee49f3a |
+| skew at SS | 80 ps | 26.4, 43.1, 25.0 ps | third full pass, ee49f3a |
+| clk_half to clk_core at crossings | 80 ps | -4.5 / -6.4 / -7.6 ps at SS / TT / FF | third full pass, ee49f3a |
+| hold-buffer area | at most 8% of cell area | 5.85% | third full pass, ee49f3a |
+| line and branch coverage | 90% | 100% and 100% | sign-off, 031c950 |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | sign-off, 031c950 |
+| scan shift through every chain | no mismatch | 16 chains, 0 mismatches | `tests/scan_shift`, third full pass, ee49f3a |
 
 Insertion, skew and the crossing difference are read at SS, TT and FF by the
 flow's own scripts, since the specification names no corner. All corners
@@ -75,7 +74,7 @@ in which no control output may be unknown after the resets; the flow through
 placement, whose own checks stop on an unconstrained endpoint, an SDC name
 that matches nothing, an illegal macro or an unconnected supply; the early
 sign-off on the placed database; and the floorplan check with its two bad
-inputs. It took 16 minutes at commit 75415d9 on 8 cores, with coverage
+inputs. It took 16 minutes at commit e35529d on 8 cores, with coverage
 (90% of lines and branches) and mutants in the first step.
 
 `make signoff` rebuilds the block from a clean checkout to GDS (`place cts
@@ -84,7 +83,8 @@ every corner (`tests/check_block_figures.py`, with a doctored copy that must
 fail), checks utilization and the floorplan targets on the final layout,
 runs the scan shift simulation and the four-state run, and runs `signoff`
 in full. It fails unless all of them pass and the verdict is SIGNOFF PASS.
-It takes about two hours on 8 cores.
+It took 2 h 20 min on 8 cores at commit ee49f3a, of which 2 h was the
+flow and 14 min the sign-off run.
 
 ## Tools
 
