@@ -159,7 +159,9 @@ Open
 
 The sign-off verdict comes from the layout of commit ee49f3a, judged with the
 files of commit 031c950. Between the two, only the bench, the interface
-document and the pending list changed, none of which the flow reads. The
-hand-off views (``make views``) were not written again for this layout.
+document and the pending list changed, none of which the flow reads.
+``make views`` of commit 031c950 wrote the hand-off views of this layout, and
+its OpenSTA checks of the models passed in both modes. As the manifest says,
+the models carry no OCV derate, and the SRAM has only a typical view.
 Shift hold at FF has 4.6 ps and func hold at FF 5.1 ps. The ECO's own
 extraction still reads input paths in shift about 6 ps better than sign-off.
