@@ -54,8 +54,8 @@ in ps. Area is standard-cell area without taps, fill and the SRAMs.
      - 0 (sign-off)
      - 7,312
    * - `third full pass <third_full_pass.rst>`_
-     - ee49f3a (sign-off files of 031c950)
-     - GDS, ECO, full sign-off (PASS)
+     - ee49f3a and 031c950
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS
      - +10.4
      - 0
      - +5.1 (FF, func); +4.6 (FF, shift)

@@ -11,6 +11,11 @@ full ``signoff run --record`` of commit 031c950 on this layout, and it printed
 ``SIGNOFF PASS island_cwb: 27 passed``. The sign-off figures below come from
 that run (``runs/signoff.csv``).
 
+``make signoff NUM_CORES=8`` from a clean clone of commit 031c950 then gave
+the same layout (the same figures at every corner, the same 4 ECO swaps).
+All 8 of its steps passed in 6,651 s, 5,770 s of them in the flow, and its
+sign-off step printed ``SIGNOFF PASS island_cwb: 28 passed``.
+
 A clean clone of commit 709a079, built with the second pass's flow, gave the
 same layout as the second pass. Its flow took 6,622 s, its ECO made the same
 53 swaps with the same slacks, and its sign-off printed ``SIGNOFF OPEN`` on

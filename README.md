@@ -17,15 +17,13 @@ Third full pass, built from a clean checkout of commit ee49f3a: SRAM row
 
 ## Status
 
-Signed off. `make signoff` from a clean checkout of commit ee49f3a built the
-block to GDS, and the project's own checks of the final layout passed (clock
-figures, hold-buffer area, SLVT share, utilization and the other floorplan
-targets, scan shift through all 16 chains, four-state run). The full
-`signoff run` of commit 031c950 on that layout printed `SIGNOFF PASS` with
-27 checks passed (runs/third_full_pass.rst). Commit 031c950 only removes the
-two pending rows that this layout no longer fails, and the commit before it
-changes the bench and the interface document, so the flow's inputs are
-those of ee49f3a. The pending list is empty. Because the block is one flat
+Signed off. `make signoff NUM_CORES=8` from a clean checkout of commit
+031c950 built the block to GDS, passed the project's own checks of the final
+layout (clock figures, hold-buffer area, SLVT share, utilization and the
+other floorplan targets, scan shift through all 16 chains, four-state run)
+and ended with `SIGNOFF PASS island_cwb: 28 passed`. Its layout is the same
+as that of the third full pass (runs/third_full_pass.rst), whose figures the
+table below gives. The pending list is empty. Because the block is one flat
 level, its own timing is the flat timing, and no separate flat analysis is
 needed.
 
@@ -83,8 +81,8 @@ every corner (`tests/check_block_figures.py`, with a doctored copy that must
 fail), checks utilization and the floorplan targets on the final layout,
 runs the scan shift simulation and the four-state run, and runs `signoff`
 in full. It fails unless all of them pass and the verdict is SIGNOFF PASS.
-It took 2 h 20 min on 8 cores at commit ee49f3a, of which 2 h was the
-flow and 14 min the sign-off run.
+It took 1 h 51 min on 8 cores at commit 031c950, of which 96 min was the
+flow and 11 min the sign-off run.
 
 ## Tools
 
