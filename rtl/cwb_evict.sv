@@ -1,8 +1,9 @@
-// Victim choice, fetch issue, close, line read and the SRAM read-port arbiter. The oldest
-// partial OPEN entry is found by a pipelined tree over the idle counts, with flush-marked entries
-// first, and goes to FETCH when the buffer is under pressure. Full lines and fetched lines with
-// their fill are closed at an edge with no lookup accepted, which leaves the read port free for
-// the line read two edges later. A close that has waited eight cycles drops n_lookup_ready once.
+// Victim choice, fetch issue, close, mask-row checks, line read and the SRAM read-port arbiter.
+// The oldest partial OPEN entry is found by a pipelined tree over the idle counts, with
+// flush-marked entries first, and goes to FETCH when the buffer is under pressure and no full line
+// waits to close. Full lines and fetched lines with their fill are closed, and mask rows checked, at
+// an edge with no lookup accepted, which leaves the read port free two edges later. A close or
+// check that has waited four cycles drops n_lookup_ready once.
 module cwb_evict #(
   parameter int ENTRIES = 64,
   parameter int ID_BITS = $clog2(ENTRIES)
@@ -18,6 +19,9 @@ module cwb_evict #(
   input  logic [ENTRIES-1:0] victim_candidate,
   input  logic [ENTRIES-1:0][12:0] victim_key,
   input  logic full_close_valid,
+  input  logic [ENTRIES-1:0] check_flags,
+  input  logic check_request_valid,
+  input  logic [ID_BITS-1:0] check_request_index,
   input  logic [ID_BITS-1:0] full_close_index,
   input  logic [ID_BITS:0] free_count,
   input  logic [ID_BITS:0] open_count,
@@ -32,6 +36,9 @@ module cwb_evict #(
   output logic [ID_BITS-1:0] close_index,
   output logic release_valid,
   output logic [ID_BITS-1:0] release_index,
+  output logic check_done,
+  output logic [ID_BITS-1:0] check_index,
+  output logic [7:0] check_words_full,
   output logic [ID_BITS-1:0] tag_read_index,
   input  logic [23:0] tag_read,
 
@@ -52,6 +59,7 @@ module cwb_evict #(
   input  logic lookup_read_valid,
   input  logic [ID_BITS-1:0] lookup_read_index,
   input  logic [2:0] lookup_read_word,
+  input  logic [63:0] line_mask,
   output logic [ID_BITS-1:0] read_address,
   output logic [7:0] read_data_enable,
   output logic read_mask_enable,
@@ -184,18 +192,33 @@ module cwb_evict #(
   logic fetch_line_ready;
   logic fetch_line_checked;
   logic [8:0] fetch_guard;
+  logic full_waiting;
 
   always_ff @(posedge clock) begin
     watermark_reached <= 8'(open_count) >= 8'(watermark_threshold);
     entries_scarce <= free_count < (ID_BITS+1)'(4);
+    full_waiting <= full_close_valid;
   end
 
   assign candidate_index = SIZE'(victim_candidate);
   assign victim_live = victim_valid & candidate_index[victim_index] & ~(|touched);
   assign timeout_expired = (timeout != 8'd0) & (victim_age[11:0] > {timeout, 4'h0});
-  assign pressure = victim_age[12] | timeout_expired | watermark_reached | entries_scarce;
+  // A full line waiting for a write-buffer slot frees its entry without a fetch. While one waits, the
+  // counts alone fetch nothing, or a sequential stream behind a stalled South port would fetch the
+  // line that it is writing, the only partial one left.
+  assign pressure = victim_age[12] | timeout_expired | ((watermark_reached | entries_scarce) & ~full_waiting);
 
-  assign fetch_start = victim_live & pressure & ~fetch_pending;
+  // A victim with a partial update since its last mask-row check is checked first, and fetched only
+  // if the check finds it partial.
+  logic [SIZE-1:0] flag_index;
+  logic victim_chosen;
+  logic victim_check;
+
+  assign flag_index = SIZE'(check_flags);
+  assign victim_chosen = victim_live & pressure & ~fetch_pending;
+  assign victim_check = victim_chosen & flag_index[victim_index];
+
+  assign fetch_start = victim_chosen & ~flag_index[victim_index];
   assign fetch_start_index = victim_index;
 
   // Fetch register
@@ -252,6 +275,54 @@ module cwb_evict #(
     candidate <= fill_close_request ? fill_close_index : full_close_index;
   end
 
+  // Mask-row check
+  // An entry that has had a partial update is read in a read cycle of its own when it is the victim
+  // or has been idle for four cycles, and the words found full get their flags. An update to the
+  // entry from the request on voids the check, since a row read and written at one edge reads
+  // unknown bits.
+  logic [ID_BITS-1:0] check_choice;
+  logic check_pending;
+  logic check_issue;
+  logic check_read;
+  logic check_result;
+  logic check_touched;
+  logic check_busy;
+  logic check_now;
+  logic check_hit;
+
+  assign check_busy = check_pending | check_issue | check_read | check_result;
+  assign check_hit = write_valid & (write_index == check_index);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      check_pending <= 1'b0;
+      check_issue <= 1'b0;
+      check_read <= 1'b0;
+      check_result <= 1'b0;
+    end else begin
+      check_pending <= check_busy ? check_pending & ~check_now : victim_check | check_request_valid;
+      check_issue <= check_now;
+      check_read <= check_issue;
+      check_result <= check_read;
+    end
+  end
+
+  assign check_choice = victim_check ? victim_index : check_request_index;
+
+  always_ff @(posedge clock) begin
+    if (~check_busy) begin
+      check_index <= check_choice;
+      check_touched <= write_valid & (write_index == check_choice);
+    end else if (check_hit)
+      check_touched <= 1'b1;
+  end
+
+  for (genvar w = 0; w < 8; w++) begin : word_check
+    assign check_words_full[w] = &line_mask[8*w +: 8];
+  end
+
+  assign check_done = check_result & ~check_touched & ~check_hit;
+
   // Close, line read and merge
   // The candidate registered at a close edge does not yet know of that close, so the next edge
   // never closes. Each close therefore uses a candidate chosen after the last close took effect.
@@ -265,6 +336,7 @@ module cwb_evict #(
   assign close_waiting = candidate_valid & slot_available;
   assign close_ready = close_waiting & ~close_valid;
   assign close_now = close_ready & ~lookup_accepted;
+  assign check_now = check_pending & ~lookup_accepted & ~close_now;
 
   always_ff @(posedge clock) begin
     close_valid <= close_now;
@@ -278,9 +350,13 @@ module cwb_evict #(
   end
 
   // Lookup hold
-  // The edge after a close counts as waiting too, so that a line read waits at most nine edges.
+  // The edge after a close counts as waiting too, so that a line read waits at most five edges.
+  logic read_waiting;
+
+  assign read_waiting = close_waiting | check_pending;
+
   always_ff @(posedge clock) begin
-    if (~close_waiting | ~lookup_accepted)
+    if (~read_waiting | ~lookup_accepted)
       close_wait <= 3'd0;
     else
       close_wait <= close_wait + 3'd1;
@@ -290,17 +366,17 @@ module cwb_evict #(
     if (reset)
       lookup_ready <= 1'b0;
     else
-      lookup_ready <= ~(close_waiting & lookup_accepted & (close_wait == 3'd7));
+      lookup_ready <= ~(read_waiting & lookup_accepted & (close_wait == 3'd3));
   end
 
   assign n_lookup_ready = lookup_ready & ~reset;
 
   // Read port
-  // A lookup reads at t+2 and a line read follows a close at an edge without an accepted
-  // lookup, so the two never meet.
-  assign read_address = release_valid ? release_index : lookup_read_index;
+  // A lookup reads at t+2, and a line read or a mask check follows its close or check at an edge
+  // without an accepted lookup, so none of them meet.
+  assign read_address = release_valid ? release_index : (check_read ? check_index : lookup_read_index);
   assign read_data_enable = release_valid ? 8'hFF : (lookup_read_valid ? 8'b1 << lookup_read_word : 8'h00);
-  assign read_mask_enable = release_valid | lookup_read_valid;
+  assign read_mask_enable = release_valid | check_read | lookup_read_valid;
 
   // Idle status
   logic idle;

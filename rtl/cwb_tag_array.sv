@@ -1,7 +1,9 @@
 // Tags, states, full flags, idle counts and flush marks of every entry, with the update and lookup
 // search ports, which give a match vector each. Entry states change on registered events from the
 // eviction unit and on the allocation decided in the update resolve cycle. A closing entry stops
-// matching updates in the cycle before it turns CLOSED, so that they allocate a new entry.
+// matching updates in the cycle before it turns CLOSED, so that they allocate a new entry. An entry
+// with a partial update since its last mask-row check asks for one, and the check sets the flags of
+// the words that it finds full.
 module cwb_tag_array #(
   parameter int ENTRIES = 64,
   parameter int ID_BITS = $clog2(ENTRIES)
@@ -31,8 +33,17 @@ module cwb_tag_array #(
   input  logic write_full,
   input  logic [ID_BITS-1:0] write_index,
   input  logic [2:0] write_word,
+  input  logic [7:0] write_mask,
 
   input  logic flush_mark,
+
+  // mask-row checks
+  output logic [ENTRIES-1:0] check_flags,
+  output logic check_request_valid,
+  output logic [ID_BITS-1:0] check_request_index,
+  input  logic check_done,
+  input  logic [ID_BITS-1:0] check_done_index,
+  input  logic [7:0] check_words_full,
 
   // eviction events
   input  logic fetch_start,
@@ -89,16 +100,20 @@ module cwb_tag_array #(
   logic [SIZE-1:0] free_vector;
   logic [ENTRIES-1:0] free_onehot;
   logic [SIZE-1:0] full_closable;
+  logic [SIZE-1:0] checkable;
   logic [SIZE-1:0] open_vector;
+  logic write_partial;
   logic [ENTRIES-1:0][23:0] tags;
 
   if (SIZE > ENTRIES) begin : unused_indices
     assign free_vector[SIZE-1:ENTRIES] = '0;
     assign full_closable[SIZE-1:ENTRIES] = '0;
+    assign checkable[SIZE-1:ENTRIES] = '0;
     assign open_vector[SIZE-1:ENTRIES] = '0;
   end
 
   assign free_onehot = ENTRIES'(lowest_onehot(free_vector));
+  assign write_partial = (|write_mask) & ~(&write_mask);
 
   for (genvar k = 0; k < ENTRIES; k++) begin : entry
     logic [1:0] state;
@@ -106,6 +121,8 @@ module cwb_tag_array #(
     logic [7:0] full;
     logic [IDLE_BITS-1:0] idle;
     logic mark;
+    logic check;
+    logic check_ending;
     logic tag_clock;
     logic is_free;
     logic is_open;
@@ -123,6 +140,7 @@ module cwb_tag_array #(
     assign releasing = release_valid & (release_index == ID_BITS'(k));
     assign fetch_starting = fetch_start & (fetch_start_index == ID_BITS'(k));
     assign written = write_valid & (write_index == ID_BITS'(k));
+    assign check_ending = check_done & (check_done_index == ID_BITS'(k));
 
     // The lowest free entry takes the resolving update's line whether or not the update
     // allocates, which keeps the hit decision off the clock gate's enable. A free entry's tag
@@ -150,15 +168,19 @@ module cwb_tag_array #(
         state <= OPEN;
     end
 
-    // Full flags, idle count and flush mark, cleared while the entry is free
+    // Full flags, check request, idle count and flush mark, cleared while the entry is free
     always_ff @(posedge clock) begin
       if (is_free) begin
         full <= '0;
+        check <= 1'b0;
         idle <= '0;
         mark <= 1'b0;
       end else begin
-        if (written & write_full)
-          full[write_word] <= 1'b1;
+        full <= full | ({8{written & write_full}} & (8'b1 << write_word)) | ({8{check_ending}} & check_words_full);
+        if (written & write_partial)
+          check <= 1'b1;
+        else if (check_ending)
+          check <= 1'b0;
         if (written)
           idle <= '0;
         else if (~&idle)
@@ -175,6 +197,8 @@ module cwb_tag_array #(
     assign victim_candidate[k] = is_open & ~line_full;
     assign victim_key[k] = {mark, idle};
     assign full_closable[k] = is_open & line_full & ~closing[k];
+    assign check_flags[k] = check;
+    assign checkable[k] = is_open & check & ~line_full & (idle >= IDLE_BITS'(4));
     assign fetching[k] = state == FETCH;
     assign open_vector[k] = is_open;
     assign tags[k] = tag;
@@ -188,6 +212,10 @@ module cwb_tag_array #(
   // Full lines to close
   assign full_close_valid = |full_closable;
   assign full_close_index = lowest_index(full_closable);
+
+  // Mask-row checks, of entries with no update for four cycles
+  assign check_request_valid = |checkable;
+  assign check_request_index = lowest_index(checkable);
 
   // Tag read port
   assign read_tag = tags[read_index];

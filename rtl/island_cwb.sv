@@ -167,6 +167,12 @@ module island_cwb #(
   logic [ENTRIES-1:0][12:0] victim_key;
   logic full_close_valid;
   logic [ID_BITS-1:0] full_close_index;
+  logic [ENTRIES-1:0] check_flags;
+  logic check_request_valid;
+  logic [ID_BITS-1:0] check_request_index;
+  logic check_done;
+  logic [ID_BITS-1:0] check_index;
+  logic [7:0] check_words_full;
   logic [ENTRIES-1:0] fetching;
   logic [ID_BITS-1:0] tag_read_index;
   logic [23:0] tag_read;
@@ -193,7 +199,14 @@ module island_cwb #(
     .write_full        (write_full),
     .write_index       (write_index),
     .write_word        (write_word),
+    .write_mask        (write_mask),
     .flush_mark        (flush_mark),
+    .check_flags       (check_flags),
+    .check_request_valid (check_request_valid),
+    .check_request_index (check_request_index),
+    .check_done        (check_done),
+    .check_done_index  (check_index),
+    .check_words_full  (check_words_full),
     .fetch_start       (fetch_start),
     .fetch_start_index (fetch_start_index),
     .close_valid       (close_valid),
@@ -380,6 +393,9 @@ module island_cwb #(
     .victim_key          (victim_key),
     .full_close_valid    (full_close_valid),
     .full_close_index    (full_close_index),
+    .check_flags         (check_flags),
+    .check_request_valid (check_request_valid),
+    .check_request_index (check_request_index),
     .free_count          (free_count),
     .open_count          (open_count),
     .write_valid         (write_valid),
@@ -391,6 +407,9 @@ module island_cwb #(
     .close_index         (close_index),
     .release_valid       (release_valid),
     .release_index       (release_index),
+    .check_done          (check_done),
+    .check_index         (check_index),
+    .check_words_full    (check_words_full),
     .tag_read_index      (tag_read_index),
     .tag_read            (tag_read),
     .watermark_threshold (watermark_threshold),
@@ -405,6 +424,7 @@ module island_cwb #(
     .lookup_read_valid   (lookup_read_valid),
     .lookup_read_index   (lookup_read_index),
     .lookup_read_word    (lookup_read_word),
+    .line_mask           (line_mask),
     .read_address        (read_address),
     .read_data_enable    (read_data_enable),
     .read_mask_enable    (read_mask_enable),

@@ -92,10 +92,24 @@ load_ff = 4.0
 figure = "bench_updates_per_kcycle"
 min = 999
 
+# worst over every bench run that prints sequential_fetches
 [[goal]]
-figure = "bench_sequential_fetches"
+figure = "bench_max_sequential_fetches"
 max = 0
+
+# one update per cycle with a lookup offered in every cycle
+[[goal]]
+figure = "bench_lookup_stream_updates_per_kcycle"
+min = 999
 
 [[goal]]
 figure = "bench_max_lookup_cycles"
 max = 5
+
+# outline at RTL freeze: 7,339 um2 of cells, 92 um2 of taps and 2,107 um2 of SRAM
+# (9,538 um2) at no less than 51.5% utilization, the lower end of the specified 52%,
+# give a core of at most 18,520 um2; at 1.3:1 with about 2 um of pin margin on each
+# side that is a die of 159.3 x 123.7 um
+[[goal]]
+figure = "die_area_um2"
+max = 19700

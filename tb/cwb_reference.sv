@@ -281,12 +281,12 @@ class cwb_reference;
       end
   endfunction
 
+  // A line is full once all 64 byte-valid bits are set, however the updates set them
   function int full_edge_of(int line, int first, int last);
-    bit [7:0] full = 0;
+    bit [63:0] valid = 0;
     for (int index = first; index <= last; index++) begin
-      if (updates[line][index-1].mask == 8'hFF)
-        full[updates[line][index-1].word] = 1;
-      if (full == 8'hFF)
+      valid[8*updates[line][index-1].word +: 8] |= updates[line][index-1].mask;
+      if (&valid)
         return updates[line][index-1].edge_number;
     end
     return NEVER;

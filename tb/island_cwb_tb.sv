@@ -15,6 +15,7 @@ module island_cwb_tb;
   // still race the choice: four edges to the block's own fetch request, then the South register and the
   // clk_half edge that samples it.
   localparam int RACE_EDGES = 8;
+  localparam int HOLD_AFTER_LOOKUPS = 4;
 
   // Design ports
   logic clk_core;
@@ -125,6 +126,7 @@ module island_cwb_tb;
   int stream_first_edge;
   int stream_last_edge;
   int stream_updates;
+  int most_lines_held;
   int collision_misses;
 
   function void error(string text);
@@ -273,7 +275,7 @@ module island_cwb_tb;
     if (after_reset) begin
       if (!n_lookup_ready && !lookup_ready_previous && edge_number > core_j + 4)
         error("n_lookup_ready low at two edges in a row");
-      if (!n_lookup_ready && lookup_streak < 8)
+      if (!n_lookup_ready && lookup_streak < HOLD_AFTER_LOOKUPS)
         error($sformatf("n_lookup_ready low after only %0d edges in a row with a lookup accepted", lookup_streak));
       if (!n_update_ready)
         update_ready_low_edges++;
@@ -285,6 +287,8 @@ module island_cwb_tb;
         error($sformatf("n_idle low %0d edges after the buffer emptied", quiet_edges));
     end
     lookup_streak = lookup_taken ? lookup_streak + 1 : 0;
+    if (after_reset && reference.open_line_count() > most_lines_held)
+      most_lines_held = reference.open_line_count();
     lookup_ready_previous = n_lookup_ready;
     if (after_reset && !update_taken && reference.open_line_count() == 0 && reference.unfilled_fetches() == 0)
       quiet_edges++;
@@ -729,16 +733,19 @@ module island_cwb_tb;
     finish_run();
   endtask
 
+  // A lookup offered at every edge of a stream long enough for a backlog of one entry in 72 cycles
+  // to fill the buffer
   task automatic test_lookup_stream();
     int base_line;
     start();
-    base_line = next_stream_base(260);
-    for (int index = 0; index < 260; index++)
+    base_line = next_stream_base(1024);
+    for (int index = 0; index < 1024; index++)
       sequential[base_line + index] = 1;
+    most_lines_held = 0;
     traffic_on = 1;
     fork
       begin
-        stream(base_line, 260, 0, 0);
+        stream(base_line, 1024, 0, 0);
         traffic_on = 0;
       end
       while (traffic_on) begin
@@ -749,8 +756,104 @@ module island_cwb_tb;
       end
     join
     report_rate("lookup_stream_updates_per_kcycle");
+    $display("FIGURE lookup_stream_most_lines_held %0d", most_lines_held);
+    $display("FIGURE sequential_fetches %0d", sequential_fetches);
+    if (most_lines_held > 8)
+      error($sformatf("%0d lines held at once by a stream under lookups", most_lines_held));
     if (sequential_fetches != 0)
       error($sformatf("%0d fetches of lines of the sequential stream", sequential_fetches));
+    finish_run();
+  endtask
+
+  // South write port stalled in mid-stream, for 300 edges from the start of line stall_after. With
+  // pause set, the stream stops for 12 edges in mid-line near the end of the stall, when the lines
+  // waiting to leave have passed a watermark of 32.
+  task automatic stalled_stream(input int lines, input int stall_after, input bit pause);
+    int base_line;
+    base_line = next_stream_base(lines);
+    for (int index = 0; index < lines; index++)
+      sequential[base_line + index] = 1;
+    for (int index = 0; index < 8 * lines; index++) begin
+      if (index == 8 * stall_after)
+        dram.write_hold_until = edge_number + 300;
+      if (pause && index == 8 * (stall_after + 35) + 3)
+        wait_cycles(12);
+      update(base_line + index / 8, index % 8, random.next(), 8'hFF);
+    end
+    drain();
+  endtask
+
+  task automatic test_south_stall();
+    start();
+    traffic_on = 1;
+    fork
+      begin
+        stalled_stream(96, 24, 0);
+        stalled_stream(96, 24, 1);
+        configure(0, 32);
+        stalled_stream(96, 24, 0);
+        stalled_stream(96, 24, 1);
+        traffic_on = 0;
+      end
+      background_lookups(20);
+    join
+    $display("FIGURE sequential_fetches %0d", sequential_fetches);
+    if (sequential_fetches != 0)
+      error($sformatf("%0d fetches of lines of a stream behind a stalled South write port", sequential_fetches));
+    finish_run();
+  endtask
+
+  // Sequential lines written in partial updates that fill every byte
+  function automatic void split_word(output bit [7:0] masks[$]);
+    int count;
+    bit [7:0] mask;
+    count = 2 + random.below(3);
+    masks.delete();
+    for (int part = 0; part < count; part++)
+      masks.push_back(8'h00);
+    for (int position = 0; position < 8; position++)
+      masks[random.below(count)][position] = 1'b1;
+    for (int part = 0; part < count; part++) begin
+      mask = masks[part] | 8'(random.next() & random.next());
+      if (mask == 8'hFF)
+        mask = masks[part];
+      masks[part] = mask;
+    end
+  endfunction
+
+  task automatic partial_stream(input bit halves, input int lines);
+    int base_line;
+    bit [7:0] masks[$];
+    base_line = next_stream_base(lines);
+    for (int index = 0; index < lines; index++)
+      sequential[base_line + index] = 1;
+    for (int index = 0; index < 8 * lines; index++) begin
+      if (halves) begin
+        masks.delete();
+        masks.push_back(8'h0F);
+        masks.push_back(8'hF0);
+      end else
+        split_word(masks);
+      foreach (masks[part])
+        if (masks[part] != 8'h00)
+          update(base_line + index / 8, index % 8, random.next(), masks[part]);
+    end
+  endtask
+
+  task automatic test_partial_words();
+    start();
+    traffic_on = 1;
+    fork
+      begin
+        partial_stream(1, 128);
+        partial_stream(0, 128);
+        traffic_on = 0;
+      end
+      background_lookups(35);
+    join
+    $display("FIGURE sequential_fetches %0d", sequential_fetches);
+    if (sequential_fetches != 0)
+      error($sformatf("%0d fetches of lines filled by partial updates", sequential_fetches));
     finish_run();
   endtask
 
@@ -1486,8 +1589,8 @@ module island_cwb_tb;
     if (update_ready_low_edges != ready_low_before)
       error("line-read case: n_update_ready went low under lookups on every edge");
 
-    // A line read waits at most nine edges, so at least one full line leaves in every nine edges of the stream.
-    if (dram.writes - writes_before < (stream_last_edge - stream_first_edge) / 9 - 4)
+    // A line read waits at most five edges, so at least one full line leaves in every eight edges of the stream.
+    if (dram.writes - writes_before < (stream_last_edge - stream_first_edge) / 8 - 4)
       error($sformatf("line-read case: only %0d lines written in %0d edges of lookups on every edge",
                       dram.writes - writes_before, stream_last_edge - stream_first_edge));
 
@@ -2071,6 +2174,8 @@ module island_cwb_tb;
       "reset_offsets": test_reset_offsets();
       "passthru": test_passthru();
       "review": test_review();
+      "south_stall": test_south_stall();
+      "partial_words": test_partial_words();
       default: begin
         $display("ERROR: no run named %s", test_name);
         $display("BENCH FAIL");
