@@ -57,9 +57,7 @@
       "+test=resets +seed=9",
       "+test=reset_offsets +seed=10",
       "+test=passthru +seed=11",
-      "+test=review +seed=12",
-      "+test=south_stall +seed=13",
-      "+test=partial_words +seed=14"
+      "+test=review +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

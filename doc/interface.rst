@@ -257,10 +257,11 @@ entries it stays high, which gives one update per cycle.
 
 An update with ``n_update_config`` low writes the bytes of ``n_update_data``
 whose enables are set into word ``n_update_word`` of line ``n_update_line``.
-An update with no enable set is accepted and changes nothing. A word whose
-eight enables are set in one update is *full*. A line whose eight words are
-full is sent to DRAM without a fetch. A word filled by several partial updates
-is not counted as full, so that line is fetched and merged before it leaves.
+An update with no enable set is accepted and changes nothing. A line is *full*
+when all 64 of its byte-valid bits are set, however the updates set them, and
+a full line is sent to DRAM without a fetch. A line whose last bytes came in
+partial updates is found full by a check of its mask row, made once the line
+has had no update for four cycles.
 
 Configuration registers
 -----------------------
@@ -356,9 +357,10 @@ merged with its fill before it gets there. When ``n_response_valid`` is low,
 
 ``n_lookup_ready`` is high while the buffer is out of reset, with one
 exception. A line that is ready to leave waits for an edge at which no lookup
-is accepted. When it has waited for eight cycles, ``n_lookup_ready`` is low for
-one cycle, so that it can go. Lookups therefore never wait more than one
-cycle, and line reads never wait more than nine.
+is accepted. A mask-row check waits in the same way. When either has waited for four
+cycles, ``n_lookup_ready`` is low for one cycle, so that it can go. Lookups
+therefore never wait more than one cycle, and a line read or a check never
+waits more than five.
 
 Line life cycle
 ---------------
@@ -446,13 +448,16 @@ always exact.
      - window
    * - close of a line that is full, or whose fill has arrived
      - within 20 edges of the later of that event, the last ``s_write``
-       transfer that freed a slot, and the previous close
+       transfer that freed a slot, and the previous close, where every word
+       of the line was written whole by one update; a line whose last bytes
+       came in partial updates closes after its mask-row check, which has no
+       bound of its own while other entries wait for theirs
    * - lookup near the ``s_write`` transfer of its line
      - a lookup accepted from 2 edges before to 3 edges after the transfer
        may return the write-buffer copy or miss; both are right, because
        DRAM holds the line from the transfer on
    * - ``n_lookup_ready`` low
-     - only at an edge that follows eight edges in a row with an accepted
+     - only at an edge that follows four edges in a row with an accepted
        lookup, and never at two edges in a row
    * - ``n_idle``
      - low at edge *n* while an update accepted at *n - 3* or earlier has not
@@ -464,7 +469,8 @@ always exact.
        ``16 * TIMEOUT + 40`` edges after the line's last update
    * - watermark fetch
      - accepted within 24 edges of the update or configuration write that
-       reaches the watermark
+       reaches the watermark, while no full line waits to close and the
+       victim has no mask-row check pending
    * - fetch guard after a core reset
      - ``s_fetch_valid`` low at every ``clk_half`` edge through *j + 272*
    * - update with no byte enable
@@ -474,9 +480,9 @@ always exact.
      - an update accepted up to 8 edges before the line's fetch is first
        presented on ``s_fetch`` may leave the line chosen
 
-A sequential stream, which writes whole words of consecutive lines, fills
-each line before it is the oldest partial line, so it issues no fetch while
-at least four entries stay free.
+A sequential stream, which fills consecutive lines one after the other, in
+whole words or in parts of words, issues no fetch while at least four entries
+stay free, also while the South write port is stalled.
 
 South ports
 -----------

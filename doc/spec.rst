@@ -32,7 +32,8 @@ one per 64-bit word, so an update is a single masked write. A ninth SRAM holds
 the byte-valid masks, and each tag has eight full flags beside it, one per
 word.
 
-A line whose eight words are full leaves without a DRAM read. A partial line
+A line is full when all 64 of its byte-valid bits are set, however the updates
+set them, and a full line leaves without a DRAM read. A partial line
 that is evicted on timeout, on the watermark or by a flush is fetched first,
 and the returned line fills the bytes that the buffer does not hold. Whole
 lines go to DRAM on the South write port, which runs on ``clk_half``.
@@ -40,8 +41,8 @@ lines go to DRAM on the South write port, which runs on ``clk_half``.
 The block takes one update per ``clk_core`` cycle. Lookups and line reads
 share the one SRAM read per cycle, with lookups first. A lookup answers four
 cycles after it is accepted, inside the five cycles that the scheduler allows.
-A sequential write stream writes whole words, so its lines fill and leave with
-no check-line read.
+A sequential write stream fills each line before it moves on, so its lines
+leave with no check-line read, whether it writes whole words or parts of them.
 
 Two rates set the headroom. A stream of one update per cycle fills a line
 every eight cycles, so line reads take one read cycle in eight. The South
@@ -61,9 +62,9 @@ Units
      - update input register, admission, configuration decode and registers
        (watermark, timeout, flush)
    * - ``cwb_tag_array``
-     - tags with state (FREE, OPEN, FETCH, CLOSED), eight full flags and an
-       idle stamp per entry, the update and lookup search ports, next free
-       entry
+     - tags with state (FREE, OPEN, FETCH, CLOSED), eight full flags, a
+       check request and an idle stamp per entry, the update and lookup
+       search ports, next free entry
    * - ``cwb_update_pipe``
      - resolve, allocate, SRAM writes
    * - ``cwb_lookup_pipe``
@@ -107,9 +108,10 @@ In *a + 3* the update writes. Data SRAM ``word`` gets a masked write of the 64
 bits under the byte mask, and the mask SRAM gets the byte mask in that word's
 eight bits. An allocating update writes all 64 mask bits, zero outside its own
 word, so a new entry never shows its previous owner's bytes. The word's full
-flag is set when all eight byte enables of one update are set. Partial updates
-that fill a word between them do not set it, which costs a fetch but never
-data.
+flag is set when all eight byte enables of one update are set. An update with
+only some enables set cannot tell whether it completes its word, so it sets
+the entry's check request instead, and the mask row is checked later (see
+Eviction and merge).
 
 An accepted update never stalls. ``n_update_ready`` needs at least three free
 entries, enough for every update in flight to allocate. The pipeline therefore
@@ -160,16 +162,38 @@ that resolved before the close, since such an update writes the SRAMs one edge
 after resolving. The entry is FREE after the line read.
 
 A line that waits for an edge without a lookup is given one after a bounded
-wait, by dropping ``n_lookup_ready`` for one cycle (interface, Lookup port).
-This is the one exception to lookups first.
+wait, by dropping ``n_lookup_ready`` for one cycle once the close has waited
+four cycles (interface, Lookup port). This is the one exception to lookups
+first. A stream with a lookup at every edge fills a line every eight cycles,
+and one line can leave every five, so the stream never builds a backlog. With
+the eight-cycle wait of the first plan one line left every nine cycles, and a
+backlog of one entry per 72 cycles filled the buffer (review row 19).
+
+A mask-row check reads an entry's mask row in a read cycle of its own, which
+it takes like a close, at an edge without an accepted lookup and with the same
+bounded wait. It sets the full flag of every word whose eight mask bits are
+all set, and clears the entry's check request. An entry asks for a check once
+it has had no update for four cycles, lowest entry first, and a victim with a
+check request is checked before it is fetched. An update to the entry from the
+request to the result voids the check, which is then asked for again, because
+a row read and written at one edge returns unknown bits. A line that is
+filled by partial updates therefore becomes full at its check, a few cycles
+after its last update, and leaves as a full line (review row 21).
 
 Full lines (all eight flags set) are closed without a fetch. A partial line
-goes to FETCH when its idle stamp passes the timeout, when the number of OPEN
-entries reaches the watermark, on a flush, or when fewer than four entries are
-free. The victim is the partial OPEN entry with the oldest idle stamp, one at
-a time. The watermark counts OPEN entries only, so FETCH entries waiting for
-their fills do not keep it triggered, and it is clamped to ``ENTRIES - 4``. A
-sequential stream's newest line is never the oldest, so it is not chosen.
+goes to FETCH when its idle stamp passes the timeout, on a flush, or, while no
+full line waits to close, when the number of OPEN entries reaches the
+watermark or fewer than four entries are free. The victim is the partial OPEN
+entry with the oldest idle stamp, one at a time. The watermark counts OPEN
+entries only, so FETCH entries waiting for their fills do not keep it
+triggered, and it is clamped to ``ENTRIES - 4``.
+
+A sequential stream's newest line is rarely the oldest partial line, and an
+entry written in the last three cycles is never chosen. When the South write
+port stalls, though, the stream's full lines wait in OPEN entries, and they
+can pass the watermark while the line being written is the only partial one.
+A full line waiting to close frees its entry without a fetch, so the counts
+start no fetch while one waits (review row 20).
 
 A FETCH entry sends a fetch with its index as id, keeps taking updates and
 answering lookups, and stays in FETCH until its fill arrives, even if it
@@ -410,7 +434,8 @@ decap cells.
      - what they hold
    * - tag array and flags
      - 2,600
-     - about 40 bits per entry (tag, state, full flags, idle stamp)
+     - about 41 bits per entry (tag, state, full flags, check request, idle
+       stamp)
    * - pass-through
      - 1,088
      - two stages of 288 and 256 bits

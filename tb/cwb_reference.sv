@@ -24,6 +24,7 @@ class cwb_reference;
     int write_edge;
     int write_number;
     int full_edge;
+    bit whole_words;
     int fetch_count;
     int fill_edge;
     int close_earliest;
@@ -281,13 +282,20 @@ class cwb_reference;
       end
   endfunction
 
-  // A line is full once all 64 byte-valid bits are set, however the updates set them
-  function int full_edge_of(int line, int first, int last);
+  // A line is full once all 64 byte-valid bits are set, however the updates set them. Whole words
+  // tells whether each word was also written whole by one update, which bounds the close.
+  function int full_edge_of(int line, int first, int last, output bit whole_words);
     bit [63:0] valid = 0;
+    bit [7:0] whole = 0;
+    whole_words = 0;
     for (int index = first; index <= last; index++) begin
       valid[8*updates[line][index-1].word +: 8] |= updates[line][index-1].mask;
-      if (&valid)
+      if (updates[line][index-1].mask == 8'hFF)
+        whole[updates[line][index-1].word] = 1;
+      if (&valid) begin
+        whole_words = &whole;
         return updates[line][index-1].edge_number;
+      end
     end
     return NEVER;
   endfunction
@@ -298,7 +306,7 @@ class cwb_reference;
     record.last = last;
     record.write_edge = write_edge;
     record.write_number = -1;
-    record.full_edge = full_edge_of(line, first, last);
+    record.full_edge = full_edge_of(line, first, last, record.whole_words);
     record.fetch_count = 0;
     record.fill_edge = NEVER;
     record.close_earliest = NEVER;
@@ -411,6 +419,10 @@ class cwb_reference;
       if (previous_earliest + 1 > earliest)
         earliest = previous_earliest + 1;
       latest = (earliest > previous_latest + 1 ? earliest : previous_latest + 1) + CLOSE_SLACK;
+      // A line whose last bytes came in partial updates waits for its mask-row check, which has no
+      // bound of its own under traffic.
+      if (generations[line][index].fetch_count == 0 && !generations[line][index].whole_words)
+        latest = generations[line][index].write_edge - 1;
       if (latest > generations[line][index].write_edge - 1)
         latest = generations[line][index].write_edge - 1;
       if (generations[line][index].last < updates[line].size()) begin

@@ -783,24 +783,19 @@ module island_cwb_tb;
     drain();
   endtask
 
-  task automatic test_south_stall();
-    start();
-    traffic_on = 1;
-    fork
-      begin
-        stalled_stream(96, 24, 0);
-        stalled_stream(96, 24, 1);
-        configure(0, 32);
-        stalled_stream(96, 24, 0);
-        stalled_stream(96, 24, 1);
-        traffic_on = 0;
-      end
-      background_lookups(20);
-    join
-    $display("FIGURE sequential_fetches %0d", sequential_fetches);
-    if (sequential_fetches != 0)
-      error($sformatf("%0d fetches of lines of a stream behind a stalled South write port", sequential_fetches));
-    finish_run();
+  // Streams behind a stalled South write port, at the reset WATERMARK and at 32
+  task automatic stall_cases();
+    int fetches_before;
+    fetches_before = sequential_fetches;
+    stalled_stream(96, 24, 0);
+    stalled_stream(96, 24, 1);
+    configure(0, 32);
+    stalled_stream(96, 24, 0);
+    stalled_stream(96, 24, 1);
+    configure(0, 48);
+    $display("FIGURE stall_sequential_fetches %0d", sequential_fetches - fetches_before);
+    if (sequential_fetches != fetches_before)
+      error($sformatf("%0d fetches of lines of a stream behind a stalled South write port", sequential_fetches - fetches_before));
   endtask
 
   // Sequential lines written in partial updates that fill every byte
@@ -840,21 +835,15 @@ module island_cwb_tb;
     end
   endtask
 
-  task automatic test_partial_words();
-    start();
-    traffic_on = 1;
-    fork
-      begin
-        partial_stream(1, 128);
-        partial_stream(0, 128);
-        traffic_on = 0;
-      end
-      background_lookups(35);
-    join
-    $display("FIGURE sequential_fetches %0d", sequential_fetches);
-    if (sequential_fetches != 0)
-      error($sformatf("%0d fetches of lines filled by partial updates", sequential_fetches));
-    finish_run();
+  // Streams of words in two halves, then in two to four random parts
+  task automatic partial_cases();
+    int fetches_before;
+    fetches_before = sequential_fetches;
+    partial_stream(1, 128);
+    partial_stream(0, 128);
+    $display("FIGURE partial_sequential_fetches %0d", sequential_fetches - fetches_before);
+    if (sequential_fetches != fetches_before)
+      error($sformatf("%0d fetches of lines filled by partial updates", sequential_fetches - fetches_before));
   endtask
 
   task automatic test_random();
@@ -1299,12 +1288,28 @@ module island_cwb_tb;
       background_lookups(25);
     join
     report_rate("watermark_updates_per_kcycle");
-    $display("FIGURE sequential_fetches %0d", sequential_fetches);
     $display("FIGURE background_fetches %0d", dram.fetches - fetches_before - sequential_fetches);
     if (sequential_fetches != 0)
       error($sformatf("%0d fetches of lines of the sequential stream", sequential_fetches));
     if (dram.fetches - fetches_before - sequential_fetches == 0)
       error("the background traffic never reached the watermark");
+
+    // Stream cases at the reset configuration, with lookups beside them
+    drain();
+    configure(0, 48);
+    configure(1, 64);
+    dram.latency_low = 2;
+    dram.latency_high = 40;
+    traffic_on = 1;
+    fork
+      begin
+        stall_cases();
+        partial_cases();
+        traffic_on = 0;
+      end
+      background_lookups(25);
+    join
+    $display("FIGURE sequential_fetches %0d", sequential_fetches);
     finish_run();
   endtask
 
@@ -2174,8 +2179,6 @@ module island_cwb_tb;
       "reset_offsets": test_reset_offsets();
       "passthru": test_passthru();
       "review": test_review();
-      "south_stall": test_south_stall();
-      "partial_words": test_partial_words();
       default: begin
         $display("ERROR: no run named %s", test_name);
         $display("BENCH FAIL");
