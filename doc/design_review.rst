@@ -2,7 +2,7 @@ Island-CWB design review
 ========================
 
 The plan was reviewed before any design work by working concrete cases
-through it, and the later changes to the architecture (rows 16 to 18) were
+through it, and the later changes to the architecture (rows 16 to 21) were
 reviewed the same way. Every row is a fault that was shown with a failing
 case. The fixes are part of the specification, and each row names the model,
 testbench run or flow run that covers it. Testbench runs are named by their
@@ -199,3 +199,42 @@ their record under ``runs/``.
      - The lookup matches the write-buffer slots in *t + 1* together with the
        tag search and carries its choice to *t + 3*.
      - ``model/update_lookup_pipeline.m``, ``review``
+   * - 19
+     - The scheduler offers a lookup at every edge of a sequential stream of
+       full words. A line fills every eight cycles, but each close waits
+       eight cycles for an edge without a lookup and goes at the ninth, so
+       one line leaves every nine cycles. The backlog grows by one entry in
+       72 cycles, and after about 4,300 cycles ``n_update_ready`` falls.
+     - serious
+     - A close that has waited four cycles drops ``n_lookup_ready`` for one
+       cycle, so one line can leave every five cycles.
+     - ``lookup_stream`` (1,024 lines with a lookup at every edge: 942.3
+       updates per 1,000 cycles and 62 lines held before the fix, 1000.0
+       and 3 after)
+   * - 20
+     - ``s_write_ready`` is low for 300 cycles in mid-stream at a WATERMARK
+       of 32. The write buffer is full, so the stream's full lines stay OPEN
+       and pass the watermark. The stream pauses for a few cycles in
+       mid-line, the line being written is then the only partial OPEN entry,
+       and it is fetched. With an update at every edge the stream passed,
+       since an entry written in the last three cycles is never chosen.
+     - serious
+     - While a full line waits to close, the watermark and the free-entry
+       count start no fetch. The full lines free their entries without one.
+     - ``watermark_stream`` (stall cases at WATERMARK 48 and 32, with and
+       without a 12-edge pause: 1 fetch of a stream line before the fix,
+       0 after)
+   * - 21
+     - A sequential stream writes every word in two updates, masks
+       ``8'h0F`` and ``8'hF0``. All 64 mask bits of each line are set, but
+       no single update set a word's eight enables, so no full flag is set.
+       The lines stay partial, go to FETCH at the watermark and read DRAM,
+       and the merge uses none of the returned bytes.
+     - serious
+     - A line is full when all 64 byte-valid bits are set. A partial update
+       sets the entry's check request, and the mask row is read in a read
+       cycle of its own once the entry has been idle for four cycles, or
+       before it is fetched as a victim. The check sets the flags of the
+       words that it finds full.
+     - ``watermark_stream`` (partial-word cases, halves and two to four
+       random masks a word: 211 fetches before the fix, 0 after)

@@ -172,8 +172,8 @@ backlog of one entry per 72 cycles filled the buffer (review row 19).
 A mask-row check reads an entry's mask row in a read cycle of its own, which
 it takes like a close, at an edge without an accepted lookup and with the same
 bounded wait. It sets the full flag of every word whose eight mask bits are
-all set, and clears the entry's check request. An entry asks for a check once
-it has had no update for four cycles, lowest entry first, and a victim with a
+all set, and clears the entry's check request. An OPEN entry asks for a check
+once it has had no update for four cycles, lowest entry first, and a victim with a
 check request is checked before it is fetched. An update to the entry from the
 request to the result voids the check, which is then asked for again, because
 a row read and written at one edge returns unknown bits. A line that is

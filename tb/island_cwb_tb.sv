@@ -1088,15 +1088,16 @@ module island_cwb_tb;
 
         // The second update inverts its byte, so that the line written shows whether it holds that update.
         data = ~reference.expected_line(older)[64*3 +: 64];
+        // A whole word asks for no mask-row check, so only the race itself can keep the line.
         if (offset > 0) begin
-          update(older, 3, data, 8'h04);
+          update(older, 3, data, 8'hFF);
           wait_cycles(offset - 1);
           configure(0, 0);
         end
         else begin
           configure(0, 0);
           wait_cycles(-offset - 1);
-          update(older, 3, data, 8'h04);
+          update(older, 3, data, 8'hFF);
         end
         wait_quiet(400);
         configure(0, 127);
@@ -1121,6 +1122,70 @@ module island_cwb_tb;
                           offset, chosen, fetch_edge, fetch_edge - chosen_edge, chosen_edge,
                           other, other_edge));
       end
+  endtask
+
+  // Lookups at every edge for a number of edges, giving how often n_lookup_ready was low
+  task automatic lookups_for(input int edges, output int holds);
+    int first_edge;
+    int line;
+    line = next_fresh_line();
+    first_edge = edge_number + 1;
+    while (edge_number < first_edge + edges)
+      lookup(line, random.below(8));
+    holds = holds_between(first_edge, edge_number);
+  endtask
+
+  // Mask-row checks at high entries, and none for a FETCH entry. From an empty buffer the lines take
+  // entries in order, so 57 idle partial lines hold entries 0 to 56.
+  task automatic case_check_entries();
+    int lines[$];
+    int line;
+    int last_edge;
+    int holds;
+    drain();
+    configure(0, 127);
+    configure(1, 0);
+    dram.fetch_ready_percent = 100;
+    dram.fetch_hold_until = 0;
+    for (int index = 0; index < 57; index++) begin
+      lines.push_back(next_fresh_line());
+      update(lines[index], 0, random.next(), 8'h01);
+    end
+    wait_cycles(400);
+
+    // A line filled in halves at entry 57 is checked and leaves while lookups come at every edge.
+    line = next_fresh_line();
+    for (int word = 0; word < 8; word++) begin
+      update(line, word, random.next(), 8'h0F);
+      update(line, word, random.next(), 8'hF0);
+    end
+    last_edge = edge_number;
+    lookups_for(60, holds);
+    if (!dram.write_edge_of.exists(line) || dram.write_edge_of[line] > last_edge + 60)
+      error($sformatf("check case: line %06h filled in halves at entry 57 not written within 60 edges of its last update", line));
+    if (reference.fetch_count(line, 0) != 0)
+      error($sformatf("check case: line %06h filled in halves fetched", line));
+
+    // Entry 38 goes to FETCH alone on a short timeout, with its fill held, and takes a partial update.
+    for (int index = 0; index < 57; index++)
+      if (index != 38)
+        update(lines[index], 1, random.next(), 8'hFF);
+    dram.fill_hold_until = edge_number + 120;
+    configure(1, 4);
+    while (!dram.fetch_edge_of.exists(lines[38]))
+      next_cycle();
+    configure(1, 0);
+    update(lines[38], 2, random.next(), 8'h0F);
+    wait_cycles(6);
+    lookups_for(40, holds);
+    if (holds != 0)
+      error($sformatf("check case: n_lookup_ready low at %0d edges with only a FETCH entry holding a partial update", holds));
+    if (reference.fetch_count(lines[37], 0) != 0 || reference.fetch_count(lines[39], 0) != 0)
+      error("check case: the timeout fetched more lines than entry 38's");
+    dram.fill_hold_until = 0;
+    drain();
+    configure(0, 48);
+    configure(1, 64);
   endtask
 
   // Extreme configuration values
@@ -2074,6 +2139,7 @@ module island_cwb_tb;
       case_write_buffer_merge(round[0]);
     case_half_phase_enable();
     case_close_after_lookup();
+    case_check_entries();
     model_cases();
     finish_run();
   endtask
