@@ -1,7 +1,6 @@
 // Victim choice, fetch issue, close, mask-row checks, line read and the SRAM read-port arbiter.
 // The oldest partial OPEN entry is found by a pipelined tree over the idle counts, with
-// flush-marked entries first, and goes to FETCH when the buffer is under pressure and no full line
-// waits to close. Full lines and fetched lines with their fill are closed, and mask rows checked, at
+// flush-marked entries first, and goes to FETCH when the buffer is under pressure. Full lines and fetched lines with their fill are closed, and mask rows checked, at
 // an edge with no lookup accepted, which leaves the read port free two edges later. A close or
 // check that has waited four cycles drops n_lookup_ready once.
 module cwb_evict #(
@@ -25,8 +24,11 @@ module cwb_evict #(
   input  logic [ID_BITS-1:0] full_close_index,
   input  logic [ID_BITS:0] free_count,
   input  logic [ID_BITS:0] open_count,
+  input  logic [ID_BITS:0] full_count,
   input  logic write_valid,
   input  logic [ID_BITS-1:0] write_index,
+  input  logic [2:0] write_word,
+  input  logic [7:0] write_mask,
 
   // tag array events
   output logic fetch_start,
@@ -195,7 +197,7 @@ module cwb_evict #(
   logic full_waiting;
 
   always_ff @(posedge clock) begin
-    watermark_reached <= 8'(open_count) >= 8'(watermark_threshold);
+    watermark_reached <= 8'(open_count - full_count) >= 8'(watermark_threshold);
     entries_scarce <= free_count < (ID_BITS+1)'(4);
     full_waiting <= full_close_valid;
   end
@@ -203,23 +205,28 @@ module cwb_evict #(
   assign candidate_index = SIZE'(victim_candidate);
   assign victim_live = victim_valid & candidate_index[victim_index] & ~(|touched);
   assign timeout_expired = (timeout != 8'd0) & (victim_age[11:0] > {timeout, 4'h0});
-  // A full line waiting for a write-buffer slot frees its entry without a fetch. While one waits, the
-  // counts alone fetch nothing, or a sequential stream behind a stalled South port would fetch the
-  // line that it is writing, the only partial one left.
-  assign pressure = victim_age[12] | timeout_expired | ((watermark_reached | entries_scarce) & ~full_waiting);
+  // A full line waiting for a write-buffer slot frees its entry without a fetch, so the watermark
+  // counts partial OPEN entries only, and scarce entries fetch nothing while a full line waits. Else
+  // a sequential stream behind a stalled South port would fetch the line that it is writing, the
+  // only partial one left.
+  assign pressure = victim_age[12] | timeout_expired | watermark_reached | (entries_scarce & ~full_waiting);
 
-  // A victim with a partial update since its last mask-row check is checked first, and fetched only
-  // if the check finds it partial.
+  // A victim with a check request has its mask row checked first. The choice stands, and the
+  // edge after the result fetches it unless the check found it full.
   logic [SIZE-1:0] flag_index;
   logic victim_chosen;
   logic victim_check;
+  logic follow_valid;
+  logic [ID_BITS-1:0] follow_index;
+  logic follow_fetch;
 
   assign flag_index = SIZE'(check_flags);
-  assign victim_chosen = victim_live & pressure & ~fetch_pending;
+  assign victim_chosen = victim_live & pressure & ~fetch_pending & ~follow_valid;
   assign victim_check = victim_chosen & flag_index[victim_index];
+  assign follow_fetch = follow_valid & candidate_index[follow_index] & ~fetch_pending;
 
-  assign fetch_start = victim_chosen & ~flag_index[victim_index];
-  assign fetch_start_index = victim_index;
+  assign fetch_start = follow_fetch | (victim_chosen & ~flag_index[victim_index]);
+  assign fetch_start_index = follow_fetch ? follow_index : victim_index;
 
   // Fetch register
   // Its line comes from the shared tag read port, which a close takes first.
@@ -236,7 +243,7 @@ module cwb_evict #(
 
   always_ff @(posedge clock) begin
     if (fetch_start) begin
-      fetch_id <= victim_index;
+      fetch_id <= fetch_start_index;
       fetch_line_ready <= 1'b0;
     end else if (fetch_pending & ~fetch_line_ready & ~close_valid) begin
       fetch_line <= tag_read;
@@ -276,22 +283,24 @@ module cwb_evict #(
   end
 
   // Mask-row check
-  // An entry that has had a partial update is read in a read cycle of its own when it is the victim
-  // or has been idle for four cycles, and the words found full get their flags. An update to the
-  // entry from the request on voids the check, since a row read and written at one edge reads
-  // unknown bits.
+  // An entry with a check request is read in a read cycle of its own when it is the victim or has
+  // been idle for four cycles, and the words found full get their flags. Mask bits of a live entry
+  // only grow, so a later update leaves the result true. An update written at the read edge reads
+  // unknown in its bits, which are taken from the update instead. A close of the entry cancels it.
   logic [ID_BITS-1:0] check_choice;
   logic check_pending;
   logic check_issue;
   logic check_read;
   logic check_result;
-  logic check_touched;
+  logic check_victim;
+  logic check_cancel;
   logic check_busy;
   logic check_now;
-  logic check_hit;
+  logic [7:0] forward_mask;
+  logic [2:0] forward_word;
+  logic [63:0] checked_mask;
 
   assign check_busy = check_pending | check_issue | check_read | check_result;
-  assign check_hit = write_valid & (write_index == check_index);
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -312,16 +321,31 @@ module cwb_evict #(
   always_ff @(posedge clock) begin
     if (~check_busy) begin
       check_index <= check_choice;
-      check_touched <= write_valid & (write_index == check_choice);
-    end else if (check_hit)
-      check_touched <= 1'b1;
+      check_victim <= victim_check;
+      check_cancel <= 1'b0;
+    end else if (close_valid & (close_index == check_index))
+      check_cancel <= 1'b1;
+  end
+
+  always_ff @(posedge clock) begin
+    forward_mask <= (check_read & write_valid & (write_index == check_index)) ? write_mask : 8'h00;
+    forward_word <= write_word;
   end
 
   for (genvar w = 0; w < 8; w++) begin : word_check
-    assign check_words_full[w] = &line_mask[8*w +: 8];
+    assign checked_mask[8*w +: 8] = line_mask[8*w +: 8] | ((forward_word == 3'(w)) ? forward_mask : 8'h00);
+    assign check_words_full[w] = &checked_mask[8*w +: 8];
   end
 
-  assign check_done = check_result & ~check_touched & ~check_hit;
+  assign check_done = check_result & ~check_cancel;
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      follow_valid <= 1'b0;
+    else
+      follow_valid <= check_done & check_victim;
+    follow_index <= check_index;
+  end
 
   // Close, line read and merge
   // The candidate registered at a close edge does not yet know of that close, so the next edge

@@ -1,9 +1,10 @@
 // Tags, states, full flags, idle counts and flush marks of every entry, with the update and lookup
 // search ports, which give a match vector each. Entry states change on registered events from the
 // eviction unit and on the allocation decided in the update resolve cycle. A closing entry stops
-// matching updates in the cycle before it turns CLOSED, so that they allocate a new entry. An entry
-// with a partial update since its last mask-row check asks for one, and the check sets the flags of
-// the words that it finds full.
+// matching updates in the cycle before it turns CLOSED, so that they allocate a new entry. Partial
+// updates of one word in a row are ORed into its full flag. An entry with nine updates or more and a
+// partial one since its last mask-row check asks for a check, which sets the flags of the words
+// that it finds full.
 module cwb_tag_array #(
   parameter int ENTRIES = 64,
   parameter int ID_BITS = $clog2(ENTRIES)
@@ -26,11 +27,12 @@ module cwb_tag_array #(
   output logic [ID_BITS:0] free_count,
   output logic [ID_BITS:0] free_count_next,
   output logic [ID_BITS:0] open_count,
+  output logic [ID_BITS:0] full_count,
   output logic all_free,
 
   // write stage
   input  logic write_valid,
-  input  logic write_full,
+  input  logic write_allocate,
   input  logic [ID_BITS-1:0] write_index,
   input  logic [2:0] write_word,
   input  logic [7:0] write_mask,
@@ -101,6 +103,7 @@ module cwb_tag_array #(
   logic [ENTRIES-1:0] free_onehot;
   logic [SIZE-1:0] full_closable;
   logic [SIZE-1:0] checkable;
+  logic [SIZE-1:0] requested;
   logic [SIZE-1:0] open_vector;
   logic write_partial;
   logic [ENTRIES-1:0][23:0] tags;
@@ -109,11 +112,47 @@ module cwb_tag_array #(
     assign free_vector[SIZE-1:ENTRIES] = '0;
     assign full_closable[SIZE-1:ENTRIES] = '0;
     assign checkable[SIZE-1:ENTRIES] = '0;
+    assign requested[SIZE-1:ENTRIES] = '0;
     assign open_vector[SIZE-1:ENTRIES] = '0;
   end
 
   assign free_onehot = ENTRIES'(lowest_onehot(free_vector));
   assign write_partial = (|write_mask) & ~(&write_mask);
+
+  // Runs of updates to one word
+  // A run ends at an update to another entry or word, or at an allocating update.
+  logic run_valid;
+  logic [ID_BITS-1:0] run_index;
+  logic [2:0] run_word;
+  logic [7:0] run_mask;
+  logic run_prior;
+  logic run_continues;
+  logic [7:0] run_mask_next;
+  logic run_full;
+  logic run_request;
+
+  assign run_continues = run_valid & ~write_allocate & (write_index == run_index) & (write_word == run_word);
+  assign run_mask_next = (run_continues ? run_mask : 8'h00) | write_mask;
+  assign run_full = &run_mask_next;
+  assign run_request = run_continues ? run_prior : requested[write_index];
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      run_valid <= 1'b0;
+    else if (write_valid)
+      run_valid <= 1'b1;
+    else if (release_valid & (release_index == run_index))
+      run_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clock) begin
+    if (write_valid) begin
+      run_index <= write_index;
+      run_word <= write_word;
+      run_mask <= run_mask_next;
+      run_prior <= run_request;
+    end
+  end
 
   for (genvar k = 0; k < ENTRIES; k++) begin : entry
     logic [1:0] state;
@@ -122,6 +161,8 @@ module cwb_tag_array #(
     logic [IDLE_BITS-1:0] idle;
     logic mark;
     logic check;
+    logic [3:0] writes;
+    logic enough_writes;
     logic check_ending;
     logic tag_clock;
     logic is_free;
@@ -168,19 +209,25 @@ module cwb_tag_array #(
         state <= OPEN;
     end
 
-    // Full flags, check request, idle count and flush mark, cleared while the entry is free
+    // Full flags, check request, update count, idle count and flush mark, cleared while the
+    // entry is free. A run that fills its word puts the request back as it was before the run.
+    assign enough_writes = writes == 4'd9;
+
     always_ff @(posedge clock) begin
       if (is_free) begin
         full <= '0;
         check <= 1'b0;
+        writes <= '0;
         idle <= '0;
         mark <= 1'b0;
       end else begin
-        full <= full | ({8{written & write_full}} & (8'b1 << write_word)) | ({8{check_ending}} & check_words_full);
+        full <= full | ({8{written & run_full}} & (8'b1 << write_word)) | ({8{check_ending}} & check_words_full);
         if (written & write_partial)
-          check <= 1'b1;
+          check <= ~run_full | run_request;
         else if (check_ending)
           check <= 1'b0;
+        if (written & ~enough_writes)
+          writes <= writes + 4'd1;
         if (written)
           idle <= '0;
         else if (~&idle)
@@ -197,8 +244,10 @@ module cwb_tag_array #(
     assign victim_candidate[k] = is_open & ~line_full;
     assign victim_key[k] = {mark, idle};
     assign full_closable[k] = is_open & line_full & ~closing[k];
-    assign check_flags[k] = check;
-    assign checkable[k] = is_open & check & ~line_full & (idle >= IDLE_BITS'(4));
+    // A line with a partial word needs nine updates or more to be full.
+    assign requested[k] = check;
+    assign check_flags[k] = check & enough_writes;
+    assign checkable[k] = is_open & check_flags[k] & ~line_full & (idle >= IDLE_BITS'(4));
     assign fetching[k] = state == FETCH;
     assign open_vector[k] = is_open;
     assign tags[k] = tag;
@@ -212,6 +261,10 @@ module cwb_tag_array #(
   // Full lines to close
   assign full_close_valid = |full_closable;
   assign full_close_index = lowest_index(full_closable);
+
+  always_ff @(posedge clock) begin
+    full_count <= (ID_BITS+1)'($countones(full_closable));
+  end
 
   // Mask-row checks, of entries with no update for four cycles
   assign check_request_valid = |checkable;

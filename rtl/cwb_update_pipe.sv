@@ -34,7 +34,6 @@ module cwb_update_pipe #(
   // write stage
   output logic write_valid,
   output logic write_allocate,
-  output logic write_full,
   output logic [ID_BITS-1:0] write_index,
   output logic [2:0] write_word,
   output logic [63:0] write_data,
@@ -97,7 +96,6 @@ module cwb_update_pipe #(
   always_ff @(posedge clock) begin
     write_valid <= resolve_update;
     write_allocate <= ~hit;
-    write_full <= &resolve_mask;
     write_index <= hit ? candidate : free_index;
     write_word <= resolve_word;
     write_data <= resolve_data;

@@ -110,6 +110,7 @@ module island_cwb #(
   logic [ID_BITS:0] free_count;
   logic [ID_BITS:0] free_count_next;
   logic [ID_BITS:0] open_count;
+  logic [ID_BITS:0] full_count;
   logic resolve_update;
   logic [23:0] resolve_line;
 
@@ -149,7 +150,6 @@ module island_cwb #(
   logic all_free;
   logic write_valid;
   logic write_allocate;
-  logic write_full;
   logic [ID_BITS-1:0] write_index;
   logic [2:0] write_word;
   logic [63:0] write_data;
@@ -194,9 +194,10 @@ module island_cwb #(
     .free_count        (free_count),
     .free_count_next   (free_count_next),
     .open_count        (open_count),
+    .full_count        (full_count),
     .all_free          (all_free),
     .write_valid       (write_valid),
-    .write_full        (write_full),
+    .write_allocate    (write_allocate),
     .write_index       (write_index),
     .write_word        (write_word),
     .write_mask        (write_mask),
@@ -248,7 +249,6 @@ module island_cwb #(
     .resolve_line     (resolve_line),
     .write_valid      (write_valid),
     .write_allocate   (write_allocate),
-    .write_full       (write_full),
     .write_index      (write_index),
     .write_word       (write_word),
     .write_data       (write_data),
@@ -398,8 +398,11 @@ module island_cwb #(
     .check_request_index (check_request_index),
     .free_count          (free_count),
     .open_count          (open_count),
+    .full_count          (full_count),
     .write_valid         (write_valid),
     .write_index         (write_index),
+    .write_word          (write_word),
+    .write_mask          (write_mask),
     .fetch_start         (fetch_start),
     .fetch_start_index   (fetch_start_index),
     .close_valid         (close_valid),

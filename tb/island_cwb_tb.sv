@@ -757,12 +757,55 @@ module island_cwb_tb;
     join
     report_rate("lookup_stream_updates_per_kcycle");
     $display("FIGURE lookup_stream_most_lines_held %0d", most_lines_held);
-    $display("FIGURE sequential_fetches %0d", sequential_fetches);
     if (most_lines_held > 8)
       error($sformatf("%0d lines held at once by a stream under lookups", most_lines_held));
+
+    // Word 0 of every line in two halves, and then whole words with one update in 20 to a new line
+    for (int phase = 0; phase < 2; phase++) begin
+      base_line = next_stream_base(phase == 0 ? 256 : 512);
+      for (int index = 0; index < (phase == 0 ? 256 : 512); index++)
+        sequential[base_line + index] = 1;
+      traffic_on = 1;
+      fork
+        begin
+          mixed_stream(base_line, phase == 0 ? 256 : 512, phase == 0);
+          traffic_on = 0;
+        end
+        while (traffic_on)
+          lookup(last_update_line - random.below(4), random.below(8));
+      join
+      report_rate(phase == 0 ? "lookup_stream_halves_updates_per_kcycle" : "lookup_stream_mixed_updates_per_kcycle");
+      if (1000.0 * real'(stream_updates) / real'(stream_last_edge - stream_first_edge + 1) < 999.0)
+        error($sformatf("%0d updates in %0d edges of a stream under lookups", stream_updates, stream_last_edge - stream_first_edge + 1));
+    end
+    $display("FIGURE sequential_fetches %0d", sequential_fetches);
     if (sequential_fetches != 0)
       error($sformatf("%0d fetches of lines of the sequential stream", sequential_fetches));
     finish_run();
+  endtask
+
+  // A stream of whole words, with word 0 in two halves or with one partial update in 20 to a new line
+  task automatic mixed_stream(input int base_line, input int lines, input bit halves);
+    stream_updates = 0;
+    for (int index = 0; index < 8 * lines; index++) begin
+      if (halves && index % 8 == 0) begin
+        update(base_line + index / 8, 0, random.next(), 8'h0F);
+        if (stream_updates == 0)
+          stream_first_edge = edge_number;
+        update(base_line + index / 8, 0, random.next(), 8'hF0);
+        stream_updates += 2;
+      end else begin
+        if (!halves && random.chance(5)) begin
+          update(next_fresh_line(), random.below(8), random.next(), partial_mask());
+          stream_updates++;
+        end
+        update(base_line + index / 8, index % 8, random.next(), 8'hFF);
+        if (stream_updates == 0)
+          stream_first_edge = edge_number;
+        stream_updates++;
+      end
+      stream_last_edge = edge_number;
+    end
   endtask
 
   // South write port stalled in mid-stream, for 300 edges from the start of line stall_after. With
@@ -816,22 +859,41 @@ module island_cwb_tb;
     end
   endfunction
 
+  // With halves, each word is written as 8'h0F and then 8'hF0. Otherwise each word is split into
+  // two to four random parts, and the parts of all eight words of a line come in random order.
   task automatic partial_stream(input bit halves, input int lines);
     int base_line;
+    int line;
+    int choice;
     bit [7:0] masks[$];
+    int part_words[$];
+    bit [7:0] part_masks[$];
     base_line = next_stream_base(lines);
     for (int index = 0; index < lines; index++)
       sequential[base_line + index] = 1;
-    for (int index = 0; index < 8 * lines; index++) begin
-      if (halves) begin
-        masks.delete();
-        masks.push_back(8'h0F);
-        masks.push_back(8'hF0);
-      end else
-        split_word(masks);
-      foreach (masks[part])
-        if (masks[part] != 8'h00)
-          update(base_line + index / 8, index % 8, random.next(), masks[part]);
+    for (int index = 0; index < lines; index++) begin
+      line = base_line + index;
+      part_words.delete();
+      part_masks.delete();
+      for (int word = 0; word < 8; word++) begin
+        if (halves) begin
+          masks.delete();
+          masks.push_back(8'h0F);
+          masks.push_back(8'hF0);
+        end else
+          split_word(masks);
+        foreach (masks[part])
+          if (masks[part] != 8'h00) begin
+            part_words.push_back(word);
+            part_masks.push_back(masks[part]);
+          end
+      end
+      while (part_words.size() > 0) begin
+        choice = halves ? 0 : random.below(part_words.size());
+        update(line, part_words[choice], random.next(), part_masks[choice]);
+        part_words.delete(choice);
+        part_masks.delete(choice);
+      end
     end
   endtask
 
@@ -1153,12 +1215,13 @@ module island_cwb_tb;
     end
     wait_cycles(400);
 
-    // A line filled in halves at entry 57 is checked and leaves while lookups come at every edge.
+    // A line filled in halves at entry 57, first the low half of every word, is checked and leaves
+    // while lookups come at every edge.
     line = next_fresh_line();
-    for (int word = 0; word < 8; word++) begin
+    for (int word = 0; word < 8; word++)
       update(line, word, random.next(), 8'h0F);
+    for (int word = 0; word < 8; word++)
       update(line, word, random.next(), 8'hF0);
-    end
     last_edge = edge_number;
     lookups_for(60, holds);
     if (!dram.write_edge_of.exists(line) || dram.write_edge_of[line] > last_edge + 60)
@@ -1186,6 +1249,28 @@ module island_cwb_tb;
     drain();
     configure(0, 48);
     configure(1, 64);
+  endtask
+
+  // A flushed partial line that keeps taking partial updates every six or seven edges still leaves
+  task automatic case_flush_under_updates();
+    int line;
+    int flush_edge;
+    for (int period = 6; period <= 7; period++) begin
+      drain();
+      line = next_fresh_line();
+      for (int word = 0; word < 8; word++)
+        update(line, word, random.next(), word == 7 ? 8'h01 : 8'hFF);
+      update(line, 7, random.next(), 8'h02);
+      configure(2, 0);
+      flush_edge = edge_number;
+      while (!dram.fetch_edge_of.exists(line) && edge_number < flush_edge + 200) begin
+        update(line, 7, random.next(), 8'h04);
+        wait_cycles(period - 1);
+      end
+      if (!dram.fetch_edge_of.exists(line))
+        error($sformatf("flush case: line %06h, updated every %0d edges, not fetched within 200 edges of the flush", line, period));
+    end
+    drain();
   endtask
 
   // Extreme configuration values
@@ -2140,6 +2225,7 @@ module island_cwb_tb;
     case_half_phase_enable();
     case_close_after_lookup();
     case_check_entries();
+    case_flush_under_updates();
     model_cases();
     finish_run();
   endtask
