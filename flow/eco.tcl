@@ -14,14 +14,19 @@ set action $::env(ECO_ACTION)
 set stage $::env(ECO_STAGE)
 set ::env(CORNERS) $corner
 
-# The sign-off mode's constraints, with the built tree
+# The sign-off mode's constraints, with the built tree. at_mean_arrival picks the
+# reference register of the port budgets when the SDC is read, so the SDC is read
+# only once the extracted parasitics are in, as sign-off reads it. Read before
+# them, it picked another register in shift on the third full pass, and the worst
+# input path read 13.2 ps of hold slack at FF against sign-off's 4.6 ps.
 set mode_sdc [file join $::env(RESULTS_DIR) ${stage}_eco_$mode.sdc]
 set file [open $mode_sdc w]
 puts $file "set ::clock_tree_built 1"
 puts $file "source [file join [file dirname $::env(PROJECT_SDC_FILE)] $mode.sdc]"
 close $file
-load_design $stage.odb [file tail $mode_sdc]
-set_propagated_clock [all_clocks]
+set empty_sdc [file join $::env(RESULTS_DIR) ${stage}_eco_empty.sdc]
+close [open $empty_sdc w]
+load_design $stage.odb [file tail $empty_sdc]
 
 # Swaps of the earlier sessions
 # Extraction drops the router's patches from the database, so no session that
@@ -45,6 +50,15 @@ if {$action eq "apply"} {
   exit
 }
 
+# Parasitics reach the timer only through a SPEF
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file join $::env(RESULTS_DIR) ${stage}_eco_$corner.spef]
+write_spef $spef
+read_spef $spef
+read_sdc $mode_sdc
+set_propagated_clock [all_clocks]
+
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, which would
 # leave every gated register untimed in shift. Only the scan flops' SE pins are
 # held there, so that the clock passes the gates.
@@ -53,16 +67,9 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
 }
 
-# Parasitics reach the timer only through a SPEF
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef [file join $::env(RESULTS_DIR) ${stage}_eco_$corner.spef]
-write_spef $spef
-read_spef $spef
-
 set hold_margin $::env(ECO_HOLD_MARGIN)
-# Paths from the inputs in shift keep more margin (SHIFT_PORT_HOLD_MARGIN): the
-# second full pass read one of them here 6.5 ps better than sign-off did.
+# Paths from the inputs in shift keep more margin (SHIFT_PORT_HOLD_MARGIN), since
+# they had the least hold slack at FF on the third full pass.
 set port_hold_margin [expr {$hold_margin + $::env(SHIFT_PORT_HOLD_MARGIN)}]
 set setup_room $::env(ECO_SETUP_ROOM)
 set slack_folder $::env(RESULTS_DIR)
