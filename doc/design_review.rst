@@ -3,7 +3,9 @@ Island-CWB design review
 
 The plan was reviewed before any design work by working concrete cases
 through it, and the later changes to the architecture (rows 16 to 21) were
-reviewed the same way. Every row is a fault that was shown with a failing
+reviewed the same way. Rows 22 to 27 were found by that review in the first
+version of the fixes for rows 19 to 21, before they were built into the
+layout. Every row is a fault that was shown with a failing
 case. The fixes are part of the specification, and each row names the model,
 testbench run or flow run that covers it. Testbench runs are named by their
 ``+test`` plusarg, models by their file under ``model/``, and flow runs by
@@ -219,8 +221,9 @@ their record under ``runs/``.
        and it is fetched. With an update at every edge the stream passed,
        since an entry written in the last three cycles is never chosen.
      - serious
-     - While a full line waits to close, the watermark and the free-entry
-       count start no fetch. The full lines free their entries without one.
+     - The watermark counts partial OPEN entries only, and while a full
+       OPEN line waits to close fewer than four free entries start no
+       fetch. The full lines free their entries without one.
      - ``watermark_stream`` (stall cases at WATERMARK 48 and 32, with and
        without a 12-edge pause: 1 fetch of a stream line before the fix,
        0 after)
@@ -231,10 +234,71 @@ their record under ``runs/``.
        The lines stay partial, go to FETCH at the watermark and read DRAM,
        and the merge uses none of the returned bytes.
      - serious
-     - A line is full when all 64 byte-valid bits are set. A partial update
-       sets the entry's check request, and the mask row is read in a read
-       cycle of its own once the entry has been idle for four cycles, or
-       before it is fetched as a victim. The check sets the flags of the
-       words that it finds full.
+     - A line is full when all 64 byte-valid bits are set. Partial updates
+       of one word in a row are ORed into its full flag. Any other partial
+       update sets the entry's check request, and the mask row is read in a
+       read cycle of its own once the entry has nine updates or more and has
+       been idle for four cycles, or before it is fetched as a victim. The
+       check sets the flags of the words that it finds full.
      - ``watermark_stream`` (partial-word cases, halves and two to four
        random masks a word: 211 fetches before the fix, 0 after)
+   * - 22
+     - A flush marks line H, which takes a partial update every six edges.
+       Each update voided H's check, which was asked for again four idle
+       cycles later and voided again, so H never went to FETCH, the flush
+       never ended and no other partial line was fetched.
+     - serious
+     - A check reads the row as it is at its read edge, takes the bits of an
+       update written at that edge from the update, and is cancelled only
+       by a close of the entry. A victim stays chosen through its check.
+     - ``review`` (``case_flush_under_updates``, every six and every seven
+       edges: not fetched within 200 edges in the first version, fetched
+       now)
+   * - 23
+     - With a lookup at every edge, checks and closes share one read in five.
+       A stream that writes word 0 in two halves needs a check and a close
+       every nine edges, and a whole-word stream with one partial update in
+       20 to a new line spends a check on every such line. Both build a
+       backlog until ``n_update_ready`` falls.
+     - moderate
+     - Partial updates of one word in a row are ORed into its full flag,
+       and only an entry with nine updates or more asks for a check, since a
+       line with a partial word has at least nine.
+     - ``lookup_stream`` (halves and mixed phases: 833.3 and 814.1 updates
+       per 1,000 cycles in the first version, 1000.0 and 1000.0 now)
+   * - 24
+     - The plan named no order between a close, the victim's check and other
+       checks at a free edge, and the timeout window did not allow for a
+       victim's check.
+     - moderate
+     - A waiting close takes the free edge first. The interface gives the
+       check's wait and the timeout and watermark windows for a line that
+       needs no check.
+     - the interface's timing windows, checked in every testbench run
+   * - 25
+     - Counting evictions waited for any full line, including a FETCH entry
+       that became full, which waits for its fill for up to 256 edges.
+       Blocking the watermark behind waiting full lines also held up the
+       fetches of mixed traffic (955.6 updates per 1,000 cycles in the mixed
+       phase of ``lookup_stream``).
+     - minor
+     - Only a full OPEN line counts as waiting, and it is left out of the
+       watermark count rather than blocking it.
+     - ``lookup_stream`` (mixed phase), ``watermark_stream`` (stall cases)
+   * - 26
+     - The plan gave no edge at which a check request is set or cleared. If
+       a clear wins over a partial update at the same edge, a line can be
+       full without a request. If a check's result lands after its entry
+       was freed and taken again, the new line inherits full flags.
+     - minor
+     - A partial update's request wins over a clear at the same edge, flags
+       and requests are cleared while an entry is FREE, and a close of the
+       entry cancels its check.
+     - no directed run; the RTL follows the rule, and the random runs
+       (``random``, ``full_buffer``) write partial updates around checks
+   * - 27
+     - The flip-flop table gave 41 bits per entry, too few for the tag,
+       state, flags, request, update count and idle stamp.
+     - minor
+     - The table gives 52 bits per entry.
+     - the cell count of the fourth full pass

@@ -259,9 +259,11 @@ An update with ``n_update_config`` low writes the bytes of ``n_update_data``
 whose enables are set into word ``n_update_word`` of line ``n_update_line``.
 An update with no enable set is accepted and changes nothing. A line is *full*
 when all 64 of its byte-valid bits are set, however the updates set them, and
-a full line is sent to DRAM without a fetch. A line whose last bytes came in
-partial updates is found full by a check of its mask row, made once the line
-has had no update for four cycles.
+a full line is sent to DRAM without a fetch. A word written in parts by
+updates in a row counts as soon as the parts cover it. A line whose last bytes
+came otherwise is found full by a check of its mask row, made once the line
+has had nine updates or more and no update for four cycles, or when it is
+chosen for a fetch.
 
 Configuration registers
 -----------------------
@@ -286,8 +288,9 @@ accepted and ignored.
      - ``WATERMARK``
      - 6:0
      - 48
-     - a partial line is fetched when the number of OPEN entries is at least
-       this value; values above ``ENTRIES - 4`` act as ``ENTRIES - 4``
+     - a partial line is fetched when the number of partial OPEN entries,
+       not counting full lines that wait to close, is at least this value;
+       values above ``ENTRIES - 4`` act as ``ENTRIES - 4``
    * - 1
      - ``TIMEOUT``
      - 7:0
@@ -358,9 +361,10 @@ merged with its fill before it gets there. When ``n_response_valid`` is low,
 ``n_lookup_ready`` is high while the buffer is out of reset, with one
 exception. A line that is ready to leave waits for an edge at which no lookup
 is accepted. A mask-row check waits in the same way. When either has waited for four
-cycles, ``n_lookup_ready`` is low for one cycle, so that it can go. Lookups
-therefore never wait more than one cycle, and a line read or a check never
-waits more than five.
+cycles, ``n_lookup_ready`` is low for one cycle, so that it can go, and a
+waiting close takes that cycle first. Lookups therefore never wait more than
+one cycle, a line read never waits more than five, and a check waits five
+cycles for each line read ahead of it.
 
 Line life cycle
 ---------------
@@ -466,11 +470,11 @@ always exact.
        accepted for 10 edges
    * - timeout fetch, with ``s_fetch_ready`` high
      - accepted on ``s_fetch`` between ``16 * TIMEOUT - 2`` and
-       ``16 * TIMEOUT + 40`` edges after the line's last update
+       ``16 * TIMEOUT + 40`` edges after the line's last update, where the
+       line needs no mask-row check
    * - watermark fetch
      - accepted within 24 edges of the update or configuration write that
-       reaches the watermark, while no full line waits to close and the
-       victim has no mask-row check pending
+       reaches the watermark, where the victim needs no mask-row check
    * - fetch guard after a core reset
      - ``s_fetch_valid`` low at every ``clk_half`` edge through *j + 272*
    * - update with no byte enable
@@ -478,7 +482,8 @@ always exact.
        may count as the line's last update
    * - update that races the eviction choice of its line
      - an update accepted up to 8 edges before the line's fetch is first
-       presented on ``s_fetch`` may leave the line chosen
+       presented on ``s_fetch`` may leave the line chosen; for a line chosen
+       with a check request, so may any update accepted during its check
 
 A sequential stream, which fills consecutive lines one after the other, in
 whole words or in parts of words, issues no fetch while at least four entries

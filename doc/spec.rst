@@ -108,10 +108,14 @@ In *a + 3* the update writes. Data SRAM ``word`` gets a masked write of the 64
 bits under the byte mask, and the mask SRAM gets the byte mask in that word's
 eight bits. An allocating update writes all 64 mask bits, zero outside its own
 word, so a new entry never shows its previous owner's bytes. The word's full
-flag is set when all eight byte enables of one update are set. An update with
-only some enables set cannot tell whether it completes its word, so it sets
-the entry's check request instead, and the mask row is checked later (see
-Eviction and merge).
+flag is set when all eight byte enables of one update are set, or when
+updates of that word in a row set all eight between them. The write stage
+keeps the OR of the masks of such a run, which ends at an update of another
+entry or word. A partial update that leaves its word incomplete in the run
+cannot tell whether earlier updates filled the rest, so it sets the entry's
+check request, and the mask row is checked later (see Eviction and merge).
+A run that completes its word puts the request back as it was before the
+run.
 
 An accepted update never stalls. ``n_update_ready`` needs at least three free
 entries, enough for every update in flight to allocate. The pipeline therefore
@@ -170,30 +174,39 @@ the eight-cycle wait of the first plan one line left every nine cycles, and a
 backlog of one entry per 72 cycles filled the buffer (review row 19).
 
 A mask-row check reads an entry's mask row in a read cycle of its own, which
-it takes like a close, at an edge without an accepted lookup and with the same
-bounded wait. It sets the full flag of every word whose eight mask bits are
-all set, and clears the entry's check request. An OPEN entry asks for a check
-once it has had no update for four cycles, lowest entry first, and a victim with a
-check request is checked before it is fetched. An update to the entry from the
-request to the result voids the check, which is then asked for again, because
-a row read and written at one edge returns unknown bits. A line that is
-filled by partial updates therefore becomes full at its check, a few cycles
-after its last update, and leaves as a full line (review row 21).
+it takes like a close, at an edge without an accepted lookup. At such an edge
+a waiting close goes first. The check sets the full flag of every word whose
+eight mask bits are all set, and clears the entry's check request, which a
+later partial update sets again. A line with a partial word needs nine
+updates or more to be full, so only such an entry asks for a check. An OPEN
+entry asks once it has had no update for four cycles, lowest entry first, and
+a victim with a check request is checked before it is fetched.
+
+The mask bits of a live entry only ever get set, so an update written after
+the read edge leaves the result true, and only adds a request of its own. An
+update written at the read edge reads unknown in the bits that it writes
+(see Memories), and those bits are taken from the update. A close of the entry
+cancels its check, because the entry may be free and taken again before the
+result. A line that is filled by partial updates out of order therefore
+becomes full at its check, a few cycles after its last update, and leaves as
+a full line (review row 21).
 
 Full lines (all eight flags set) are closed without a fetch. A partial line
-goes to FETCH when its idle stamp passes the timeout, on a flush, or, while no
-full line waits to close, when the number of OPEN entries reaches the
-watermark or fewer than four entries are free. The victim is the partial OPEN
-entry with the oldest idle stamp, one at a time. The watermark counts OPEN
-entries only, so FETCH entries waiting for their fills do not keep it
-triggered, and it is clamped to ``ENTRIES - 4``.
+goes to FETCH when its idle stamp passes the timeout, on a flush, when the
+number of partial OPEN entries reaches the watermark, or, while no full OPEN
+line waits to close, when fewer than four entries are free. The victim is the
+partial OPEN entry with the oldest idle stamp, one at a time. A victim with a
+check request stays chosen through its check and goes to FETCH at the edge
+after the result unless the check found it full. The watermark counts
+neither FETCH entries waiting for their fills nor full lines waiting to
+close, and it is clamped to ``ENTRIES - 4``.
 
 A sequential stream's newest line is rarely the oldest partial line, and an
 entry written in the last three cycles is never chosen. When the South write
-port stalls, though, the stream's full lines wait in OPEN entries, and they
-can pass the watermark while the line being written is the only partial one.
-A full line waiting to close frees its entry without a fetch, so the counts
-start no fetch while one waits (review row 20).
+port stalls, though, the stream's full lines wait in OPEN entries. Counted at
+the watermark, they passed it while the line being written was the only
+partial one, and that line was fetched. A full line waiting to close frees its
+entry without a fetch, so it counts at neither term (review row 20).
 
 A FETCH entry sends a fetch with its index as id, keeps taking updates and
 answering lookups, and stays in FETCH until its fill arrives, even if it
@@ -433,9 +446,9 @@ decap cells.
      - flip-flops (plan)
      - what they hold
    * - tag array and flags
-     - 2,600
-     - about 41 bits per entry (tag, state, full flags, check request, idle
-       stamp)
+     - 3,350
+     - about 52 bits per entry (tag, state, full flags, check request,
+       update count, idle stamp, flush mark)
    * - pass-through
      - 1,088
      - two stages of 288 and 256 bits
@@ -447,7 +460,7 @@ decap cells.
      - 800
      - stage registers of the update and lookup pipelines, configuration
    * - total
-     - 8,200
+     - 8,950
      -
 
 With about 30,000 other cells after repair, we expect 35,000 to 40,000 cells
