@@ -374,15 +374,18 @@ module cwb_evict #(
   end
 
   // Lookup hold
-  // The edge after a close counts as waiting too, so that a line read waits at most five edges.
+  // Lookups in a row are counted whether or not a read waits, so that a read that starts waiting
+  // after a long run of lookups gets the next edge. A line read or check waits at most four edges.
   logic read_waiting;
+  logic lookup_run;
 
   assign read_waiting = close_waiting | check_pending;
+  assign lookup_run = close_wait == 3'd2;
 
   always_ff @(posedge clock) begin
-    if (~read_waiting | ~lookup_accepted)
+    if (reset | ~lookup_accepted)
       close_wait <= 3'd0;
-    else
+    else if (~lookup_run)
       close_wait <= close_wait + 3'd1;
   end
 
@@ -390,7 +393,7 @@ module cwb_evict #(
     if (reset)
       lookup_ready <= 1'b0;
     else
-      lookup_ready <= ~(read_waiting & lookup_accepted & (close_wait == 3'd3));
+      lookup_ready <= ~(read_waiting & lookup_accepted & lookup_run);
   end
 
   assign n_lookup_ready = lookup_ready & ~reset;

@@ -15,7 +15,7 @@ module island_cwb_tb;
   // still race the choice: four edges to the block's own fetch request, then the South register and the
   // clk_half edge that samples it.
   localparam int RACE_EDGES = 8;
-  localparam int HOLD_AFTER_LOOKUPS = 4;
+  localparam int HOLD_AFTER_LOOKUPS = 3;
 
   // Design ports
   logic clk_core;
@@ -760,21 +760,26 @@ module island_cwb_tb;
     if (most_lines_held > 8)
       error($sformatf("%0d lines held at once by a stream under lookups", most_lines_held));
 
-    // Word 0 of every line in two halves, and then whole words with one update in 20 to a new line
-    for (int phase = 0; phase < 2; phase++) begin
-      base_line = next_stream_base(phase == 0 ? 256 : 512);
-      for (int index = 0; index < (phase == 0 ? 256 : 512); index++)
+    // Word 0 of every line in two halves in a row, then in two halves around the other words, and
+    // then whole words with one update in 20 to a new line
+    for (int phase = 0; phase < 3; phase++) begin
+      base_line = next_stream_base(phase < 2 ? 256 : 512);
+      for (int index = 0; index < (phase < 2 ? 256 : 512); index++)
         sequential[base_line + index] = 1;
       traffic_on = 1;
       fork
         begin
-          mixed_stream(base_line, phase == 0 ? 256 : 512, phase == 0);
+          mixed_stream(base_line, phase < 2 ? 256 : 512, phase);
           traffic_on = 0;
         end
         while (traffic_on)
           lookup(last_update_line - random.below(4), random.below(8));
       join
-      report_rate(phase == 0 ? "lookup_stream_halves_updates_per_kcycle" : "lookup_stream_mixed_updates_per_kcycle");
+      case (phase)
+        0: report_rate("lookup_stream_halves_updates_per_kcycle");
+        1: report_rate("lookup_stream_split_updates_per_kcycle");
+        default: report_rate("lookup_stream_mixed_updates_per_kcycle");
+      endcase
       if (1000.0 * real'(stream_updates) / real'(stream_last_edge - stream_first_edge + 1) < 999.0)
         error($sformatf("%0d updates in %0d edges of a stream under lookups", stream_updates, stream_last_edge - stream_first_edge + 1));
     end
@@ -784,18 +789,20 @@ module island_cwb_tb;
     finish_run();
   endtask
 
-  // A stream of whole words, with word 0 in two halves or with one partial update in 20 to a new line
-  task automatic mixed_stream(input int base_line, input int lines, input bit halves);
+  // A stream of whole words, with word 0 in two halves in a row (kind 0), in a low half first and a
+  // high half last (kind 1), or with one partial update in 20 to a new line (kind 2)
+  task automatic mixed_stream(input int base_line, input int lines, input int kind);
     stream_updates = 0;
     for (int index = 0; index < 8 * lines; index++) begin
-      if (halves && index % 8 == 0) begin
+      if (kind < 2 && index % 8 == 0) begin
         update(base_line + index / 8, 0, random.next(), 8'h0F);
         if (stream_updates == 0)
           stream_first_edge = edge_number;
-        update(base_line + index / 8, 0, random.next(), 8'hF0);
-        stream_updates += 2;
+        if (kind == 0)
+          update(base_line + index / 8, 0, random.next(), 8'hF0);
+        stream_updates += kind == 0 ? 2 : 1;
       end else begin
-        if (!halves && random.chance(5)) begin
+        if (kind == 2 && random.chance(5)) begin
           update(next_fresh_line(), random.below(8), random.next(), partial_mask());
           stream_updates++;
         end
@@ -803,6 +810,10 @@ module island_cwb_tb;
         if (stream_updates == 0)
           stream_first_edge = edge_number;
         stream_updates++;
+        if (kind == 1 && index % 8 == 7) begin
+          update(base_line + index / 8, 0, random.next(), 8'hF0);
+          stream_updates++;
+        end
       end
       stream_last_edge = edge_number;
     end
@@ -933,7 +944,7 @@ module island_cwb_tb;
     int line;
     int update_edge;
     bit met;
-    for (int attempt = 0; attempt < 3; attempt++) begin
+    for (int attempt = 0; attempt < 8; attempt++) begin
       line = next_fresh_line();
       if (!allocating) begin
         update(line, (update_word + 3) % 8, random.next(), random.mask());
@@ -1230,6 +1241,10 @@ module island_cwb_tb;
       error($sformatf("check case: line %06h filled in halves fetched", line));
 
     // Entry 38 goes to FETCH alone on a short timeout, with its fill held, and takes a partial update.
+    // Entry 33 first gets eight more whole updates of word 0, so that it is checked once.
+    for (int count = 0; count < 8; count++)
+      update(lines[33], 0, random.next(), 8'hFF);
+    wait_cycles(40);
     for (int index = 0; index < 57; index++)
       if (index != 38)
         update(lines[index], 1, random.next(), 8'hFF);
@@ -1245,6 +1260,95 @@ module island_cwb_tb;
       error($sformatf("check case: n_lookup_ready low at %0d edges with only a FETCH entry holding a partial update", holds));
     if (reference.fetch_count(lines[37], 0) != 0 || reference.fetch_count(lines[39], 0) != 0)
       error("check case: the timeout fetched more lines than entry 38's");
+    dram.fill_hold_until = 0;
+    drain();
+    configure(0, 48);
+    configure(1, 64);
+  endtask
+
+  // A line filled in halves, the low half of every word first
+  task automatic fill_out_of_order(input int line);
+    for (int word = 0; word < 8; word++)
+      update(line, word, random.next(), 8'h0F);
+    for (int word = 0; word < 8; word++)
+      update(line, word, random.next(), 8'hF0);
+  endtask
+
+  // Checks with the South write port stalled, so that full lines wait in their entries. Entries 0 to
+  // 59 hold full lines, but 13 and 42 are filled out of order, 33 holds a partial line with nine
+  // updates and 50 one that lacks byte 4 of word 2. Once their checks are done, entry 60 takes a
+  // partial line with word 0 in halves in a row, which needs no check, and lookups at every edge
+  // must then see no n_lookup_ready drop.
+  task automatic case_check_stalled();
+    int lines[int];
+    int holds;
+    drain();
+    configure(0, 127);
+    configure(1, 0);
+    dram.write_hold_until = edge_number + 100000;
+    full_line(next_fresh_line());
+    full_line(next_fresh_line());
+    wait_cycles(20);
+    for (int entry = 0; entry < 60; entry++) begin
+      lines[entry] = next_fresh_line();
+      case (entry)
+        13, 42: fill_out_of_order(lines[entry]);
+        33: begin
+          update(lines[entry], 0, random.next(), 8'h01);
+          for (int count = 0; count < 8; count++)
+            update(lines[entry], 0, random.next(), 8'hFF);
+        end
+        50: begin
+          update(lines[entry], 2, random.next(), 8'h0F);
+          for (int word = 0; word < 8; word++)
+            if (word != 2)
+              update(lines[entry], word, random.next(), 8'hFF);
+          update(lines[entry], 2, random.next(), 8'hE0);
+        end
+        default: full_line(lines[entry]);
+      endcase
+    end
+    wait_cycles(150);
+    lines[60] = next_fresh_line();
+    update(lines[60], 0, random.next(), 8'h0F);
+    update(lines[60], 0, random.next(), 8'hF0);
+    for (int word = 1; word < 7; word++)
+      update(lines[60], word, random.next(), 8'hFF);
+    update(lines[60], 1, random.next(), 8'hFF);
+    lookups_for(40, holds);
+    if (holds != 0)
+      error($sformatf("stalled check case: n_lookup_ready low at %0d edges with no check or close due", holds));
+    dram.write_hold_until = 0;
+    drain();
+    foreach (lines[entry])
+      if ((entry == 13 || entry == 42) && reference.fetch_count(lines[entry], 0) != 0)
+        error($sformatf("stalled check case: line %06h at entry %0d, filled out of order, was fetched", lines[entry], entry));
+    if (reference.fetch_count(lines[50], 0) != 1)
+      error($sformatf("stalled check case: line %06h, which lacks a byte, fetched %0d times", lines[50], reference.fetch_count(lines[50], 0)));
+    configure(0, 48);
+    configure(1, 64);
+  endtask
+
+  // Fewer than four free entries, two of them FETCH entries waiting for their fills, start a fetch
+  // below the watermark.
+  task automatic case_scarce_fetch();
+    int fetches_before;
+    drain();
+    configure(0, 127);
+    configure(1, 0);
+    dram.fill_hold_until = edge_number + 220;
+    update(next_fresh_line(), 0, random.next(), 8'h01);
+    update(next_fresh_line(), 0, random.next(), 8'h01);
+    fetches_before = dram.fetches;
+    configure(2, 0);
+    while (dram.fetches < fetches_before + 2)
+      next_cycle();
+    for (int index = 0; index < 59; index++)
+      update(next_fresh_line(), 0, random.next(), 8'h01);
+    fetches_before = dram.fetches;
+    wait_cycles(40);
+    if (dram.fetches == fetches_before)
+      error("scarce case: no fetch with three entries free and two waiting for fills");
     dram.fill_hold_until = 0;
     drain();
     configure(0, 48);
@@ -2226,6 +2330,8 @@ module island_cwb_tb;
     case_close_after_lookup();
     case_check_entries();
     case_flush_under_updates();
+    case_check_stalled();
+    case_scarce_fetch();
     model_cases();
     finish_run();
   endtask
