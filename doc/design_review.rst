@@ -4,8 +4,8 @@ Island-CWB design review
 The plan was reviewed before any design work by working concrete cases
 through it, and the later changes to the architecture (rows 16 to 21) were
 reviewed the same way. Rows 22 to 27 were found by that review in the first
-version of the fixes for rows 19 to 21, before they were built into the
-layout. Every row is a fault that was shown with a failing
+version of the fixes for rows 19 to 21, and rows 28 to 33 by a second review
+of the second version, before either was built into the layout. Every row is a fault that was shown with a failing
 case. The fixes are part of the specification, and each row names the model,
 testbench run or flow run that covers it. Testbench runs are named by their
 ``+test`` plusarg, models by their file under ``model/``, and flow runs by
@@ -208,8 +208,9 @@ their record under ``runs/``.
        one line leaves every nine cycles. The backlog grows by one entry in
        72 cycles, and after about 4,300 cycles ``n_update_ready`` falls.
      - serious
-     - A close that has waited four cycles drops ``n_lookup_ready`` for one
-       cycle, so one line can leave every five cycles.
+     - Lookups in a row are counted, and a waiting close or check drops
+       ``n_lookup_ready`` for one cycle after three of them (row 28), so one
+       edge in four is free.
      - ``lookup_stream`` (1,024 lines with a lookup at every edge: 942.3
        updates per 1,000 cycles and 62 lines held before the fix, 1000.0
        and 3 after)
@@ -302,3 +303,51 @@ their record under ``runs/``.
      - minor
      - The table gives 52 bits per entry.
      - the cell count of the fourth full pass
+   * - 28
+     - A stream whose lines each need a check and a close (word 0 low half
+       first, words 1 to 7 whole, word 0 high half last) needs two
+       lookup-free edges in nine under lookups at every edge, more than the
+       one in five of a four-cycle wait.
+     - moderate
+     - Lookups in a row are counted whether or not a read waits, and a
+       waiting close or check drops ``n_lookup_ready`` after three.
+     - ``lookup_stream`` (split phase: 833.3 updates per 1,000 cycles with
+       the four-cycle wait, 1000.0 now)
+   * - 29
+     - The plan let a run of one word go on across the release and
+       reallocation of its entry, so a new line's first partial update of
+       that word could complete the old line's run and flag the word full.
+     - serious
+     - A run ends at an allocating update, and the release of its entry or
+       a core reset clears it. The RTL already did both.
+     - ``review`` (``case_run_after_reuse``; with both ends of a run removed
+       by hand, the new line is written without a fetch)
+   * - 30
+     - The plan did not say what follows when a victim's check is cancelled
+       by a close of the victim, which can become full during its check.
+     - serious
+     - The next victim is chosen. A victim goes to FETCH after its check
+       only if it is still a partial OPEN entry.
+     - no directed run; the RTL follows the rule
+   * - 31
+     - The plan gave no edges for the check's read and clear, so a request
+       set by an update written after the read could be cleared and a full
+       line lose its check.
+     - moderate
+     - The read is two edges after the check's edge and the clear three,
+       and an update's request wins over the clear at the same edge.
+     - no directed run; the RTL follows the rule
+   * - 32
+     - With checks taken lowest entry first, a busy low entry could keep a
+       chosen victim's check waiting, and a flush would not end.
+     - moderate
+     - When the check logic is free, the victim's check goes first.
+     - no directed run; the RTL follows the rule
+   * - 33
+     - A victim whose check could not find it full (fewer than nine
+       updates) still waited for one, which could push another line past
+       its timeout window.
+     - minor
+     - Only a victim with nine updates or more is checked, and the timeout
+       and watermark windows leave out lines behind a victim's check.
+     - the interface's timing windows, checked in every testbench run

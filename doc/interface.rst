@@ -360,11 +360,11 @@ merged with its fill before it gets there. When ``n_response_valid`` is low,
 
 ``n_lookup_ready`` is high while the buffer is out of reset, with one
 exception. A line that is ready to leave waits for an edge at which no lookup
-is accepted. A mask-row check waits in the same way. When either has waited for four
-cycles, ``n_lookup_ready`` is low for one cycle, so that it can go, and a
-waiting close takes that cycle first. Lookups therefore never wait more than
-one cycle, a line read never waits more than five, and a check waits five
-cycles for each line read ahead of it.
+is accepted. A mask-row check waits in the same way. When either waits and three lookups
+in a row have been accepted, ``n_lookup_ready`` is low for one cycle, so that
+it can go, and a waiting close takes that cycle first. Lookups therefore never
+wait more than one cycle, a line read never waits more than four, and a check
+waits four cycles for each close or check ahead of it.
 
 Line life cycle
 ---------------
@@ -453,15 +453,15 @@ always exact.
    * - close of a line that is full, or whose fill has arrived
      - within 20 edges of the later of that event, the last ``s_write``
        transfer that freed a slot, and the previous close, where every word
-       of the line was written whole by one update; a line whose last bytes
-       came in partial updates closes after its mask-row check, which has no
-       bound of its own while other entries wait for theirs
+       of the line was written whole by one update; a line that needs a
+       mask-row check closes after it, and the check has no bound of its own
+       while other entries wait for theirs
    * - lookup near the ``s_write`` transfer of its line
      - a lookup accepted from 2 edges before to 3 edges after the transfer
        may return the write-buffer copy or miss; both are right, because
        DRAM holds the line from the transfer on
    * - ``n_lookup_ready`` low
-     - only at an edge that follows four edges in a row with an accepted
+     - only at an edge that follows three edges in a row with an accepted
        lookup, and never at two edges in a row
    * - ``n_idle``
      - low at edge *n* while an update accepted at *n - 3* or earlier has not
@@ -470,11 +470,12 @@ always exact.
        accepted for 10 edges
    * - timeout fetch, with ``s_fetch_ready`` high
      - accepted on ``s_fetch`` between ``16 * TIMEOUT - 2`` and
-       ``16 * TIMEOUT + 40`` edges after the line's last update, where the
-       line needs no mask-row check
+       ``16 * TIMEOUT + 40`` edges after the line's last update, where
+       neither the line nor a victim chosen before it needs a mask-row check
    * - watermark fetch
      - accepted within 24 edges of the update or configuration write that
-       reaches the watermark, where the victim needs no mask-row check
+       reaches the watermark, where neither the victim nor one chosen before
+       it needs a mask-row check
    * - fetch guard after a core reset
      - ``s_fetch_valid`` low at every ``clk_half`` edge through *j + 272*
    * - update with no byte enable

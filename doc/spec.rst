@@ -110,8 +110,9 @@ eight bits. An allocating update writes all 64 mask bits, zero outside its own
 word, so a new entry never shows its previous owner's bytes. The word's full
 flag is set when all eight byte enables of one update are set, or when
 updates of that word in a row set all eight between them. The write stage
-keeps the OR of the masks of such a run, which ends at an update of another
-entry or word. A partial update that leaves its word incomplete in the run
+keeps the OR of the masks of such a run. A run ends at an update of another
+entry or word and at an allocating update, and a core reset or the release
+of its entry clears it, so a run never carries over to a new line. A partial update that leaves its word incomplete in the run
 cannot tell whether earlier updates filled the rest, so it sets the entry's
 check request, and the mask row is checked later (see Eviction and merge).
 A run that completes its word puts the request back as it was before the
@@ -166,24 +167,31 @@ that resolved before the close, since such an update writes the SRAMs one edge
 after resolving. The entry is FREE after the line read.
 
 A line that waits for an edge without a lookup is given one after a bounded
-wait, by dropping ``n_lookup_ready`` for one cycle once the close has waited
-four cycles (interface, Lookup port). This is the one exception to lookups
-first. A stream with a lookup at every edge fills a line every eight cycles,
-and one line can leave every five, so the stream never builds a backlog. With
-the eight-cycle wait of the first plan one line left every nine cycles, and a
-backlog of one entry per 72 cycles filled the buffer (review row 19).
+wait. Lookups accepted in a row are counted, and when a close or a mask-row
+check waits after three of them, ``n_lookup_ready`` is low for one cycle
+(interface, Lookup port). These reads are the one exception to lookups first.
+With a lookup at every edge one edge in four is then free. A stream of whole
+words fills a line every eight cycles and needs one close for it, and a
+stream whose lines each need a check and a close needs two edges in nine, so
+neither builds a backlog. With the eight-cycle wait of the first plan one
+line left every nine cycles, and a backlog of one entry per 72 cycles filled
+the buffer (review row 19).
 
 A mask-row check reads an entry's mask row in a read cycle of its own, which
 it takes like a close, at an edge without an accepted lookup. At such an edge
-a waiting close goes first. The check sets the full flag of every word whose
+a waiting close goes first. One check is made at a time, and when the check
+logic is free the victim's check goes before the others. The check sets the full flag of every word whose
 eight mask bits are all set, and clears the entry's check request, which a
 later partial update sets again. A line with a partial word needs nine
 updates or more to be full, so only such an entry asks for a check. An OPEN
 entry asks once it has had no update for four cycles, lowest entry first, and
 a victim with a check request is checked before it is fetched.
 
-The mask bits of a live entry only ever get set, so an update written after
-the read edge leaves the result true, and only adds a request of its own. An
+The check takes its read cycle at edge *c*, reads the row at *c + 2* and
+clears the request at *c + 3*. The mask bits of a live entry only ever get
+set, so an update written after the read edge leaves the result true. Such
+an update is written at *c + 3* or later, and its request wins over the
+clear at the same edge. An
 update written at the read edge reads unknown in the bits that it writes
 (see Memories), and those bits are taken from the update. A close of the entry
 cancels its check, because the entry may be free and taken again before the
@@ -196,8 +204,10 @@ goes to FETCH when its idle stamp passes the timeout, on a flush, when the
 number of partial OPEN entries reaches the watermark, or, while no full OPEN
 line waits to close, when fewer than four entries are free. The victim is the
 partial OPEN entry with the oldest idle stamp, one at a time. A victim with a
-check request stays chosen through its check and goes to FETCH at the edge
-after the result unless the check found it full. The watermark counts
+check request (and nine updates or more) stays chosen through its check and
+goes to FETCH at the edge after the result if it is still a partial OPEN
+entry. If the check found it full, or a close cancelled the check, the next
+victim is chosen. The watermark counts
 neither FETCH entries waiting for their fills nor full lines waiting to
 close, and it is clamped to ``ENTRIES - 4``.
 

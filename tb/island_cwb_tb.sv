@@ -1355,6 +1355,25 @@ module island_cwb_tb;
     configure(1, 64);
   endtask
 
+  // A full line ends on word 7 and leaves. The next update, to word 7 of a new line in the freed
+  // entry, must not complete the old run, so the new line is partial and is fetched.
+  task automatic case_run_after_reuse();
+    int first;
+    int second;
+    drain();
+    first = next_fresh_line();
+    full_line(first);
+    while (!dram.write_edge_of.exists(first))
+      next_cycle();
+    second = next_fresh_line();
+    update(second, 7, random.next(), 8'hF0);
+    for (int word = 0; word < 7; word++)
+      update(second, word, random.next(), 8'hFF);
+    drain();
+    if (reference.fetch_count(second, 0) != 1)
+      error($sformatf("reuse case: line %06h, which lacks four bytes, fetched %0d times", second, reference.fetch_count(second, 0)));
+  endtask
+
   // A flushed partial line that keeps taking partial updates every six or seven edges still leaves
   task automatic case_flush_under_updates();
     int line;
@@ -2332,6 +2351,7 @@ module island_cwb_tb;
     case_flush_under_updates();
     case_check_stalled();
     case_scarce_fetch();
+    case_run_after_reuse();
     model_cases();
     finish_run();
   endtask
