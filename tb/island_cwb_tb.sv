@@ -727,6 +727,8 @@ module island_cwb_tb;
       background_lookups(35);
     join
     report_rate("updates_per_kcycle");
+    if (1000.0 * real'(stream_updates) / real'(stream_last_edge - stream_first_edge + 1) < 999.0)
+      error($sformatf("%0d updates in %0d edges of the workload stream", stream_updates, stream_last_edge - stream_first_edge + 1));
     $display("FIGURE sequential_fetches %0d", sequential_fetches);
     if (sequential_fetches != 0)
       error($sformatf("%0d fetches of lines of the sequential stream", sequential_fetches));

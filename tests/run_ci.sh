@@ -35,8 +35,10 @@ signoff_step() {
 
 mkdir -p build/signoff build/floorplan_cases
 
-# RTL, testbench, mutants and coverage
-step function signoff_step build/signoff/ci_function --only lock,design,bench,mutants,coverage,goals
+# RTL, testbench, mutants and coverage. The locked goals include the die area, which only a
+# whole run measures, so they are judged by make signoff; the bench itself fails below the
+# specified update rate, above the lookup latency or on a fetch of a sequential line.
+step function signoff_step build/signoff/ci_function --only lock,design,bench,mutants,coverage
 
 # No control output unknown after the resets, in four states
 step four_state tests/four_state/run.sh
