@@ -5,7 +5,9 @@ The plan was reviewed before any design work by working concrete cases
 through it, and the later changes to the architecture (rows 16 to 21) were
 reviewed the same way. Rows 22 to 27 were found by that review in the first
 version of the fixes for rows 19 to 21, and rows 28 to 33 by a second review
-of the second version, before either was built into the layout. Every row is a fault that was shown with a failing
+of the second version, before either was built into the layout. A third review
+of the version that was built found rows 34 to 37, which needed no change of
+the RTL, and the plan's text was corrected. Row 37 stays open. Every row is a fault that was shown with a failing
 case. The fixes are part of the specification, and each row names the model,
 testbench run or flow run that covers it. Testbench runs are named by their
 ``+test`` plusarg, models by their file under ``model/``, and flow runs by
@@ -351,3 +353,43 @@ their record under ``runs/``.
      - Only a victim with nine updates or more is checked, and the timeout
        and watermark windows leave out lines behind a victim's check.
      - the interface's timing windows, checked in every testbench run
+   * - 34
+     - The plan did not say that an entry taken again starts without its
+       previous owner's full flags, so a new line could close as full and
+       carry the old line's bytes to DRAM.
+     - moderate
+     - An entry is FREE for at least one cycle before it is taken again,
+       and its flags, request, count, stamp and mark are cleared there. The
+       RTL already did this.
+     - ``review`` (``case_run_after_reuse``), and every run that reuses
+       entries
+   * - 35
+     - A close blocked by a stalled South write port, counted as waiting,
+       would drop ``n_lookup_ready`` every fourth edge for the whole stall
+       and take every free edge ahead of the victim's check.
+     - moderate
+     - A close waits only while a write-buffer slot is free, and a check
+       only once the check logic has taken it. The RTL already did this.
+     - ``review`` (``case_check_stalled``: no drop under lookups at every
+       edge with the write port stalled)
+   * - 36
+     - The timeout window counted only from the line's own last update, so
+       a burst of lines that go idle together could not all be fetched in
+       it, since fetches go one at a time.
+     - moderate
+     - The window allows two more edges for every line that timed out
+       earlier and is not yet fetched.
+     - the interface's timing windows
+   * - 37
+     - The free-entry term counts FETCH entries as taken. With fills slow
+       and random partial traffic, once three or fewer entries are free it
+       fetches every partial line before any fill returns, where the
+       pending fills would have freed enough entries. A sequential stream
+       stalled by ``n_update_ready`` is exposed once the other partial
+       lines have gone.
+     - moderate
+     - Not changed. The term is the guard of row 13 and fetches only partial
+       lines, which leave correctly. Counting FETCH entries as free would
+       leave it nothing to do below the clamped watermark. The cost is
+       extra DRAM reads under slow fills, and it is listed as open.
+     - ``review`` (``case_scarce_fetch``)

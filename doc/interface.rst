@@ -470,8 +470,10 @@ always exact.
        accepted for 10 edges
    * - timeout fetch, with ``s_fetch_ready`` high
      - accepted on ``s_fetch`` between ``16 * TIMEOUT - 2`` and
-       ``16 * TIMEOUT + 40`` edges after the line's last update, where
-       neither the line nor a victim chosen before it needs a mask-row check
+       ``16 * TIMEOUT + 40`` edges after the line's last update, plus two
+       edges for every line whose timeout came earlier and which is not yet
+       fetched, where neither the line nor a victim chosen before it needs a
+       mask-row check
    * - watermark fetch
      - accepted within 24 edges of the update or configuration write that
        reaches the watermark, where neither the victim nor one chosen before

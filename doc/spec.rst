@@ -100,7 +100,10 @@ In cycle *a + 1* the update searches the tags on the update port and is also
 compared with the update that resolves in that cycle, the one accepted at
 *a - 1*. In *a + 2* it resolves. A hit counts only if the entry is still OPEN
 or FETCH. Anything else is a miss, which takes the next free entry and writes
-its tag, state OPEN, at the end of *a + 2*. The compare with the resolving
+its tag, state OPEN, at the end of *a + 2*. An entry is FREE for at least one
+cycle between its line read and its next allocation, and in that cycle its
+full flags, check request, update count, idle stamp and flush mark are
+cleared, so a new line starts with none of its previous owner's state. The compare with the resolving
 update is the allocation bypass. It lets the second of two back-to-back
 updates to a new line join the entry that the first one is allocating.
 
@@ -169,7 +172,10 @@ after resolving. The entry is FREE after the line read.
 A line that waits for an edge without a lookup is given one after a bounded
 wait. Lookups accepted in a row are counted, and when a close or a mask-row
 check waits after three of them, ``n_lookup_ready`` is low for one cycle
-(interface, Lookup port). These reads are the one exception to lookups first.
+(interface, Lookup port). A close waits only while a write-buffer slot is
+free, and a check only once the check logic has taken it, so a stalled South
+write port takes no edges from lookups. These reads are the one exception to
+lookups first.
 With a lookup at every edge one edge in four is then free. A stream of whole
 words fills a line every eight cycles and needs one close for it, and a
 stream whose lines each need a check and a close needs two edges in nine, so
