@@ -1256,10 +1256,12 @@ module island_cwb_tb;
       next_cycle();
     configure(1, 0);
     update(lines[38], 2, random.next(), 8'h0F);
+    // Entry 32 takes a third update, partial, which gives no check with so few updates.
+    update(lines[32], 3, random.next(), 8'h0F);
     wait_cycles(6);
     lookups_for(40, holds);
     if (holds != 0)
-      error($sformatf("check case: n_lookup_ready low at %0d edges with only a FETCH entry holding a partial update", holds));
+      error($sformatf("check case: n_lookup_ready low at %0d edges with only a FETCH entry and a line of three updates holding partial updates", holds));
     if (reference.fetch_count(lines[37], 0) != 0 || reference.fetch_count(lines[39], 0) != 0)
       error("check case: the timeout fetched more lines than entry 38's");
     dram.fill_hold_until = 0;
@@ -1295,6 +1297,12 @@ module island_cwb_tb;
       lines[entry] = next_fresh_line();
       case (entry)
         13, 42: fill_out_of_order(lines[entry]);
+        32: begin
+          update(lines[entry], 0, random.next(), 8'h0F);
+          for (int word = 1; word < 8; word++)
+            update(lines[entry], word, random.next(), 8'hFF);
+          update(lines[entry], 0, random.next(), 8'hF0);
+        end
         33: begin
           update(lines[entry], 0, random.next(), 8'h01);
           for (int count = 0; count < 8; count++)
@@ -1323,10 +1331,40 @@ module island_cwb_tb;
     dram.write_hold_until = 0;
     drain();
     foreach (lines[entry])
-      if ((entry == 13 || entry == 42) && reference.fetch_count(lines[entry], 0) != 0)
+      if ((entry == 13 || entry == 32 || entry == 42) && reference.fetch_count(lines[entry], 0) != 0)
         error($sformatf("stalled check case: line %06h at entry %0d, filled out of order, was fetched", lines[entry], entry));
     if (reference.fetch_count(lines[50], 0) != 1)
       error($sformatf("stalled check case: line %06h, which lacks a byte, fetched %0d times", lines[50], reference.fetch_count(lines[50], 0)));
+    configure(0, 48);
+    configure(1, 64);
+  endtask
+
+  // The watermark counts partial OPEN entries only. With the South write port stalled, entries 0 to
+  // 59 alternate between full lines waiting to close and partial lines, 30 of each, and a WATERMARK
+  // of 31 must start no fetch until one more partial line comes.
+  task automatic case_watermark_count();
+    int fetches_before;
+    drain();
+    configure(0, 31);
+    configure(1, 0);
+    dram.write_hold_until = edge_number + 100000;
+    full_line(next_fresh_line());
+    full_line(next_fresh_line());
+    wait_cycles(20);
+    fetches_before = dram.fetches;
+    for (int pair = 0; pair < 30; pair++) begin
+      full_line(next_fresh_line());
+      update(next_fresh_line(), 0, random.next(), 8'h01);
+    end
+    wait_cycles(40);
+    if (dram.fetches != fetches_before)
+      error($sformatf("watermark count case: %0d fetches with 30 partial lines and WATERMARK 31", dram.fetches - fetches_before));
+    update(next_fresh_line(), 0, random.next(), 8'h01);
+    wait_cycles(30);
+    if (dram.fetches == fetches_before)
+      error("watermark count case: no fetch with 31 partial lines and WATERMARK 31");
+    dram.write_hold_until = 0;
+    drain();
     configure(0, 48);
     configure(1, 64);
   endtask
@@ -2353,6 +2391,7 @@ module island_cwb_tb;
     case_flush_under_updates();
     case_check_stalled();
     case_scarce_fetch();
+    case_watermark_count();
     case_run_after_reuse();
     model_cases();
     finish_run();
