@@ -31,8 +31,10 @@ module cwb_evict #(
   input  logic [7:0] write_mask,
 
   // tag array events
-  output logic fetch_start,
-  output logic [ID_BITS-1:0] fetch_start_index,
+  output logic fetch_victim,
+  output logic [ID_BITS-1:0] fetch_victim_index,
+  output logic fetch_follow,
+  output logic [ID_BITS-1:0] fetch_follow_index,
   output logic close_valid,
   output logic close_fill,
   output logic [ID_BITS-1:0] close_index,
@@ -99,6 +101,7 @@ module cwb_evict #(
 
     logic [COUNT-1:0] valid;
     logic [COUNT-1:0][12:0] key;
+    logic [COUNT-1:0] flag;
     logic [COUNT-1:0][LEAF_BITS-1:0] index;
 
     if (s == 0) begin : leaves
@@ -106,9 +109,11 @@ module cwb_evict #(
         if (k < ENTRIES) begin : used
           assign valid[k] = victim_candidate[k];
           assign key[k] = victim_key[k];
+          assign flag[k] = check_flags[k];
         end else begin : unused
           assign valid[k] = 1'b0;
           assign key[k] = '0;
+          assign flag[k] = 1'b0;
         end
         assign index[k] = LEAF_BITS'(k);
       end
@@ -116,14 +121,17 @@ module cwb_evict #(
       for (genvar g = 0; g < COUNT; g++) begin : group
         logic [3:0] in_valid;
         logic [3:0][12:0] in_key;
+        logic [3:0] in_flag;
         logic [3:0][LEAF_BITS-1:0] in_index;
         logic [3:0][3:0] beats;
         logic [3:0] winner;
         logic [12:0] winner_key;
+        logic winner_flag;
         logic [LEAF_BITS-1:0] winner_index;
 
         assign in_valid = level[s-1].valid[4*g +: 4];
         assign in_key = level[s-1].key[4*g +: 4];
+        assign in_flag = level[s-1].flag[4*g +: 4];
         assign in_index = level[s-1].index[4*g +: 4];
 
         for (genvar i = 0; i < 4; i++) begin : first
@@ -141,9 +149,11 @@ module cwb_evict #(
 
         always_comb begin
           winner_key = '0;
+          winner_flag = 1'b0;
           winner_index = '0;
           for (int i = 0; i < 4; i++) begin
             winner_key = winner_key | ({13{winner[i]}} & in_key[i]);
+            winner_flag = winner_flag | (winner[i] & in_flag[i]);
             winner_index = winner_index | ({LEAF_BITS{winner[i]}} & in_index[i]);
           end
         end
@@ -151,6 +161,7 @@ module cwb_evict #(
         always_ff @(posedge clock) begin
           valid[g] <= |in_valid;
           key[g] <= winner_key;
+          flag[g] <= winner_flag;
           index[g] <= winner_index;
         end
       end
@@ -193,6 +204,7 @@ module cwb_evict #(
   logic pressure;
   logic fetch_line_ready;
   logic fetch_line_checked;
+  logic fetch_start;
   logic [8:0] fetch_guard;
   logic full_waiting;
 
@@ -212,21 +224,24 @@ module cwb_evict #(
   assign pressure = victim_age[12] | timeout_expired | watermark_reached | (entries_scarce & ~full_waiting);
 
   // A victim with a check request has its mask row checked first. The choice stands, and the
-  // edge after the result fetches it unless the check found it full.
-  logic [SIZE-1:0] flag_index;
+  // edge after the result fetches it unless the check found it full. The request comes through the
+  // tree with the victim. A request set since then came with an update, which the touched terms
+  // see, and one cleared since then costs only a check.
+  logic victim_flag;
   logic victim_chosen;
   logic victim_check;
   logic follow_valid;
   logic [ID_BITS-1:0] follow_index;
-  logic follow_fetch;
 
-  assign flag_index = SIZE'(check_flags);
+  assign victim_flag = level[STAGES].flag[0];
   assign victim_chosen = victim_live & pressure & ~fetch_pending & ~follow_valid;
-  assign victim_check = victim_chosen & flag_index[victim_index];
-  assign follow_fetch = follow_valid & candidate_index[follow_index] & ~fetch_pending;
+  assign victim_check = victim_chosen & victim_flag;
 
-  assign fetch_start = follow_fetch | (victim_chosen & ~flag_index[victim_index]);
-  assign fetch_start_index = follow_fetch ? follow_index : victim_index;
+  assign fetch_victim = victim_chosen & ~victim_flag;
+  assign fetch_victim_index = victim_index;
+  assign fetch_follow = follow_valid & candidate_index[follow_index] & ~fetch_pending;
+  assign fetch_follow_index = follow_index;
+  assign fetch_start = fetch_victim | fetch_follow;
 
   // Fetch register
   // Its line comes from the shared tag read port, which a close takes first.
@@ -243,7 +258,7 @@ module cwb_evict #(
 
   always_ff @(posedge clock) begin
     if (fetch_start) begin
-      fetch_id <= fetch_start_index;
+      fetch_id <= fetch_follow ? follow_index : victim_index;
       fetch_line_ready <= 1'b0;
     end else if (fetch_pending & ~fetch_line_ready & ~close_valid) begin
       fetch_line <= tag_read;

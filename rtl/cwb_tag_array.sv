@@ -48,8 +48,10 @@ module cwb_tag_array #(
   input  logic [7:0] check_words_full,
 
   // eviction events
-  input  logic fetch_start,
-  input  logic [ID_BITS-1:0] fetch_start_index,
+  input  logic fetch_victim,
+  input  logic [ID_BITS-1:0] fetch_victim_index,
+  input  logic fetch_follow,
+  input  logic [ID_BITS-1:0] fetch_follow_index,
   input  logic close_valid,
   input  logic [ID_BITS-1:0] close_index,
   output logic [ENTRIES-1:0] closing,
@@ -179,7 +181,8 @@ module cwb_tag_array #(
     assign line_full = &full;
     assign closing[k] = close_valid & (close_index == ID_BITS'(k));
     assign releasing = release_valid & (release_index == ID_BITS'(k));
-    assign fetch_starting = fetch_start & (fetch_start_index == ID_BITS'(k));
+    assign fetch_starting = (fetch_victim & (fetch_victim_index == ID_BITS'(k)))
+                          | (fetch_follow & (fetch_follow_index == ID_BITS'(k)));
     assign written = write_valid & (write_index == ID_BITS'(k));
     assign check_ending = check_done & (check_done_index == ID_BITS'(k));
 
@@ -284,7 +287,7 @@ module cwb_tag_array #(
 
   always_ff @(posedge clock) begin
     allocated <= allocate;
-    fetch_started <= fetch_start;
+    fetch_started <= fetch_victim | fetch_follow;
   end
 
   assign free_count_next = free_count + (ID_BITS+1)'(release_valid) - (ID_BITS+1)'(allocated);

@@ -155,8 +155,10 @@ module island_cwb #(
   logic [63:0] write_data;
   logic [7:0] write_mask;
   logic flush_mark;
-  logic fetch_start;
-  logic [ID_BITS-1:0] fetch_start_index;
+  logic fetch_victim;
+  logic [ID_BITS-1:0] fetch_victim_index;
+  logic fetch_follow;
+  logic [ID_BITS-1:0] fetch_follow_index;
   logic close_valid;
   logic close_fill;
   logic [ID_BITS-1:0] close_index;
@@ -208,8 +210,10 @@ module island_cwb #(
     .check_done        (check_done),
     .check_done_index  (check_index),
     .check_words_full  (check_words_full),
-    .fetch_start       (fetch_start),
-    .fetch_start_index (fetch_start_index),
+    .fetch_victim       (fetch_victim),
+    .fetch_victim_index (fetch_victim_index),
+    .fetch_follow       (fetch_follow),
+    .fetch_follow_index (fetch_follow_index),
     .close_valid       (close_valid),
     .close_index       (close_index),
     .closing           (closing),
@@ -403,8 +407,10 @@ module island_cwb #(
     .write_index         (write_index),
     .write_word          (write_word),
     .write_mask          (write_mask),
-    .fetch_start         (fetch_start),
-    .fetch_start_index   (fetch_start_index),
+    .fetch_victim        (fetch_victim),
+    .fetch_victim_index  (fetch_victim_index),
+    .fetch_follow        (fetch_follow),
+    .fetch_follow_index  (fetch_follow_index),
     .close_valid         (close_valid),
     .close_fill          (close_fill),
     .close_index         (close_index),
