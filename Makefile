@@ -81,27 +81,58 @@ units: | $(FLOW_WORK)
 	tclsh flow/unit_cells.tcl $(FLOW_REPORTS)/units/synth_stat.txt
 
 # Hand-off and sign-off
+# Views for the chip: the block's flat timing, then the models, constraints and
+# abstract, each checked, and a doctored file for each check that must fail it.
+# Every session runs one mode at one corner.
 views: | $(FLOW_WORK)
 	@for stem in odb spef gds v; do \
 	  test -f $(FLOW_RESULTS)/6_final.$$stem || { echo "views: $(FLOW_RESULTS)/6_final.$$stem is missing, run make final first"; exit 1; }; \
 	done
 	rm -rf build/handoff
-	mkdir -p build/handoff
+	mkdir -p build/handoff/timing build/handoff/check
 	for mode in func shift; do \
 	  for corner in slow typical fast; do \
-	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW_DIR=$(CURDIR)/build/handoff VIEW_MODE=$$mode VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=views_$${mode}_$$corner || exit 1; \
+	    ($(ORFS) run VIEW_DIR=$(CURDIR)/build/handoff RUN_SCRIPT=$(CURDIR)/flow/views_flat.tcl VIEW_MODE=$$mode VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=views_flat_$${mode}_$$corner) || exit 1; \
+	    ($(ORFS) run VIEW_DIR=$(CURDIR)/build/handoff RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW_MODE=$$mode VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=views_$${mode}_$$corner) || exit 1; \
+	    tclsh flow/views_early.tcl build/handoff/island_cwb_$${mode}_$$corner.lib build/handoff/timing/model_$${mode}_$$corner.txt \
+	      build/handoff/island_cwb_$${mode}_$${corner}_early.lib || exit 1; \
 	  done; \
+	  tclsh flow/views_sdc.tcl $$mode build/handoff/timing build/handoff || exit 1; \
 	done
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views_abstract.tcl VIEW_DIR=$(CURDIR)/build/handoff RUN_LOG_NAME_STEM=views_abstract
+	$(ORFS) run VIEW_DIR=$(CURDIR)/build/handoff RUN_SCRIPT=$(CURDIR)/flow/views_abstract.tcl RUN_LOG_NAME_STEM=views_abstract
 	cp $(FLOW_RESULTS)/6_final.gds build/handoff/island_cwb.gds
 	cp $(FLOW_RESULTS)/6_final.v build/handoff/island_cwb.v
-	for corner in slow typical fast; do cp $(FLOW_RESULTS)/6_final.spef build/handoff/island_cwb_$$corner.spef; done
+	cp $(FLOW_RESULTS)/6_final.spef build/handoff/island_cwb.spef
 	status=0; \
+	export VIEW_LIBS_SLOW="$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')"; \
+	export VIEW_LIBS_TYPICAL="$$($(ORFS) print-TC_NLDM_LIB_FILES | sed -n 's/^TC_NLDM_LIB_FILES: //p') $$($(ORFS) print-ADDITIONAL_LIBS | sed -n 's/^ADDITIONAL_LIBS: //p')"; \
+	export VIEW_LIBS_FAST="$$($(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')"; \
 	for mode in func shift; do \
-	  VIEW_DIR=build/handoff VIEW_MODE=$$mode sta -no_splash -exit flow/views_check.tcl > build/handoff/check_$$mode.log 2>&1 || status=1; \
-	  cat build/handoff/check_$$mode.log; \
+	  VIEW_DIR=build/handoff VIEW_MODE=$$mode sta -no_splash -exit flow/views_check.tcl > build/handoff/check/models_$$mode.log 2>&1 || status=1; \
+	  cat build/handoff/check/models_$$mode.log; \
+	  for corner in slow typical fast; do \
+	    (cd build/handoff && VIEW_MODE=$$mode VIEW_CORNER=$$corner sta -no_splash -exit $(CURDIR)/flow/views_sdc_check.tcl) > build/handoff/check/sdc_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -v '^Warning 1212' build/handoff/check/sdc_$${mode}_$$corner.log; \
+	    (cd build/handoff && VIEW_MODE=$$mode VIEW_CORNER=$$corner sta -no_splash -exit $(CURDIR)/flow/views_model_check.tcl) > build/handoff/check/model_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -v '^Warning 1212' build/handoff/check/model_$${mode}_$$corner.log; \
+	  done; \
 	done; \
-	tclsh flow/views_manifest.tcl build/handoff $(FLOW_RESULTS) $(FLOW_VARIANT) && exit $$status
+	sed 's/\[get_ports half_phase\]/[get_ports half_phase_out]/' build/handoff/island_cwb_func.sdc > build/handoff/check/bad_func.sdc; \
+	grep -q half_phase_out build/handoff/check/bad_func.sdc || status=1; \
+	if (cd build/handoff && VIEW_SDC=check/bad_func.sdc VIEW_MODE=func VIEW_CORNER=slow sta -no_splash -exit $(CURDIR)/flow/views_sdc_check.tcl) > build/handoff/check/bad_sdc.log 2>&1 \
+	   || ! grep -q "port 'half_phase_out' not found" build/handoff/check/bad_sdc.log; then \
+	  echo "views: the constraints with a port that matches nothing were not caught"; status=1; \
+	else echo "bad input caught: the sdc check failed on check/bad_func.sdc" >> build/handoff/check/bad_sdc.log; fi; \
+	grep -v '^Warning 1212' build/handoff/check/bad_sdc.log; \
+	grep -v '^set_multicycle_path' build/handoff/island_cwb_func_top.sdc > build/handoff/check/bad_func_top.sdc; \
+	cmp -s build/handoff/island_cwb_func_top.sdc build/handoff/check/bad_func_top.sdc && status=1; \
+	if (cd build/handoff && VIEW_SDC=check/bad_func_top.sdc VIEW_MODE=func VIEW_CORNER=slow sta -no_splash -exit $(CURDIR)/flow/views_model_check.tcl) > build/handoff/check/bad_model.log 2>&1 \
+	   || ! grep -q "^south_in .*FAIL" build/handoff/check/bad_model.log; then \
+	  echo "views: the top level without the South multicycle paths was not caught"; status=1; \
+	else echo "bad input caught: the model check failed on check/bad_func_top.sdc" >> build/handoff/check/bad_model.log; fi; \
+	grep -v '^Warning 1212' build/handoff/check/bad_model.log; \
+	tclsh flow/views_manifest.tcl build/handoff $(FLOW_RESULTS) $(FLOW_VARIANT) || status=1; \
+	exit $$status
 
 model:
 	$(MAKE) -C model
