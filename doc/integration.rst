@@ -4,7 +4,11 @@ Island-CWB integration notes
 Island-CWB sits between the inline-ECC encoder and the scheduler on its North
 side and the DRAM-side South partner, and the neighbouring controller's DFI
 buses cross it from West to East and back. Port behaviour is specified in
-*Island-CWB interface*, and the design in *Island-CWB specification*.
+*Island-CWB interface*, and the design in *Island-CWB specification*. These
+notes cover what a chip team needs beyond those two: clocks, resets, the South
+partner, scan, pins and supply, and the views that we hand over with the
+checks that they pass. Figures that depend on the layout are collected in the
+last section, and every other figure holds for any layout of the block.
 
 Clocks
 ------
@@ -12,21 +16,26 @@ Clocks
 ``clk_core`` (938 ps) and ``clk_nbr`` (1876 ps) come from the same DDR PLL.
 No functional path runs between ``clk_nbr`` and the buffer's clocks, so the
 block sets no phase relation between them. ``scan_clk`` (10 ns) is used only
-in shift.
+in shift, and a clock mux on the block selects it for every tree when
+``test_mode`` is high.
 
-``clk_half`` is made on the block by a clock gate at the root of ``clk_core``
-and rises on every other ``clk_core`` rising edge. The South ports are timed on
-it, and ``half_phase`` gives its phase at the boundary. A partner on
-``clk_core`` uses ``half_phase`` as the clock enable of its South registers,
-so that they act at the ``clk_core`` edges that are also ``clk_half`` edges.
-In chip-level timing, ``clk_half`` is defined as in our SDC, a generated clock
-on the gate output with edges 1, 2 and 5 of ``clk_core``.
+``clk_half`` is made on the block by a clock gate at the root of ``clk_core``,
+whose enable toggles every cycle, so it rises on every other ``clk_core``
+rising edge. Every South port is timed on it. ``half_phase`` is high in each
+``clk_core`` cycle that ends on a ``clk_half`` rising edge, and it is how the
+chip sees the phase of ``clk_half``. ``clk_half`` and ``half_phase`` keep
+running through a core reset.
 
 ``clk_core`` and ``clk_nbr`` must run while their resets are low, since every
 register resets synchronously.
 
+Port budgets
+------------
+
 The block's SDC leaves the following part of each cycle to the logic outside.
-Port delays count from the mean clock arrival at our port registers.
+A budget counts from the mean clock arrival at our port registers, so at chip
+level it counts from the clock at our clock pin plus our own insertion delay
+to those registers. The layout table gives the budgets counted from the pin.
 
 .. list-table::
    :header-rows: 1
@@ -47,54 +56,88 @@ Port delays count from the mean clock arrival at our port registers.
    * - ``w_*``, ``e_*``
      - ``clk_nbr``
      - 1,030 ps input and output delay
+   * - ``scan_in``, ``scan_out`` in func
+     - ``clk_core`` (chains 0 to 13), ``clk_nbr`` (14 and 15)
+     - 420 ps input and output delay, 20 ps input hold
+   * - every port in shift
+     - ``scan_clk``
+     - the functional budget, and 3,000 ps on ``scan_in`` and ``scan_out``
 
-Clock inputs are assumed to be driven by a ``BUFx4`` cell and every other input
-by a ``BUFx2``, and every output drives 4 fF.
+Every input is assumed to be driven by a ``BUFx2`` cell and every output
+drives 4 fF. Our own sign-off also puts a ``BUFx4`` on each clock port.
 
 South partner
 -------------
 
 The partner's duties are listed in the interface under South ports. At chip
-level three of them need care.
+level these need care.
 
-* The fill latency bound of 128 ``clk_half`` cycles must hold under the
-  partner's worst DRAM traffic, refresh included. The block's guard after a
-  core reset relies on it, and a fill that came later than the guard could be
-  merged into the wrong line.
-* A fetch must never overtake an earlier accepted write of the same line
-  anywhere in the partner's queues, because the block holds a fetch only until
-  the write has been accepted on ``s_write``.
 * The partner follows ``half_phase`` in every cycle and never counts cycles on
-  its own, since a core reset can stretch one ``clk_half`` cycle.
+  its own. A core reset stops ``clk_half`` for one edge, which stretches one
+  ``clk_half`` cycle to three ``clk_core`` cycles, and then ``half_phase`` is
+  low for two cycles in a row.
+* Each accepted fetch gets exactly one fill with the fetch's id, offered
+  within 128 ``clk_half`` cycles of the fetch, under the partner's worst DRAM
+  traffic with refresh included. After a core reset the block issues no fetch
+  for 272 ``clk_core`` cycles, so every fill still outstanding from before the
+  reset arrives inside that guard and is accepted and dropped. A fill that came
+  later than the guard could be merged into the wrong line.
+* A fetch is served after every write of the same line that the partner
+  accepted earlier, anywhere in its queues, because the block holds a fetch
+  only until that write has been accepted on ``s_write``. Accepted writes are
+  kept for later reads and written in the order accepted.
 
-The partner need not be reset with the block. Fills for fetches from before a
-core reset are accepted and dropped.
+Through a core reset, ``s_fill_ready``, ``s_fetch_valid`` and
+``s_write_valid`` are low at every ``clk_half`` edge from *k + 4* through
+*j + 4*, with *k* and *j* as in the interface under Resets. A South transfer at
+edge *k + 3* is taken in and then dropped, so the partner must not count on
+it. ``s_fetch_valid`` then stays low through *j + 272*. The partner need not
+be reset with the block.
+
+An update that races the eviction choice of its line can leave the line
+chosen if it was accepted up to 8 ``clk_core`` edges before the line's fetch
+is first presented on ``s_fetch``. An earlier issue of the interface gave 4
+edges, counted to the block's own fetch request, and the South register and
+the ``clk_half`` edge that samples it add the rest. The last case of the
+testbench's ``full_buffer`` run, the racing update, covers this window in
+both ``clk_half`` phases.
 
 Resets
 ------
 
 ``rst_core_n`` resets the buffer and ``rst_nbr_n`` only the pass-through. They
-are independent and need no order between them. Each is synchronized on the
-block, so either may be driven from a source that is not timed to its clock.
-The minimum lengths are in the interface under Resets, 8 ``clk_core`` edges
-and 4 ``clk_nbr`` edges. Both are 7.5 ns, so a single source held low for
-7.5 ns or more can drive both ports.
+are independent and need no order between them. Each is synchronized by two
+registers on its own clock, so either may be driven from a source that is not
+timed to that clock. Its wire on the block is bounded to one period of its
+clock.
 
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - in ns
+   * - ``rst_core_n``
+     - 8 ``clk_core`` edges
+     - 7.5
+   * - ``rst_nbr_n``
+     - 4 ``clk_nbr`` edges
+     - 7.5
+
+A single source held low for 7.5 ns or more can therefore drive both ports.
 A domain enters reset a few cycles after its port falls, and a transfer
-accepted in those cycles is taken and then dropped. Where that matters, stop
-North and South traffic before asserting ``rst_core_n``. After a core reset
-the block issues no fetch for 272 ``clk_core`` cycles, and ``clk_half`` and
-``half_phase`` keep running throughout.
+accepted in those cycles is taken in and then dropped. Where that matters,
+stop North and South traffic before asserting ``rst_core_n``.
 
 Pass-through
 ------------
 
 ``w_dfi_in`` reaches ``e_dfi_out``, and ``e_dfi_in`` reaches ``w_dfi_out``,
 two ``clk_nbr`` edges later through two register stages, unchanged and with no
-handshake. The first stage sits at the entry edge and the second at the exit
-edge. During a pass-through reset both outputs are zero, and a core reset does
-not touch them. The bus pins are spread over the whole height of the West and
-East edges on M4 and M6, and the neighbours' pins should line up with them.
+handshake. During a pass-through reset both outputs are zero, and a core reset
+does not touch them. Bit *i* of ``w_dfi_in`` and of ``e_dfi_out`` sit at the
+same height, as do bit *j* of ``e_dfi_in`` and of ``w_dfi_out``, so the
+neighbours' pins can line up with ours.
 
 Scan
 ----
@@ -102,29 +145,42 @@ Scan
 The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. With
 ``test_mode`` high every tree runs on ``scan_clk``, and with ``scan_en`` high
 as well the chains shift. Chains 0 to 13 hold the ``clk_core`` and ``clk_half``
-registers and chains 14 and 15 the ``clk_nbr`` registers. Both inputs are
-static in each mode, and in functional mode ``test_mode`` and ``scan_en`` are
-held low. Timing is signed off in two modes, ``func`` and ``shift``.
+registers and chains 14 and 15 the ``clk_nbr`` registers. The chain lengths
+are in the layout table. Both inputs are static in each mode, and in
+functional mode ``test_mode`` and ``scan_en`` are held low, while the chain
+ends stay wired and are timed with the North budget. Timing is signed off in
+two modes, ``func`` and ``shift``.
 
-Supply
-------
+Pins and supply
+---------------
 
-``VDD`` and ``VSS`` are block pins on M9, over the M8 and M9 mesh, and no
-signal uses M8 or M9. Our static IR drop limit is 3% of the supply per rail,
-counted from those pins, at 1.2 mW per macro. The chip grid's drop up to the
-pins adds to ours, so the chip needs its own share on top of the block's 3%.
+Signal pins are on M4 to M7 at the die edge. The North edge carries the
+update port to the West, then the clock, reset and test pins with the scan
+chain ends in the middle, then the lookup port, ``n_idle`` and ``half_phase``
+to the East, on M5 and M7. The South edge carries the line data bit by bit,
+fill and write side by side, over the whole width, and the South control pins
+in the middle, on M5 and M7. The pass-through buses use M4 and M6 over the
+whole height of the West and East edges.
+
+``VDD`` and ``VSS`` are pins on M9, over the M8 and M9 mesh, and no signal uses
+M8 or M9. Our static IR drop limit is 3% of the supply per rail, 21 mV at the
+typical 0.7 V, counted from those pins, with 1.2 mW per macro. The chip grid's
+drop up to our pins adds to it, so the chip's own budget must leave 3% of the
+supply to the block and hold its grid's drop at our pins to the rest.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the routed block into ``build/handoff/``
-from the results of ``make final``, and never runs the flow itself. A
-manifest there (``manifest.rst``) lists every file with its mode, corner,
-flow variant and commit.
+from the results of ``make final``. It never runs the flow, and it takes about
+a quarter of an hour at four threads. The abstract, the timing models and the
+constraints are also kept under ``views/``, where sign-off compares them with
+the ones just built. The manifest there gives the checksums of the files that
+stay build outputs, the check outcomes and the layout figures.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 34 66
 
    * - file
      - content
@@ -134,44 +190,267 @@ flow variant and commit.
      - abstract with the outline, signal pins on M4 to M7, supply pins on M9,
        an obstruction over the whole block on M1 to M7 and one along each
        supply strap on M8
-   * - ``island_cwb_func_slow.lib`` and the five others
-     - one timing model for each mode (``func``, ``shift``) at each corner
-       (``slow``, ``typical``, ``fast``)
-   * - ``island_cwb_slow.spef`` and the two others
-     - parasitics of the routed layout, one file for each corner
    * - ``island_cwb.v``
      - the routed netlist with its scan chains, without fill, tap and decap
        cells
-   * - ``sdc/``
-     - ``func.sdc`` and ``shift.sdc`` with the files they source, with a
-       written reason beside every exception
+   * - ``island_cwb.spef``
+     - parasitics of the routed layout, for every corner
+   * - ``island_cwb_func_slow.lib`` and five others
+     - late timing model for each mode (``func``, ``shift``) at each corner
+       (``slow``, ``typical``, ``fast``)
+   * - ``island_cwb_func_slow_early.lib`` and five others
+     - the early model beside each late one
+   * - ``island_cwb_func.sdc``, ``island_cwb_shift.sdc``
+     - constraints of the routed block in each mode
+   * - ``island_cwb_func_top.sdc``, ``island_cwb_shift_top.sdc``
+     - constraints of a top level around each mode's model
+   * - ``manifest.rst``
+     - checksums, check outcomes and layout figures
 
-Every timing model is written in an OpenROAD session of its own with only
-its corner's libraries loaded, because a session with several corners gives
-the fast model the slow corner's clock-to-output. The models are written
-with the clocks propagated, without OCV derates and with no driver on the
-clock ports, so the chip adds its own derate and clock drivers. Our SDC, in
-contrast, assumes a ``BUFx4`` on each clock port. ``clk_half`` is made on the
-block and has no port, so the South ports' arcs refer to ``clk_core``. At
-chip level each South transfer spans two ``clk_core`` cycles.
+Constraints of the routed block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make views`` also checks the models in OpenSTA. Each must load, every port
-that its mode times must have an arc, every clock-to-output and insertion arc
-must fall from slow through typical to fast, and each input's setup and hold
-window must be narrower at fast than at slow. The setup and hold arcs alone
-can move either way between corners, because the short input paths are
-mostly wire and speed up less than the clock tree.
+``island_cwb_func.sdc`` and ``island_cwb_shift.sdc`` are our sign-off SDC of
+each mode in one file each, with nothing sourced, for the netlist and
+parasitics above. The port budgets of our SDC count from a reference register
+that the sign-off tool picks on the layout. Here they are numbers, resolved on
+the layout that the views come from, and they differ by corner, so set
+``island_cwb_corner`` to ``slow``, ``typical`` or ``fast`` before reading a
+file. A North input's ``-max`` delay, for example, is 420 ps plus the late
+clock arrival at the ``clk_core`` reference register, which the layout table
+gives. A delay on ``clk_half`` leaves out the arrival at the gate's output,
+since timers add that to a generated clock's port delays. Read this way,
+the netlist gives the same worst slack on every interface as our flat timing
+with the sign-off SDC, and ``make views`` checks that to 0.5 ps.
 
-The views have these limits:
+These are the exceptions in the two files, each with its reason beside it in
+the file.
 
-* The SRAM has only a typical Liberty view in the kit, so every corner's
-  model uses it and the SRAM paths in the slow and fast models are
-  estimates.
-* ASAP7 has one set of extraction rules, so the three SPEF files come from
-  one extraction and are identical.
-* The abstract is taken from the final database, so it has to be written
-  again after every change to the layout.
-* The constraints source the sign-off tool's ``/opt/signoff/sdc.tcl`` for
-  the port budgets, which is not part of the views.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
 
-Sign-off status is given in the README.
+   * - mode
+     - exception
+     - reason
+   * - func
+     - ``test_mode`` held at 0
+     - selects ``clk_core`` and ``clk_nbr`` at the clock muxes
+   * - func
+     - ``scan_en`` held at 0
+     - selects the functional input of every scan flop and leaves each clock
+       gate to its enable
+   * - func
+     - ``clk_half``, a generated clock on the output of the root clock gate,
+       edges 1, 2 and 5 of ``clk_core``
+     - the gate's enable toggles every cycle, so it rises on every other
+       ``clk_core`` edge
+   * - shift
+     - ``test_mode`` held at 1
+     - selects ``scan_clk`` at both clock muxes, so it drives every tree
+   * - shift
+     - ``scan_en`` held at 1
+     - selects the scan input of every flop and opens every clock gate
+   * - both
+     - ``set_max_delay -ignore_clock_latency`` of one period of its clock from
+       ``rst_core_n`` and from ``rst_nbr_n``
+     - each reset is asynchronous and only reaches its synchronizer, so its
+       wire is bounded
+   * - both
+     - ``set_false_path -hold`` from each reset port
+     - the synchronizer resolves any arrival
+
+There are no clock groups and no multicycle paths.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each late model is written by OpenSTA's ``write_timing_model`` in a session of
+its own, with only its corner's libraries loaded, because a session with
+several corners gives the fast model the slow corner's clock-to-output. The
+session reads the mode's SDC with the clocks propagated, and without a driver
+on any port, so that the model's arcs start at its pins and the chip times its
+own drivers to them. Each input keeps the slew that its driver gives it in our
+own timing.
+
+The late model has only the latest clock-to-output delay of each output, and
+on its own it would let the chip pass hold at our outputs on delays that the
+block never has. Each early model therefore lowers every clock-to-output table
+so that, at our 4 fF load, it gives the earliest arrival at that output. Read
+the early model as the min library and the late one as the max library, for
+example with ``read_liberty -min`` and ``read_liberty -max`` in OpenSTA.
+
+``clk_half`` is made on the block and has no port, and ``write_timing_model``
+only makes arcs to clocks with a port, so the func models have no
+``clk_half``. Their South arcs refer to ``clk_core``, through the root gate,
+and at chip level each South transfer spans two ``clk_core`` cycles.
+
+The models carry no OCV derate, and the chip adds it as below.
+
+Chip-level constraints around a model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``island_cwb_func_top.sdc`` times a top level that instantiates the func
+model as ``island_cwb_instance``, with ports named as ours and a ``clk_half``
+port for the South partner's clock, and gives those ports our own budgets. It
+is the file that ``make views`` checks. Set ``island_cwb_instance`` to the
+model's instance and ``island_cwb_corner`` to the models' corner before reading
+it. The parts that a chip carries over are these.
+
+clk_half as the chip sees it
+   A generated clock of ``clk_core``, divided by two with edges 1, 2 and 5,
+   with the ``clk_core`` that reaches our clock pin as its source, defined where
+   the partner's South registers are clocked. Its rising edges must be the
+   ``clk_core`` edges that end a cycle with ``half_phase`` high. A partner that
+   runs on ``clk_core`` with ``half_phase`` as its clock enable needs no such
+   clock, only the multicycle paths below.
+
+South transfers
+   Our South arcs refer to ``clk_core``, and a transfer takes two ``clk_core``
+   cycles. Setup therefore counts two cycles and hold goes back to the edge
+   that the transfer starts from.
+
+   ::
+
+      set south_inputs [get_pins -filter "direction == input" $block/s_*]
+      set south_outputs [get_pins -filter "direction == output" $block/s_*]
+      set_multicycle_path -setup -end 2 -through $south_inputs -to [get_clocks clk_core]
+      set_multicycle_path -hold -end 1 -through $south_inputs -to [get_clocks clk_core]
+      set_multicycle_path -setup -start 2 -from [get_clocks clk_core] -through $south_outputs
+      set_multicycle_path -hold -start 1 -from [get_clocks clk_core] -through $south_outputs
+
+Resets
+   Both resets are asynchronous, and the block bounds its own wire from each
+   pin to its synchronizer. The model's arc from a reset pin stands for that
+   bound, so the chip does not time it against a clock of its own.
+
+Port budgets at our pins
+   Counted from the clock at our clock pin, each budget is our insertion delay
+   to the reference register, with our derate, plus the budget of the table
+   above. The layout table gives them.
+
+Derates
+   The chip applies its own 5% derate (0.95 early and 1.05 late) to the
+   models' clock-to-output arcs, as to any of its cells, and this matches our
+   5% on the paths that those arcs stand for. It applies none to the setup and
+   hold arcs. A check arc folds the data delay and the clock insertion into one
+   number, which a derate cannot split, so the chip instead adds our derate's
+   share of those two delays to the clock uncertainty at our clock pins. The
+   figures in the layout table are the whole uncertainty for each pin, ours
+   with that share included. On the South inputs the share goes on an
+   inter-clock uncertainty from ``clk_half`` to ``clk_core`` instead, less the
+   common clock path credit that our South budgets earn on the block. No arc
+   of the models passes through an SRAM, so their 10% derate needs nothing at
+   chip level. ``make views`` counts the outputs that an SRAM output reaches,
+   and none does. Paths into an SRAM end at its own setup and hold arcs, which
+   the block does not derate.
+
+A chip with its own South partner and neighbours keeps the clocks, derates,
+South and reset parts and replaces our port budgets with its real paths.
+
+Parasitics
+~~~~~~~~~~
+
+The kit has one set of extraction rules, so one extraction serves every
+corner, and we hand over one SPEF, ``island_cwb.spef``.
+
+Checks in make views
+~~~~~~~~~~~~~~~~~~~~
+
+Apart from the first below, every check times one mode at one corner in a
+session of its own, and ``make views`` fails if any of them fails.
+
+* The models of each mode load, every port that the mode times has an arc,
+  every clock-to-output and insertion arc falls from slow through typical to
+  fast, and each input's setup and hold window is narrower at fast than at
+  slow.
+* Each constraints file is read in OpenSTA with the netlist and the kit's
+  Liberty only, from the hand-off folder, and any warning or error while it is
+  read fails it, as does any ``source`` in it. With the parasitics read, each
+  interface's worst setup and hold slack must be within 0.5 ps of our flat
+  timing with the sign-off SDC, which the same run measures on the same
+  netlist and parasitics.
+* Each mode's models are timed in the top level with the top-level
+  constraints, and each interface's worst setup and hold slack is compared
+  with our flat timing at the same corner. The model may be pessimistic by up
+  to 15 ps, because ``write_timing_model`` drives each output's load as one
+  capacitance, which reads later than the routed net, and because the derate
+  share on a pin is the largest of the interfaces that share it. It may be
+  optimistic by 3 ps at most.
+* Two doctored files must fail: a func constraints file in which
+  ``half_phase`` is misspelt, and a func top level without the South
+  multicycle paths.
+
+In shift, our sign-off times no South path, because OpenSTA passes no rising
+edge through a clock gate whose SE pin is held at 1 and ``scan_en`` holds it
+there. The shift models hold the scan flops' SE pins instead and do time the
+South ports, and the shift check lists South as not compared.
+
+Limits
+~~~~~~
+
+* The SRAM has only a typical Liberty view in the kit, so every corner's model
+  uses it, and the SRAM's own check arcs on input paths are typical figures at
+  every corner.
+* The kit has one set of extraction rules, so the SPEF is the same at every
+  corner.
+* The models carry no OCV derate, so the chip must add it as above.
+* A model's arcs are scalar in the input slew and the clock slew, taken at our
+  drivers' slews.
+* The derate share on a clock pin is taken from each interface's worst path.
+  An input far from the worst can need a larger share, but it has more slack.
+* The abstract is taken from the final database, so every view has to be
+  made again after any change to the layout.
+
+Layout figures
+--------------
+
+These figures come from the third full pass, the layout that commit 031c950
+signed off, and ``make views`` gives them again in its manifest for every new
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - value
+   * - die
+     - 159.732 x 122.850 um
+   * - scan chain lengths
+     - 529 flops in chain 0, 530 in each of chains 1 to 13, 546 in chain 14
+       and 545 in chain 15, 8,510 in all
+   * - North pins, M5 and M7, centres from the West edge
+     - update port 50.84 to 75.09 um, ``clk_core`` 75.32, ``clk_nbr`` 75.54,
+       ``scan_clk`` 75.80, ``rst_core_n`` 76.05, ``rst_nbr_n`` 76.28,
+       ``test_mode`` 76.50, ``scan_en`` 76.76, ``scan_in`` 77.01 to 80.60,
+       ``scan_out`` 80.85 to 84.44, lookup port 84.69 to 109.14, ``n_idle``
+       109.40, ``half_phase`` 109.65
+   * - South pins, centres from the West edge
+     - ``s_fill_data`` on M5 and ``s_write_data`` on M7, 2.08 to 157.65 um,
+       control pins on M5 and M7, 75.23 to 84.50 um
+   * - West and East pins, M4 and M6, centres from the South edge
+     - ``w_dfi_in`` and ``e_dfi_out`` 2.12 to 120.72 um, ``e_dfi_in`` and
+       ``w_dfi_out`` 2.32 to 120.54 um
+   * - supply pins on M9, vertical, 1.6 um wide, centres from the West edge
+     - 15 ``VSS`` stripes 3.05 to 154.25 um and 14 ``VDD`` stripes 8.45 to
+       148.85 um, 10.8 um apart
+   * - static IR drop at sign-off, limit 3%
+     - 2.17% on ``VDD``, 1.63% on ``VSS``
+   * - clock arrival at the reference register from the clock port and its
+       driver, late and early, slow / typical / fast
+     - ``clk_core`` 299.0, 256.8 / 229.1, 196.7 / 192.7, 166.9 ps;
+       ``clk_half`` 291.6, 247.1 / 221.8, 188.8 / 186.2, 158.6 ps;
+       ``clk_nbr`` 198.3, 167.3 / 158.3, 133.9 / 138.4, 117.3 ps;
+       ``scan_clk`` 335.2, 290.3 / 255.9, 222.1 / 202.0, 174.2 ps
+   * - insertion from our clock pin to the reference register with our
+       derate, late and early, slow / typical / fast
+     - ``clk_core`` 279.8, 239.4 / 218.0, 186.6 / 185.4, 160.2 ps;
+       ``clk_half`` 272.4, 229.7 / 210.6, 178.7 / 179.0, 151.9 ps;
+       ``clk_nbr`` 179.8, 150.6 / 147.1, 123.8 / 130.8, 110.4 ps;
+       ``scan_clk`` 317.9, 275.6 / 245.7, 213.4 / 195.4, 168.6 ps
+   * - clock uncertainty on the models, setup and hold, slow / typical / fast
+     - ``clk_core`` pin 57.1, 30.0 / 49.1, 24.2 / 44.9, 21.5 ps;
+       ``clk_half`` to ``clk_core`` 71.3, 8.0 / 67.2, 8.4 / 65.0, 10.5 ps;
+       ``clk_nbr`` pin 75.2, 25.6 / 70.4, 21.3 / 67.8, 19.4 ps;
+       ``scan_clk`` pin in shift 330.9, 31.2 / 322.5, 25.2 / 318.1, 22.5 ps
