@@ -89,3 +89,20 @@ scheme = "reset"
 from = ["rst_core_n", "rst_nbr_n"]
 modes = ["func"]
 reason = "each reset port is asynchronous and enters a two-stage synchronizer on its own clock"
+
+# Hand-off views, kept under views/ for the chip team, against the ones that make views has just built
+[[rebuilt]]
+committed = "views/island_cwb.lef"
+built = "build/handoff/island_cwb.lef"
+
+[[rebuilt]]
+committed = "views/island_cwb_*.lib"
+built = "build/handoff/island_cwb_*.lib"
+
+[[rebuilt]]
+committed = "views/island_cwb_*.sdc"
+built = "build/handoff/island_cwb_*.sdc"
+
+[[rebuilt]]
+committed = "views/manifest.rst"
+built = "build/handoff/manifest.rst"
