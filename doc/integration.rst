@@ -381,10 +381,15 @@ session of its own, and ``make views`` fails if any of them fails.
   ``half_phase`` is misspelt, and a func top level without the South
   multicycle paths.
 
-In shift, our sign-off times no South path, because OpenSTA passes no rising
-edge through a clock gate whose SE pin is held at 1 and ``scan_en`` holds it
-there. The shift models hold the scan flops' SE pins instead and do time the
-South ports, and the shift check lists South as not compared.
+In shift, plain OpenSTA with the sign-off SDC times no South path, because it
+passes no rising edge through a clock gate whose SE pin is held at 1 and
+``scan_en`` holds it there. Sign-off itself times those registers. The flat
+timing in ``make views`` is plain OpenSTA, so the shift check lists South as
+not compared, and the shift SDC's port delays count from a reference register
+chosen among the registers that OpenSTA clocks, which can differ from the one
+that sign-off chooses by a few picoseconds. The shift models hold the scan
+flops' SE pins instead and do time the South ports. An integrator timing the
+block flat in shift with OpenSTA should hold the SE pins in the same way.
 
 Limits
 ~~~~~~
