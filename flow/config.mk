@@ -109,6 +109,9 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_report.tcl
 export ECO_HOLD_MARGIN = 5
 # A cell is slowed for hold only where setup at SS has this much room
 export ECO_SETUP_ROOM = 60
+# Setup is mended to this margin at SS, in rounds until no endpoint is under it,
+# because a swap for one endpoint changes the loads on the paths of others
+export ECO_SETUP_MARGIN = 3
 
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_parasitics.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_figures.tcl

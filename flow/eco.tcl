@@ -299,8 +299,18 @@ if {$action eq "record"} {
 } else {
   set hold_slacks [read_slacks [string map [list 6_1_fill $stage] $hold_files]]
   mend_slew hold_room
-  foreach endpoint [failing_endpoints max 0] {
-    mend $endpoint max 0 0 hold_room
+  # On the fourth full pass, one round left three endpoints at -0.1 ps,
+  # since a swap changes the input capacitance that other paths drive.
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+  for {set round 0} {$round < 3} {incr round} {
+    set failing [failing_endpoints max $setup_margin]
+    if {![llength $failing]} {
+      break
+    }
+    set left 0
+    foreach endpoint $failing {
+      mend $endpoint max $setup_margin 0 hold_room
+    }
   }
   # Hold at SS in func last, where setup is read in the same session
   foreach endpoint [failing_endpoints min $hold_margin] {
