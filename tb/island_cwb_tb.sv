@@ -1296,7 +1296,7 @@ module island_cwb_tb;
     for (int entry = 0; entry < 60; entry++) begin
       lines[entry] = next_fresh_line();
       case (entry)
-        13, 42: fill_out_of_order(lines[entry]);
+        13, 35, 42: fill_out_of_order(lines[entry]);
         32: begin
           update(lines[entry], 0, random.next(), 8'h0F);
           for (int word = 1; word < 8; word++)
@@ -1331,10 +1331,50 @@ module island_cwb_tb;
     dram.write_hold_until = 0;
     drain();
     foreach (lines[entry])
-      if ((entry == 13 || entry == 32 || entry == 42) && reference.fetch_count(lines[entry], 0) != 0)
+      if ((entry == 13 || entry == 32 || entry == 35 || entry == 42) && reference.fetch_count(lines[entry], 0) != 0)
         error($sformatf("stalled check case: line %06h at entry %0d, filled out of order, was fetched", lines[entry], entry));
     if (reference.fetch_count(lines[50], 0) != 1)
       error($sformatf("stalled check case: line %06h, which lacks a byte, fetched %0d times", lines[50], reference.fetch_count(lines[50], 0)));
+    configure(0, 48);
+    configure(1, 64);
+  endtask
+
+  // Victims that need a check, chosen by a flush right after their last update, with the South write
+  // port stalled so that full lines hold the entries below them. Line X at entry 27 is filled out
+  // of order and must be found full, not fetched. Line Y at entry 38 lacks one byte and must be
+  // fetched once, through its check.
+  task automatic case_victim_checks();
+    int x;
+    int y;
+    drain();
+    configure(0, 127);
+    configure(1, 0);
+    dram.write_hold_until = edge_number + 100000;
+    full_line(next_fresh_line());
+    full_line(next_fresh_line());
+    wait_cycles(20);
+    for (int entry = 0; entry < 27; entry++)
+      full_line(next_fresh_line());
+    x = next_fresh_line();
+    fill_out_of_order(x);
+    configure(2, 0);
+    wait_cycles(60);
+    for (int entry = 28; entry < 38; entry++)
+      full_line(next_fresh_line());
+    y = next_fresh_line();
+    update(y, 2, random.next(), 8'h0F);
+    for (int word = 0; word < 8; word++)
+      if (word != 2)
+        update(y, word, random.next(), 8'hFF);
+    update(y, 2, random.next(), 8'hE0);
+    configure(2, 0);
+    wait_cycles(60);
+    dram.write_hold_until = 0;
+    drain();
+    if (reference.fetch_count(x, 0) != 0)
+      error($sformatf("victim check case: line %06h, filled out of order at entry 27, was fetched", x));
+    if (reference.fetch_count(y, 0) != 1)
+      error($sformatf("victim check case: line %06h, which lacks a byte, fetched %0d times", y, reference.fetch_count(y, 0)));
     configure(0, 48);
     configure(1, 64);
   endtask
@@ -2392,6 +2432,7 @@ module island_cwb_tb;
     case_check_stalled();
     case_scarce_fetch();
     case_watermark_count();
+    case_victim_checks();
     case_run_after_reuse();
     model_cases();
     finish_run();
