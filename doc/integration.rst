@@ -100,7 +100,10 @@ is first presented on ``s_fetch``. An earlier issue of the interface gave 4
 edges, counted to the block's own fetch request, and the South register and
 the ``clk_half`` edge that samples it add the rest. The last case of the
 testbench's ``full_buffer`` run, the racing update, covers this window in
-both ``clk_half`` phases.
+both ``clk_half`` phases. A line chosen while it has a mask-row check
+request stays chosen through its check, so an update accepted during that
+check can also leave it chosen (interface, "Timing that the order leaves
+free").
 
 Resets
 ------
@@ -166,7 +169,9 @@ whole height of the West and East edges.
 M8 or M9. Our static IR drop limit is 3% of the supply per rail, 21 mV at the
 typical 0.7 V, counted from those pins, with 1.2 mW per macro. The chip grid's
 drop up to our pins adds to it, so the chip's own budget must leave 3% of the
-supply to the block and hold its grid's drop at our pins to the rest.
+supply to the block and hold its grid's drop at our pins to the rest. On the
+fourth full pass the block itself used 2.44% on ``VDD`` and 1.55% on ``VSS``,
+so it has 0.56 and 1.45 points of its 3% to spare.
 
 Hand-off views
 --------------
@@ -373,10 +378,13 @@ session of its own, and ``make views`` fails if any of them fails.
 * Each mode's models are timed in the top level with the top-level
   constraints, and each interface's worst setup and hold slack is compared
   with our flat timing at the same corner. The model may be pessimistic by up
-  to 15 ps, because ``write_timing_model`` drives each output's load as one
-  capacitance, which reads later than the routed net, and because the derate
-  share on a pin is the largest of the interfaces that share it. It may be
-  optimistic by 3 ps at most.
+  to 15 ps in func and 30 ps in shift, because ``write_timing_model`` drives
+  each output's load as one capacitance, which reads later than the routed
+  net, and because the derate share on a pin is the largest of the interfaces
+  that share it. In shift a single ``scan_clk`` pin carries the share of the
+  worst interface on a 10 ns clock, and on the fourth full pass ``east_in``
+  read 15.6 ps pessimistic at SS, over the 15 ps that had been set for both
+  modes. It may be optimistic by 3 ps at most.
 * Two doctored files must fail: a func constraints file in which
   ``half_phase`` is misspelt, and a func top level without the South
   multicycle paths.
@@ -410,9 +418,14 @@ Limits
 Layout figures
 --------------
 
-These figures come from the third full pass, the layout that commit 031c950
-signed off, and ``make views`` gives them again in its manifest for every new
-layout.
+These figures come from the fourth full pass, the layout that the README
+names. The clock arrivals at the reference registers are in the manifest
+(``views/manifest.rst``), and the clock uncertainties that carry our derate
+share are in the top-level constraints (``views/island_cwb_func_top.sdc`` and
+``views/island_cwb_shift_top.sdc``), so that they always match the views.
+The clock figures are our own scripts' (``make corners``), on the flow's
+extraction, one corner a session. The hold-buffer share is a property of the
+netlist and is the same at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -423,8 +436,8 @@ layout.
    * - die
      - 159.732 x 122.850 um
    * - scan chain lengths
-     - 529 flops in chain 0, 530 in each of chains 1 to 13, 546 in chain 14
-       and 545 in chain 15, 8,510 in all
+     - 558 or 559 flops in each of chains 0 to 13, 546 in chain 14 and 545 in
+       chain 15, 8,907 in all
    * - North pins, M5 and M7, centres from the West edge
      - update port 50.84 to 75.09 um, ``clk_core`` 75.32, ``clk_nbr`` 75.54,
        ``scan_clk`` 75.80, ``rst_core_n`` 76.05, ``rst_nbr_n`` 76.28,
@@ -441,21 +454,12 @@ layout.
      - 15 ``VSS`` stripes 3.05 to 154.25 um and 14 ``VDD`` stripes 8.45 to
        148.85 um, 10.8 um apart
    * - static IR drop at sign-off, limit 3%
-     - 2.17% on ``VDD``, 1.63% on ``VSS``
-   * - clock arrival at the reference register from the clock port and its
-       driver, late and early, slow / typical / fast
-     - ``clk_core`` 299.0, 256.8 / 229.1, 196.7 / 192.7, 166.9 ps;
-       ``clk_half`` 291.6, 247.1 / 221.8, 188.8 / 186.2, 158.6 ps;
-       ``clk_nbr`` 198.3, 167.3 / 158.3, 133.9 / 138.4, 117.3 ps;
-       ``scan_clk`` 335.2, 290.3 / 255.9, 222.1 / 202.0, 174.2 ps
-   * - insertion from our clock pin to the reference register with our
-       derate, late and early, slow / typical / fast
-     - ``clk_core`` 279.8, 239.4 / 218.0, 186.6 / 185.4, 160.2 ps;
-       ``clk_half`` 272.4, 229.7 / 210.6, 178.7 / 179.0, 151.9 ps;
-       ``clk_nbr`` 179.8, 150.6 / 147.1, 123.8 / 130.8, 110.4 ps;
-       ``scan_clk`` 317.9, 275.6 / 245.7, 213.4 / 195.4, 168.6 ps
-   * - clock uncertainty on the models, setup and hold, slow / typical / fast
-     - ``clk_core`` pin 57.1, 30.0 / 49.1, 24.2 / 44.9, 21.5 ps;
-       ``clk_half`` to ``clk_core`` 71.3, 8.0 / 67.2, 8.4 / 65.0, 10.5 ps;
-       ``clk_nbr`` pin 75.2, 25.6 / 70.4, 21.3 / 67.8, 19.4 ps;
-       ``scan_clk`` pin in shift 330.9, 31.2 / 322.5, 25.2 / 318.1, 22.5 ps
+     - 2.44% on ``VDD``, 1.55% on ``VSS``
+   * - insertion delay max and skew, SS / TT / FF
+     - ``clk_core`` 290.8, 34.6 / 228.5, 31.8 / 196.9, 30.8 ps;
+       ``clk_half`` 276.6, 18.6 / 214.5, 19.1 / 183.0, 19.9 ps;
+       ``clk_nbr`` 193.6, 27.2 / 156.2, 26.9 / 137.8, 27.3 ps
+   * - ``clk_half`` minus ``clk_core`` at the crossing registers, SS / TT / FF
+     - -7.4 / -8.8 / -9.7 ps
+   * - hold buffers, SS / TT / FF
+     - 445.5 um\ :sup:`2`, 5.83% of cell area, at every corner

@@ -542,6 +542,27 @@ whichever bound is larger. If the measured area at RTL freeze gives an outline
 narrower than 162.5 um, the row is split into two rows of five and four macros,
 83 and 62 um wide.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline was fixed from the third full pass, whose routed layout had
+7,339 um\ :sup:`2` of standard cells, 92 um\ :sup:`2` of taps and
+2,107 um\ :sup:`2` of SRAM, 9,538 um\ :sup:`2` in all. At no less than 51.5%,
+the lower end of the specified 52%, that asks for a core of at most
+18,520 um\ :sup:`2`. At 1.3:1 with about 2 um of pin margin on each side, the
+die is 159.3 x 123.7 um, so the die area must not pass 19,700 um\ :sup:`2`. The
+floorplan uses a 159.732 x 122.850 um die (19,623 um\ :sup:`2`) around a
+155.628 x 118.530 um core (18,447 um\ :sup:`2`), which is 1.31:1.
+
+The fixes of review rows 19 to 33 added the mask-row checks. On the fourth
+full pass the routed layout has 7,643 um\ :sup:`2` of standard cells, so cells,
+taps and SRAM come to 9,842 um\ :sup:`2`. Derived again, 52% asks for a core of
+18,925 um\ :sup:`2` and 51.5% for one of 19,110 um\ :sup:`2`, a die of about
+20,300 um\ :sup:`2`, which is over the outline's bound. We keep the outline, so
+utilization is 53.4% of the core with taps. That is above the specified 52%
+but inside the 49% to 55% that the floorplan check allows a final layout, and
+the fourth pass routed without overflow and with no violation left at it.
+
 The nine macros stand upright in one row a little south of the core centre
 (its centre at 45% of the core height), from West to East w0 w1, w2 w3, mask,
 w4 w5, w6 w7. Each pair faces across a shared pin channel, the West macro

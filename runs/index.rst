@@ -62,3 +62,12 @@ in ps. Area is standard-cell area without taps, fill and the SRAMs.
      - 0
      - 0 (sign-off)
      - 7,339
+   * - `fourth full pass <fourth_full_pass.rst>`_
+     - d690707
+     - GDS, ECO, views, full sign-off, SIGNOFF PASS
+     - +3.1
+     - 0
+     - +5.3 (FF, func); +5.3 (FF, shift)
+     - 0
+     - 0 (sign-off)
+     - 7,643
