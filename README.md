@@ -4,61 +4,89 @@ Island-CWB is the check-bit write-coalescing buffer of an LPDDR4 controller
 with inline ECC, built in ASAP7 for clk_core at 1,066 MHz (938 ps). It collects
 the ECC encoder's check-bit updates into whole 64-byte check lines, held in
 nine two-port SRAMs, so that DRAM gets full-line writes instead of one
-read-modify-write per data write. It answers the scheduler's lookups for
-buffered check bytes four cycles after each request, and it carries the
-neighbouring controller's DFI buses across the block. The design is one flat
-level, `island_cwb`, with 64 entries.
+read-modify-write per data write. A line is full, and leaves without a DRAM
+read, once all 64 of its byte-valid bits are set, however the updates set
+them. It answers the scheduler's lookups for buffered check bytes four cycles
+after each request, and it carries the neighbouring controller's DFI buses
+across the block. The design is one flat level, `island_cwb`, with 64 entries.
 
-![Third full pass](runs/third_full_pass.png)
+![Fourth full pass](runs/fourth_full_pass.png)
 
-Third full pass, built from a clean checkout of commit ee49f3a: SRAM row
-(red), North logic (blue), South registers (green) and pass-through columns
-(orange).
+Fourth full pass, the released layout: SRAM row (red), North logic (blue),
+South registers (green) and pass-through columns (orange).
 
-## Status
+## Release 1.0
 
-Signed off. `make signoff NUM_CORES=8` from a clean checkout of commit
-031c950 built the block to GDS, passed the project's own checks of the final
-layout (clock figures, hold-buffer area, SLVT share, utilization and the
-other floorplan targets, scan shift through all 16 chains, four-state run)
-and ended with `SIGNOFF PASS island_cwb: 28 passed`. Its layout is the same
-as that of the third full pass (runs/third_full_pass.rst), whose figures the
-table below gives. The pending list is empty. Because the block is one flat
-level, its own timing is the flat timing, and no separate flat analysis is
-needed.
+Release 1.0 is commit 5fcd899: the RTL and flow of commit d690707 with the
+hand-off views, the sign-off record and the notes of the layout that they
+build. `signoff run signoff/island_cwb.toml --record` of that layout printed
+`SIGNOFF PASS island_cwb: 29 passed` (runs/fourth_full_pass.rst). The
+figures below are that run's and our own scripts' on the same layout.
 
-The RTL is frozen at commit 02b701c. Later RTL changes need a reason from a
-report, a review or a failing test. On the second full pass the frozen RTL
-has 7,312 um2 of standard cells (fill, tap and decap apart) and 2,107 um2 of
-SRAM, so 52% utilization at 1.3:1 asks for a core of 153.4 x 118.0 um
-(18,113 um2), against the 155.63 x 118.53 um core of the present floorplan.
-
-| target | specification | measured | run, commit |
+| target | specification | measured, SS / TT / FF | run, commit |
 |---|---|---|---|
-| setup at SS, TT, FF (sign-off, func) | 0 or better | +10.4 / +225.8 / +286.6 ps | third full pass, ee49f3a |
-| hold at SS, TT, FF (sign-off, func) | 0 or better | +26.5 / +13.2 / +5.1 ps | third full pass, ee49f3a |
-| hold at SS, TT, FF (sign-off, shift) | 0 or better | +21.9 / +13.2 / +4.6 ps | third full pass, ee49f3a |
-| slew (sign-off, Liberty) | 0.32 ns | 0.286 ns at SS | third full pass, ee49f3a |
-| static IR drop (sign-off) | at most 3% per rail | 2.17% on VDD, 1.63% on VSS | third full pass, ee49f3a |
-| DRC, LVS, routing (sign-off) | clean | pass | third full pass, ee49f3a |
-| updates per 1,000 clk_core cycles | at least 999 | 1000 | sign-off bench `workload`, 031c950 |
-| check-line reads by a sequential stream | 0 | 0 | sign-off bench `workload`, 031c950 |
-| lookup latency | at most 5 cycles | 4 | sign-off, every bench run, 031c950 |
-| size | about 48,000 instances | 48,246 routed (41,465 synthesized) | third full pass, ee49f3a |
-| utilization | 52% | 51.2% (cells and SRAMs), 51.7% with taps | third full pass, ee49f3a |
-| outline | 1.3:1 | 159.73 x 122.85 um die, 155.63 x 118.53 um core | trial placement, 60bee47 |
-| SLVT share | at most 32% of cells | 13.1% | third full pass, ee49f3a |
-| insertion delay at SS | 350 ps (clk_core, clk_nbr), 420 ps (clk_half) | 289.3, 215.4, 285.4 ps | third full pass, ee49f3a |
-| skew at SS | 80 ps | 26.4, 43.1, 25.0 ps | third full pass, ee49f3a |
-| clk_half to clk_core at crossings | 80 ps | -4.5 / -6.4 / -7.6 ps at SS / TT / FF | third full pass, ee49f3a |
-| hold-buffer area | at most 8% of cell area | 5.85% | third full pass, ee49f3a |
-| line and branch coverage | 90% | 100% and 100% | sign-off, 031c950 |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | sign-off, 031c950 |
-| scan shift through every chain | no mismatch | 16 chains, 0 mismatches | `tests/scan_shift`, third full pass, ee49f3a |
+| setup (sign-off, func) | 0 or better | +3.1 / +161.6 / +233.2 ps | fourth full pass, d690707 |
+| hold (sign-off, func) | 0 or better | +20.1 / +14.0 / +5.3 ps | fourth full pass, d690707 |
+| hold (sign-off, shift) | 0 or better | +27.2 / +14.0 / +5.3 ps | fourth full pass, d690707 |
+| slew (sign-off, Liberty) | 0.32 ns | 0.280 / 0.272 / 0.277 ns | fourth full pass, d690707 |
+| static IR drop (sign-off) | at most 3% per rail | 2.44% on VDD, 1.55% on VSS | fourth full pass, d690707 |
+| DRC, LVS, routing (sign-off) | clean | pass | fourth full pass, d690707 |
+| insertion delay, clk_core | 350 ps | 290.8 / 228.5 / 196.9 ps | fourth full pass, d690707 |
+| insertion delay, clk_half | 420 ps | 276.6 / 214.5 / 183.0 ps | fourth full pass, d690707 |
+| insertion delay, clk_nbr | 350 ps | 193.6 / 156.2 / 137.8 ps | fourth full pass, d690707 |
+| skew, clk_core / clk_half / clk_nbr | 80 ps | 34.6, 18.6, 27.2 / 31.8, 19.1, 26.9 / 30.8, 19.9, 27.3 ps | fourth full pass, d690707 |
+| clk_half against clk_core at the crossing registers | 80 ps | -7.4 / -8.8 / -9.7 ps | fourth full pass, d690707 |
+| hold-buffer area | at most 8% of cell area | 5.83% / 5.83% / 5.83% (one netlist) | fourth full pass, d690707 |
+| SLVT share | at most 32% of cells | 9.5% | fourth full pass, d690707 |
+| updates per 1,000 clk_core cycles | at least 999 | 1000, and 1000 with a lookup at every edge | sign-off bench, 5fcd899 |
+| check-line reads by a sequential stream | 0 | 0 in every run that counts them | sign-off bench, 5fcd899 |
+| lookup latency | at most 5 cycles | 4 | sign-off bench, 5fcd899 |
+| size | about 48,000 instances | 50,718 routed (43,289 synthesized) | fourth full pass, d690707 |
+| utilization | 52% | 53.4% with taps (floorplan check) | fourth full pass, d690707 |
+| outline | 1.3:1, die at most 19,700 um2 | 159.732 x 122.850 um, 1.30:1, 19,623 um2 | fourth full pass, d690707 |
+| line and branch coverage | 90% | 99.5% and 99.4% | sign-off, fourth full pass |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | sign-off, fourth full pass |
+| scan shift through every chain | no mismatch | 16 chains, 0 mismatches | `tests/scan_shift`, clean checkout below |
 
-Insertion, skew and the crossing difference are read at SS, TT and FF by the
-flow's own scripts, since the specification names no corner. All corners
-pass.
+Insertion, skew, the crossing difference and the hold-buffer share are read
+by the flow's own scripts (`make corners`, `tests/check_block_figures.py`),
+one corner a session, since the specification names no corner.
+
+`make signoff NUM_CORES=8` was also started from a clean clone of commit
+d690707 and, during its flow step, moved on to commit 5fcd899, which changes
+no input of the flow; its result is in runs/fourth_full_pass.rst.
+
+### Closed
+
+- Review cases 4, 5 and 6 of the second review of the plan, each with a
+  directed run that failed on the earlier RTL (rows 19 to 21 of the design
+  review), and the 16 findings of the three reviews of their fixes (rows 22
+  to 37), 15 of them closed.
+- Setup and hold in both modes at every corner, slew, capacitance, IR drop,
+  DRC, LVS and routing at sign-off, and every target of the table above.
+- Hand-off views under `views/` (abstract, late and early timing models of
+  both modes at three corners, stand-alone constraints, manifest), which
+  sign-off compares with the rebuilt ones, and their checks in `make views`.
+
+### Open and known weaknesses
+
+- Setup at SS has only 3.1 ps of margin, on the checked victim's path into
+  every entry's state, and hold at FF 5.3 ps in both modes.
+- The free-entry term counts FETCH entries as taken, so with slow fills and
+  random partial traffic it fetches partial lines early (design review
+  row 37). It is listed, not changed.
+- Utilization is 53.4%, over the specified 52%, because the outline was kept
+  within the locked die area after the checks added cells (specification,
+  "Outline at RTL freeze").
+- The SRAM has a typical view only, so every corner's timing of it is a
+  typical figure with a 10% derate, and the models carry no OCV derate.
+- The kit has one set of extraction rules, so one SPEF serves every corner.
+- In shift, plain OpenSTA times no South path with `scan_en` held at 1, so
+  the views' flat check compares no South interface in shift, and the shift
+  model may be up to 30 ps pessimistic.
+- The sign-off DRC ran on 42 of the die's 208 windows, as it chooses.
+- The RTL freeze was reopened for the review cases; the RTL is frozen again
+  at commit d690707.
 
 ## Test command
 
@@ -67,22 +95,24 @@ make ci
 ```
 
 `.ci/run` calls it. It runs the sign-off command on the lock, design.json,
-the bench, coverage, mutants and the locked goals; a four-state Icarus run
-in which no control output may be unknown after the resets; the flow through
-placement, whose own checks stop on an unconstrained endpoint, an SDC name
-that matches nothing, an illegal macro or an unconnected supply; the early
-sign-off on the placed database; and the floorplan check with its two bad
-inputs. It took 16 minutes at commit e35529d on 8 cores, with coverage
-(90% of lines and branches) and mutants in the first step.
+the bench, coverage and mutants; a four-state Icarus run in which no control
+output may be unknown after the resets; the flow through placement, whose own
+checks stop on an unconstrained endpoint, an SDC name that matches nothing, an
+illegal macro or an unconnected supply; the early sign-off on the placed
+database; and the floorplan check with its two bad inputs. The locked goals
+include the die area, which only a whole run measures, so `make signoff`
+judges them, and the bench itself fails below the specified update rate,
+above the lookup latency or on a fetch of a sequential line. It took 20
+minutes at commit c2436c6 on 8 cores, beside a flow run.
 
 `make signoff` rebuilds the block from a clean checkout to GDS (`place cts
 grt route eco final`), reads the clock, hold-buffer and SLVT figures at
 every corner (`tests/check_block_figures.py`, with a doctored copy that must
 fail), checks utilization and the floorplan targets on the final layout,
-runs the scan shift simulation and the four-state run, and runs `signoff`
-in full. It fails unless all of them pass and the verdict is SIGNOFF PASS.
-It took 1 h 51 min on 8 cores at commit 031c950, of which 96 min was the
-flow and 11 min the sign-off run.
+runs the scan shift simulation and the four-state run, writes and checks the
+hand-off views (`make views`), and runs `signoff` in full, which compares the
+views with `views/`. It fails unless all of them pass and the verdict is
+SIGNOFF PASS.
 
 ## Tools
 
@@ -108,6 +138,7 @@ The project needs these installed tools, used where they lie:
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the flow's SDC |
 | `flow/` | ORFS settings and the project's Tcl hooks |
 | `signoff/` | sign-off configuration and the locked limits |
+| `views/` | hand-off abstract, timing models, constraints and manifest of the released layout, written by `make views` |
 | `doc/` | specification, interface, integration notes, design review, model checking |
 | `runs/` | run table and records |
 | `tests/` | CI and sign-off scripts, the floorplan, block-figure and scan shift checks with their bad inputs |
