@@ -151,5 +151,11 @@ run test of entry 35) got directed cases afterwards in commit d7b633a, and
 each fails when applied by hand. The outline was kept (see the
 specification, "Outline at RTL freeze"), so utilization rose to 53.4%.
 
+``signoff run signoff/island_cwb.toml --release`` of commit c2fa87b, which
+adds the README to that record, then printed ``SIGNOFF PASS island_cwb: 30
+passed`` with nothing open. Its bench caught 30 of 30 mutants and 20 of 20 in
+control logic, with the new cases, and the record check passed against
+``runs/signoff.csv``.
+
 Not checked here: the sign-off DRC ran on 42 of the die's 208 windows, as it
 chooses, and antennas, levels and faults were not applicable.
