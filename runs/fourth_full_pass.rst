@@ -157,5 +157,14 @@ passed`` with nothing open. Its bench caught 30 of 30 mutants and 20 of 20 in
 control logic, with the new cases, and the record check passed against
 ``runs/signoff.csv``.
 
+``make signoff NUM_CORES=8`` from a clean clone of commit d690707, moved on
+to commit 5fcd899 during its flow step (which changes no flow input), passed
+all 9 steps in 2 h 30 min beside other runs: flow 7,047 s with the same 122
+ECO swaps, block figures and their doctored copy, floorplan, scan shift
+through 16 chains with both broken copies failing, four-state, ``make
+views`` (682 s) and sign-off, which printed ``SIGNOFF PASS island_cwb: 29
+passed`` with ``rebuilt`` 18 of 18 and ``record`` 28 of 28. ``lock`` was not
+applicable in that clone.
+
 Not checked here: the sign-off DRC ran on 42 of the die's 208 windows, as it
 chooses, and antennas, levels and faults were not applicable.

@@ -49,15 +49,22 @@ scripts' on the same layout.
 | outline | 1.3:1, die at most 19,700 um2 | 159.732 x 122.850 um, 1.30:1, 19,623 um2 | fourth full pass, d690707 |
 | line and branch coverage | 90% | 99.5% and 99.4% | `--release` run, c2fa87b |
 | mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `--release` run, c2fa87b |
-| scan shift through every chain | no mismatch | 16 chains, 0 mismatches | `tests/scan_shift`, clean checkout below |
+| scan shift through every chain | no mismatch | 16 chains, 0 mismatches, both broken copies fail | `tests/scan_shift`, clean checkout below |
 
 Insertion, skew, the crossing difference and the hold-buffer share are read
 by the flow's own scripts (`make corners`, `tests/check_block_figures.py`),
 one corner a session, since the specification names no corner.
 
-`make signoff NUM_CORES=8` was also started from a clean clone of commit
-d690707 and, during its flow step, moved on to commit 5fcd899, which changes
-no input of the flow; its result is in runs/fourth_full_pass.rst.
+`make signoff NUM_CORES=8` from a clean clone of commit d690707, moved on to
+commit 5fcd899 during its flow step (that commit changes no input of the
+flow, only the committed views, the record, the notes and the bench), passed
+all 9 steps in 2 h 30 min beside other runs, 7,047 s of them in the flow. It
+gave the same layout (the same 122 ECO swaps and slacks), its `make views`
+passed in 682 s, and its sign-off step printed `SIGNOFF PASS island_cwb: 29
+passed`, with `rebuilt` comparing its views with `views/` (18 of 18) and
+`record` its figures with runs/signoff.csv (28 of 28). `lock` was not
+applicable in that clone, which has no copy of the lead's lock beside it.
+No run of `make signoff` started and ended on commit 5fcd899 alone.
 
 ### Closed
 
