@@ -39,8 +39,8 @@ d690707). It swapped 118 cells::
    [INFO FLW-1040] after the ECO slow func: setup 3.1 ps (0 endpoints failing)
 
 and sign-off read +3.1 ps at SS on tag_array.entry[17].state[2]. A build on
-the entry's own test for the checked victim (branch ``fix2``) read -32.4 ps at
-global route and was stopped, so that RTL was not taken.
+the entry's own test for the checked victim, tried beside it, read -32.4 ps at
+global route and was stopped, so that RTL change was not taken into main.
 
 The ECO had read the mode's SDC before its parasitics, so ``at_mean_arrival``
 chose another reference register than sign-off does. On the third pass that
