@@ -106,10 +106,11 @@ min = 999
 figure = "bench_max_lookup_cycles"
 max = 5
 
-# outline at RTL freeze: 7,339 um2 of cells, 92 um2 of taps and 2,107 um2 of SRAM
-# (9,538 um2) at no less than 51.5% utilization, the lower end of the specified 52%,
-# give a core of at most 18,520 um2; at 1.3:1 with about 2 um of pin margin on each
-# side that is a die of 159.3 x 123.7 um
+# outline of release 1.1: the routed layout of release 1.0 has 7,643 um2 of cells,
+# 92 um2 of taps and 2,107 um2 of SRAM (9,842 um2); 52% utilization asks for a core
+# of 18,926 um2, which at 1.3:1 with about 2 um of pin margin on each side is a die
+# of 161.7 x 124.4 um (20,117 um2); the window is 52.45% to 51.5% at that area
 [[goal]]
 figure = "die_area_um2"
-max = 19700
+min = 19950
+max = 20300
