@@ -39,16 +39,17 @@ export ABC_AREA = 0
 export ABC_CLOCK_PERIOD_IN_PS = 938
 
 # Floorplan
-# Synthesis at ENTRIES = 64 gives 5,770 um2 of standard cells, and the nine SRAMs
-# take 9 x 8.36 x 28 = 2,107 um2. We expect the cells to grow by 30% up to the
-# final layout: 11% for the scan swap (8,510 flops from 0.292 to 0.365 um2), 7% for
-# timing repair, 8% for hold buffers (the specification's limit) and 4% for the
-# clock trees and taps. For 52% the core then needs
-# (1.30 x 5,770 + 2,107) / 0.52 = 18,480 um2, and 155.63 x 118.53 um (2,882 sites
-# by 439 rows) comes nearest. A margin of about 2 um on each side for the pins
-# makes the die 159.73 x 122.85 um, at 1.30:1.
-export DIE_AREA = 0 0 159.732 122.85
-export CORE_AREA = 2.052 2.16 157.68 120.69
+# The outline follows from the specified 52% utilization of the core by standard
+# cells, taps and SRAMs (specification, "Outline at release 1.1"). The routed
+# layout of release 1.0 (fourth full pass) has 7,642.5 um2 of standard cells,
+# 93.7 um2 of taps and 2,106.7 um2 of SRAM, 9,842.9 um2 in all, of which the tree
+# and the repairs after placement added 899.8 um2. At 52% that asks for a core of
+# 18,929 um2. With 445 rows of 0.27 um (120.15 um), 2,917 sites of 0.054 um
+# (157.518 um) come nearest: 18,925.8 um2, or 52.01%. A margin of 38 sites
+# (2.052 um) and 8 rows (2.16 um) on each side for the pins makes the die
+# 161.622 x 124.47 um (20,117 um2), at 1.298:1.
+export DIE_AREA = 0 0 161.622 124.47
+export CORE_AREA = 2.052 2.16 159.57 122.31
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_replace.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
