@@ -30,15 +30,17 @@ synth floorplan place: | $(FLOW_WORK)
 	$(ORFS) $@
 
 # Timing repair after the tree runs one corner and mode a session, once for each
-# new tree: fast for hold and then slow for setup and hold in func, and last fast
-# for hold in shift, after the slow session has balanced the crossings.
+# new tree: fast for hold and then slow for setup and hold in func, fast for hold
+# in shift, after the slow session has balanced the crossings, and last slow for
+# setup in func with the hold buffers held.
 REPAIR = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_repair.tcl REPAIR_STAGE=4_cts
 cts: | $(FLOW_WORK)
 	$(ORFS) cts
-	if [ ! $(FLOW_LOGS)/4_4_repair_fast_shift.log -nt $(FLOW_RESULTS)/4_1_cts.odb ]; then \
+	if [ ! $(FLOW_LOGS)/4_5_repair_slow_setup.log -nt $(FLOW_RESULTS)/4_1_cts.odb ]; then \
 	  $(REPAIR) REPAIR_CORNER=fast RUN_LOG_NAME_STEM=4_2_repair_fast && \
 	  $(REPAIR) REPAIR_CORNER=slow RUN_LOG_NAME_STEM=4_3_repair_slow && \
-	  $(REPAIR) REPAIR_CORNER=fast REPAIR_MODE=shift RUN_LOG_NAME_STEM=4_4_repair_fast_shift; \
+	  $(REPAIR) REPAIR_CORNER=fast REPAIR_MODE=shift RUN_LOG_NAME_STEM=4_4_repair_fast_shift && \
+	  $(REPAIR) REPAIR_CORNER=slow REPAIR_MODE=setup RUN_LOG_NAME_STEM=4_5_repair_slow_setup; \
 	fi
 
 # Global routing alone, to judge overflow and timing before detailed routing
@@ -71,9 +73,14 @@ final: | $(FLOW_WORK)
 # Timing and clock figures of a stage, one corner a session
 REPORT_STAGE ?= 6_final
 corners: | $(FLOW_WORK)
+	pids=""; \
 	for corner in slow typical fast; do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/corner_report.tcl REPORT_STAGE=$(REPORT_STAGE) REPORT_CORNER=$$corner RUN_LOG_NAME_STEM=$(REPORT_STAGE)_report_$$corner || exit 1; \
-	done
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/corner_report.tcl REPORT_STAGE=$(REPORT_STAGE) REPORT_CORNER=$$corner RUN_LOG_NAME_STEM=$(REPORT_STAGE)_report_$$corner > /dev/null 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in slow typical fast; do cat $(FLOW_LOGS)/$(REPORT_STAGE)_report_$$corner.log; done; \
+	exit $$status
 
 # Cells by unit, from a hierarchical synthesis of its own
 units: | $(FLOW_WORK)
@@ -83,20 +90,28 @@ units: | $(FLOW_WORK)
 # Hand-off and sign-off
 # Views for the chip: the block's flat timing, then the models, constraints and
 # abstract, each checked, and a doctored file for each check that must fail it.
-# Every session runs one mode at one corner.
+# Every session runs one mode at one corner; the six mode and corner pairs run
+# side by side, each in sessions of its own, and their logs follow in turn.
 views: | $(FLOW_WORK)
 	@for stem in odb spef gds v; do \
 	  test -f $(FLOW_RESULTS)/6_final.$$stem || { echo "views: $(FLOW_RESULTS)/6_final.$$stem is missing, run make final first"; exit 1; }; \
 	done
 	rm -rf build/handoff
 	mkdir -p build/handoff/timing build/handoff/check
+	pids=""; \
 	for mode in func shift; do \
 	  for corner in slow typical fast; do \
-	    ($(ORFS) run VIEW_DIR=$(CURDIR)/build/handoff RUN_SCRIPT=$(CURDIR)/flow/views_flat.tcl VIEW_MODE=$$mode VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=views_flat_$${mode}_$$corner) || exit 1; \
-	    ($(ORFS) run VIEW_DIR=$(CURDIR)/build/handoff RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW_MODE=$$mode VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=views_$${mode}_$$corner) || exit 1; \
-	    tclsh flow/views_early.tcl build/handoff/island_cwb_$${mode}_$$corner.lib build/handoff/timing/model_$${mode}_$$corner.txt \
-	      build/handoff/island_cwb_$${mode}_$${corner}_early.lib || exit 1; \
+	    ( $(ORFS) run VIEW_DIR=$(CURDIR)/build/handoff RUN_SCRIPT=$(CURDIR)/flow/views_flat.tcl VIEW_MODE=$$mode VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=views_flat_$${mode}_$$corner && \
+	      $(ORFS) run VIEW_DIR=$(CURDIR)/build/handoff RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW_MODE=$$mode VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=views_$${mode}_$$corner && \
+	      tclsh flow/views_early.tcl build/handoff/island_cwb_$${mode}_$$corner.lib build/handoff/timing/model_$${mode}_$$corner.txt \
+	        build/handoff/island_cwb_$${mode}_$${corner}_early.lib ) > build/handoff/check/views_$${mode}_$$corner.log 2>&1 & \
+	    pids="$$pids $$!"; \
 	  done; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in func shift; do for corner in slow typical fast; do cat build/handoff/check/views_$${mode}_$$corner.log; done; done; \
+	if [ $$status -ne 0 ]; then echo "views: a timing view failed, see build/handoff/check/views_*.log"; exit 1; fi
+	for mode in func shift; do \
 	  tclsh flow/views_sdc.tcl $$mode build/handoff/timing build/handoff || exit 1; \
 	done
 	$(ORFS) run VIEW_DIR=$(CURDIR)/build/handoff RUN_SCRIPT=$(CURDIR)/flow/views_abstract.tcl RUN_LOG_NAME_STEM=views_abstract

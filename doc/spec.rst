@@ -542,26 +542,51 @@ whichever bound is larger. If the measured area at RTL freeze gives an outline
 narrower than 162.5 um, the row is split into two rows of five and four macros,
 83 and 62 um wide.
 
-Outline at RTL freeze
-~~~~~~~~~~~~~~~~~~~~~
+Outline at release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
 
-The outline was fixed from the third full pass, whose routed layout had
-7,339 um\ :sup:`2` of standard cells, 92 um\ :sup:`2` of taps and
-2,107 um\ :sup:`2` of SRAM, 9,538 um\ :sup:`2` in all. At no less than 51.5%,
-the lower end of the specified 52%, that asks for a core of at most
-18,520 um\ :sup:`2`. At 1.3:1 with about 2 um of pin margin on each side, the
-die is 159.3 x 123.7 um, so the die area must not pass 19,700 um\ :sup:`2`. The
-floorplan uses a 159.732 x 122.850 um die (19,623 um\ :sup:`2`) around a
-155.628 x 118.530 um core (18,447 um\ :sup:`2`), which is 1.31:1.
+The outline follows from the specified 52% utilization of the core by
+standard cells, taps and SRAMs; the area fixes the outline, not the reverse.
+It is derived from the final layout of release 1.0 (the fourth full pass),
+which has 7,642.5 um\ :sup:`2` of standard cells, 93.7 um\ :sup:`2` of taps
+and 2,106.7 um\ :sup:`2` of SRAM, 9,842.9 um\ :sup:`2` in all:
 
-The fixes of review rows 19 to 33 added the mask-row checks. On the fourth
-full pass the routed layout has 7,643 um\ :sup:`2` of standard cells, so cells,
-taps and SRAM come to 9,842 um\ :sup:`2`. Derived again, 52% asks for a core of
-18,925 um\ :sup:`2` and 51.5% for one of 19,110 um\ :sup:`2`, a die of about
-20,300 um\ :sup:`2`, which is over the outline's bound. We keep the outline, so
-utilization is 53.4% of the core with taps. That is above the specified 52%
-but inside the 49% to 55% that the floorplan check allows a final layout, and
-the fourth pass routed without overflow and with no violation left at it.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - quantity
+     - derivation
+   * - core area at 52%
+     - 9,842.9 / 0.52 = 18,929 um\ :sup:`2`
+   * - rows
+     - 445 rows of 0.27 um, 120.15 um; the core's 1.3:1 then asks for a width
+       of about 157.5 um
+   * - sites
+     - 18,929 / 120.15 = 157.54 um, so 2,917 sites of 0.054 um, 157.518 um
+   * - core
+     - 157.518 x 120.150 um, 18,925.8 um\ :sup:`2`, 52.01% at release 1.0's
+       area
+   * - pin margin
+     - 38 sites (2.052 um) on the West and East sides and 8 rows (2.16 um) on
+       the South and North sides, as before, for the pins and the ring of
+       taps
+   * - die
+     - 161.622 x 124.470 um, 20,117 um\ :sup:`2`, 1.298:1
+
+The die area must lie from 19,950 to 20,300 um\ :sup:`2`, which is 52.45% to
+51.5% at release 1.0's area. The floorplan check judges a final layout's
+utilization against 52% within half a point (51.5% to 52.5%).
+
+Release 1.0 kept the outline fixed at RTL freeze from the third full pass
+(7,339 um\ :sup:`2` of cells, a 159.732 x 122.850 um die), and the mask-row
+checks of review rows 19 to 33 then added about 300 um\ :sup:`2` of cells, so
+its final layout filled 53.4% of the core. Release 1.1 changes no RTL; only
+the outline and what follows from it moved.
+
+Everything else follows the outline by query in the flow: the macro row and
+its channels, the pins of the four interfaces, the pass-through columns, the
+power straps and their pitch, the tap grid and the clock tree roots.
 
 The nine macros stand upright in one row a little south of the core centre
 (its centre at 45% of the core height), from West to East w0 w1, w2 w3, mask,

@@ -14,11 +14,19 @@
 # than the rest. Register paths keep HOLD_SLACK_MARGIN: thousands of scan-chain
 # hops lie just above it, and a larger margin for all of them took 3,287 hold
 # buffers (9.5% of cell area, over the 8% limit) in a trial of this session.
+#
+# REPAIR_MODE=setup repairs setup alone at the slow corner in func, last of all.
+# The shift session sees no func setup, since scan_clk has 10 ns, so it can put a
+# hold buffer on a port whose func paths have little room: in a trial of the
+# release 1.1 outline, a 104 ps delay cell on n_update_valid left the path to
+# evict.idle at -97.8 ps at SS after global routing, with setup +5.4 ps before
+# that session. The hold buffers are held (dont_touch) in this session, so that
+# setup is mended around them and hold keeps what the sessions before it gave.
 source $::env(SCRIPTS_DIR)/load.tcl
 set corner $::env(REPAIR_CORNER)
 set mode [expr {[info exists ::env(REPAIR_MODE)] ? $::env(REPAIR_MODE) : "func"}]
 set ::env(CORNERS) $corner
-if {$mode eq "func"} {
+if {$mode in {func setup}} {
   load_design $::env(REPAIR_STAGE).odb $::env(REPAIR_STAGE).sdc
 } elseif {$mode eq "shift"} {
   # The sign-off mode's constraints, with the built tree
@@ -35,7 +43,7 @@ if {$mode eq "func"} {
   unset_case_analysis [get_ports scan_en]
   set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
 } else {
-  utl::error FLW 1050 "REPAIR_MODE must be func or shift, not $mode."
+  utl::error FLW 1050 "REPAIR_MODE must be func, shift or setup, not $mode."
 }
 set_dont_use $::env(DONT_USE_CELLS)
 # The platform bars the HB delay cells with the other *xp* cells. Each gives several
@@ -43,7 +51,22 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 estimate_parasitics -placement
 
-if {$corner eq "slow"} {
+if {$mode eq "setup"} {
+  set held {}
+  foreach cell [get_cells -quiet hold*] {
+    if {[regexp {^hold[0-9]+$} [get_full_name $cell]]} {
+      lappend held $cell
+    }
+  }
+  utl::info FLW 1051 "Setup repair at $corner with [llength $held] hold buffers held."
+  if {[llength $held] > 0} {
+    set_dont_touch $held
+  }
+  repair_timing_helper -setup
+  if {[llength $held] > 0} {
+    unset_dont_touch $held
+  }
+} elseif {$corner eq "slow"} {
   source [file join [file dirname [info script]] crossing_balance.tcl]
   repair_timing_helper
 } else {

@@ -9,8 +9,15 @@ import tempfile
 import odb
 
 UTILIZATION_TARGET = 52.0
-# After placement the clock trees and the repair that follows them still add about six points of utilization.
-UTILIZATION_WINDOW = {"placed": (44.0, 54.0), "final": (49.0, 55.0)}
+# A final layout must lie within half a point of the specified 52%.
+FINAL_WINDOW = (51.5, 52.5)
+# On the fourth full pass (release 1.0) the clock trees and the repairs after them took cells, taps and SRAM
+# from 8,943.2 um2 after placement to 9,843.0 um2 in the final layout, a growth of 10.06%. The window after
+# placement is the final window divided by that growth (46.8% to 47.7%), widened by one point on each side for
+# runs whose repairs add more or less than that pass's did; the allowance is not a measured spread.
+PLACED_GROWTH = 9843.0 / 8943.2
+PLACED_WINDOW = (round(FINAL_WINDOW[0] / PLACED_GROWTH - 1.0, 1), round(FINAL_WINDOW[1] / PLACED_GROWTH + 1.0, 1))
+UTILIZATION_WINDOW = {"placed": PLACED_WINDOW, "final": FINAL_WINDOW}
 ASPECT_TARGET = 1.3
 # The outline is rounded to the site and track grid, which moves the ratio by about 0.01.
 ASPECT_TOLERANCE = 0.03
@@ -92,6 +99,17 @@ def box_of(shape):
     return (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
 
 
+def counted_area(block):
+    """Area of cells, taps and macros in database units squared; fill and decap cells do not count."""
+    used = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isFiller() or master.getName().startswith("DECAP"):
+            continue
+        used += master.getWidth() * master.getHeight()
+    return used
+
+
 def check_area(report, block, dbu, settings, final):
     die = block.getDieArea()
     core = block.getCoreArea()
@@ -109,16 +127,10 @@ def check_area(report, block, dbu, settings, final):
                 f"{'equal' if same else 'differ from'} DIE_AREA and CORE_AREA")
 
     # Utilization
-    used = 0
-    for inst in block.getInsts():
-        master = inst.getMaster()
-        if master.isFiller() or master.getName().startswith("DECAP"):
-            continue
-        used += master.getWidth() * master.getHeight()
-    utilization = 100.0 * used / (core.dx() * core.dy())
+    utilization = 100.0 * counted_area(block) / (core.dx() * core.dy())
     low, high = UTILIZATION_WINDOW["final" if final else "placed"]
     report.item("utilization", low <= utilization <= high,
-                f"{utilization:.1f}% of the core in cells, taps and macros (target {UTILIZATION_TARGET:g}%, "
+                f"{utilization:.2f}% of the core in cells, taps and macros (target {UTILIZATION_TARGET:g}%, "
                 f"{low:g}% to {high:g}% {'on the final layout' if final else 'after placement'})")
 
 

@@ -51,10 +51,13 @@ step place make place NUM_CORES="$cores"
 # Constraints and taps on the placed database
 step early signoff_step build/signoff/ci_early --early "$placed"
 
-# Floorplan and scan targets, and the two bad inputs that must fail
+# Floorplan and scan targets, and the three bad inputs that must fail: a misplaced
+# database, wrong settings, and a database that fills release 1.0's share of the
+# core, judged as a final layout
 step floorplan openroad -no_init -no_splash -python -exit tests/check_floorplan.py "$placed" ENTRIES=64
 step floorplan_bad_database bash -c "openroad -no_init -no_splash -python -exit tests/cases/misplaced_floorplan.py $placed build/floorplan_cases/misplaced.odb && openroad -no_init -no_splash -python -exit tests/check_floorplan.py build/floorplan_cases/misplaced.odb --expect macro_orientation,pin_sides,scan_trees ENTRIES=64"
 step floorplan_bad_settings openroad -no_init -no_splash -python -exit tests/check_floorplan.py "$placed" --config tests/cases/bad_floorplan_settings.mk --expect halos,routing_layers ENTRIES=64
+step floorplan_bad_utilization bash -c "openroad -no_init -no_splash -python -exit tests/cases/release_1_0_utilization.py $placed build/floorplan_cases/release_1_0.odb && openroad -no_init -no_splash -python -exit tests/check_floorplan.py build/floorplan_cases/release_1_0.odb --final --expect utilization ENTRIES=64"
 
 if [ "$failed" -ne 0 ]; then
     echo "failed: ${failures[*]}"

@@ -56,8 +56,11 @@ step block_figures python3 tests/check_block_figures.py \
 mkdir -p build/block_cases
 step block_figures_bad bash -c "python3 tests/cases/bad_block_figures.py $reports/6_final_{slow,typical,fast}_figures.rpt build/block_cases && python3 tests/check_block_figures.py build/block_cases/{slow,typical,fast}_figures.rpt --expect insertion,crossing,hold_buffers"
 
-# Utilization and the other floorplan targets on the final layout
+# Utilization and the other floorplan targets on the final layout, and a copy of
+# it that fills release 1.0's share of the core, which must fail utilization
 step floorplan openroad -no_init -no_splash -python -exit tests/check_floorplan.py "$results/6_final.odb" --final ENTRIES=64
+mkdir -p build/floorplan_cases
+step floorplan_bad_utilization bash -c "openroad -no_init -no_splash -python -exit tests/cases/release_1_0_utilization.py $results/6_final.odb build/floorplan_cases/release_1_0_final.odb && openroad -no_init -no_splash -python -exit tests/check_floorplan.py build/floorplan_cases/release_1_0_final.odb --final --expect utilization ENTRIES=64"
 
 # Scan shift through every chain of the final netlist
 step scan_shift tests/scan_shift/run.sh --variant "$variant"
