@@ -23,7 +23,7 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/island_cwb
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/island_cwb/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/island_cwb/$(FLOW_VARIANT)
 
-.PHONY: synth units floorplan place cts grt route eco final corners views model signoff ci picture clean-flow
+.PHONY: synth units floorplan place cts grt route eco final corners views model signoff ci picture congestion clean-flow
 
 # Flow stages
 synth floorplan place: | $(FLOW_WORK)
@@ -172,6 +172,13 @@ picture:
 	mkdir -p build/picture
 	PICTURE_ODB=$(FLOW_WORK)/results/asap7/island_cwb/$(FLOW_VARIANT)/$(STAGE).odb PICTURE_BOXES=build/picture/$(STAGE).boxes openroad -no_init -no_splash -exit flow/picture.tcl
 	$(PYTHON_EXE) flow/picture.py build/picture/$(STAGE).boxes build/picture/$(STAGE).gds runs/$(STAGE).png
+
+# Routing-demand map of a globally routed stage from its guides, e.g. make congestion
+CONGESTION_STAGE ?= 5_1_grt
+congestion:
+	mkdir -p build/picture
+	PICTURE_ODB=$(FLOW_WORK)/results/asap7/island_cwb/$(FLOW_VARIANT)/$(CONGESTION_STAGE).odb PICTURE_BOXES=build/picture/$(CONGESTION_STAGE)_congestion.boxes openroad -no_init -no_splash -exit flow/congestion_map.tcl
+	$(PYTHON_EXE) flow/picture.py build/picture/$(CONGESTION_STAGE)_congestion.boxes build/picture/$(CONGESTION_STAGE)_congestion.gds runs/$(CONGESTION_STAGE)_congestion.png
 
 # Four-state Icarus run: no control output unknown after the resets
 four-state:

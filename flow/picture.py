@@ -15,6 +15,13 @@ kinds = {
     "register_nbr": 0xff8800,
     "macro": 0xdd2222,
     "strap": 0xaa00aa,
+    # Routing-demand map (flow/congestion_map.tcl)
+    "load_1": 0xf4f4f4,
+    "load_2": 0xc6dbef,
+    "load_3": 0x6baed6,
+    "load_4": 0xfd8d3c,
+    "load_5": 0xd7301f,
+    "macro_frame": 0x000000,
 }
 
 layout = db.Layout()
@@ -37,7 +44,7 @@ while not entry.at_end():
     kind = list(kinds)[properties.source_layer - 1]
     properties.fill_color = kinds[kind]
     properties.frame_color = 0x000000 if kind == "die" else kinds[kind]
-    properties.dither_pattern = 1 if kind == "die" else 0
+    properties.dither_pattern = 1 if kind in ("die", "macro_frame") else 0
     view.set_layer_properties(entry, properties)
     entry.next()
 view.max_hier()
