@@ -101,8 +101,8 @@ views: | $(FLOW_WORK)
 	pids=""; \
 	for mode in func shift; do \
 	  for corner in slow typical fast; do \
-	    ( $(ORFS) run VIEW_DIR=$(CURDIR)/build/handoff RUN_SCRIPT=$(CURDIR)/flow/views_flat.tcl VIEW_MODE=$$mode VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=views_flat_$${mode}_$$corner && \
-	      $(ORFS) run VIEW_DIR=$(CURDIR)/build/handoff RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW_MODE=$$mode VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=views_$${mode}_$$corner && \
+	    ( ($(ORFS) run VIEW_DIR=$(CURDIR)/build/handoff RUN_SCRIPT=$(CURDIR)/flow/views_flat.tcl VIEW_MODE=$$mode VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=views_flat_$${mode}_$$corner) && \
+	      ($(ORFS) run VIEW_DIR=$(CURDIR)/build/handoff RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW_MODE=$$mode VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=views_$${mode}_$$corner) && \
 	      tclsh flow/views_early.tcl build/handoff/island_cwb_$${mode}_$$corner.lib build/handoff/timing/model_$${mode}_$$corner.txt \
 	        build/handoff/island_cwb_$${mode}_$${corner}_early.lib ) > build/handoff/check/views_$${mode}_$$corner.log 2>&1 & \
 	    pids="$$pids $$!"; \

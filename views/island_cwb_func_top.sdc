@@ -34,12 +34,12 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Margins for the block's derates on the model's setup and hold arcs
-set_clock_uncertainty -setup [dict get {slow 61.7 typical 52.4 fast 47.6} $::island_cwb_corner] [get_pins $block/clk_core]
-set_clock_uncertainty -hold [dict get {slow 28.6 typical 24.1 fast 21.5} $::island_cwb_corner] [get_pins $block/clk_core]
-set_clock_uncertainty -setup [dict get {slow 72.3 typical 67.9 fast 65.3} $::island_cwb_corner] -from [get_clocks clk_half] -to [get_clocks clk_core]
-set_clock_uncertainty -hold [dict get {slow 8.1 typical 8.6 fast 9.1} $::island_cwb_corner] -from [get_clocks clk_half] -to [get_clocks clk_core]
-set_clock_uncertainty -setup [dict get {slow 74.6 typical 69.4 fast 66.7} $::island_cwb_corner] [get_pins $block/clk_nbr]
-set_clock_uncertainty -hold [dict get {slow 25.1 typical 21.0 fast 19.1} $::island_cwb_corner] [get_pins $block/clk_nbr]
+set_clock_uncertainty -setup [dict get {slow 61.5 typical 52.5 fast 47.8} $::island_cwb_corner] [get_pins $block/clk_core]
+set_clock_uncertainty -hold [dict get {slow 28.8 typical 23.4 fast 20.9} $::island_cwb_corner] [get_pins $block/clk_core]
+set_clock_uncertainty -setup [dict get {slow 72.5 typical 68.0 fast 65.5} $::island_cwb_corner] -from [get_clocks clk_half] -to [get_clocks clk_core]
+set_clock_uncertainty -hold [dict get {slow 8.3 typical 9.0 fast 9.4} $::island_cwb_corner] -from [get_clocks clk_half] -to [get_clocks clk_core]
+set_clock_uncertainty -setup [dict get {slow 76.0 typical 70.5 fast 68.0} $::island_cwb_corner] [get_pins $block/clk_nbr]
+set_clock_uncertainty -hold [dict get {slow 25.9 typical 21.6 fast 19.6} $::island_cwb_corner] [get_pins $block/clk_nbr]
 
 # Resets
 # Each reset is asynchronous and enters a synchronizer on the block, which bounds its own wire to it.
@@ -61,29 +61,29 @@ set_multicycle_path -hold -start 1 -from [get_clocks clk_core] -through $south_o
 
 # North
 set north_inputs [get_ports -filter "direction == input" n_*]
-set_input_delay -clock clk_core -max [dict get {slow 695.8 typical 635.3 fast 605.5} $::island_cwb_corner] $north_inputs
-set_input_delay -clock clk_core -min [dict get {slow 256.4 typical 205.4 fast 178.1} $::island_cwb_corner] $north_inputs
+set_input_delay -clock clk_core -max [dict get {slow 691.5 typical 631.1 fast 599.9} $::island_cwb_corner] $north_inputs
+set_input_delay -clock clk_core -min [dict get {slow 251.7 typical 200.9 fast 174.9} $::island_cwb_corner] $north_inputs
 set north_outputs [get_ports -filter "direction == output" n_*]
-set_output_delay -clock clk_core -max [dict get {slow 144.2 typical 204.7 fast 234.5} $::island_cwb_corner] $north_outputs
-set_output_delay -clock clk_core -min [dict get {slow -236.4 typical -185.4 fast -158.1} $::island_cwb_corner] $north_outputs
+set_output_delay -clock clk_core -max [dict get {slow 148.5 typical 208.9 fast 240.1} $::island_cwb_corner] $north_outputs
+set_output_delay -clock clk_core -min [dict get {slow -231.7 typical -180.9 fast -154.9} $::island_cwb_corner] $north_outputs
 
 # South phase
-set_output_delay -clock clk_core -max [dict get {slow 144.2 typical 204.7 fast 234.5} $::island_cwb_corner] [get_ports half_phase]
-set_output_delay -clock clk_core -min [dict get {slow -236.4 typical -185.4 fast -158.1} $::island_cwb_corner] [get_ports half_phase]
+set_output_delay -clock clk_core -max [dict get {slow 148.5 typical 208.9 fast 240.1} $::island_cwb_corner] [get_ports half_phase]
+set_output_delay -clock clk_core -min [dict get {slow -231.7 typical -180.9 fast -154.9} $::island_cwb_corner] [get_ports half_phase]
 
 # South
 set south_inputs [get_ports -filter "direction == input" s_*]
-set_input_delay -clock clk_half -max [dict get {slow 1208.6 typical 1147.7 fast 1116.2} $::island_cwb_corner] $south_inputs
-set_input_delay -clock clk_half -min [dict get {slow 225.8 typical 175.6 fast 149.6} $::island_cwb_corner] $south_inputs
+set_input_delay -clock clk_half -max [dict get {slow 1205.8 typical 1145.4 fast 1114.2} $::island_cwb_corner] $south_inputs
+set_input_delay -clock clk_half -min [dict get {slow 223.6 typical 173.7 fast 147.7} $::island_cwb_corner] $south_inputs
 set south_outputs [get_ports -filter "direction == output" s_*]
-set_output_delay -clock clk_half -max [dict get {slow 671.4 typical 732.3 fast 763.8} $::island_cwb_corner] $south_outputs
-set_output_delay -clock clk_half -min [dict get {slow -225.8 typical -175.6 fast -149.6} $::island_cwb_corner] $south_outputs
+set_output_delay -clock clk_half -max [dict get {slow 674.2 typical 734.6 fast 765.8} $::island_cwb_corner] $south_outputs
+set_output_delay -clock clk_half -min [dict get {slow -223.6 typical -173.7 fast -147.7} $::island_cwb_corner] $south_outputs
 
 # West and East
-set_input_delay -clock clk_nbr -max [dict get {slow 1207.1 typical 1174.2 fast 1157.1} $::island_cwb_corner] [get_ports {w_dfi_in* e_dfi_in*}]
-set_input_delay -clock clk_nbr -min [dict get {slow 148.5 typical 121.2 fast 108.2} $::island_cwb_corner] [get_ports {w_dfi_in* e_dfi_in*}]
-set_output_delay -clock clk_nbr -max [dict get {slow 852.9 typical 885.8 fast 902.9} $::island_cwb_corner] [get_ports {w_dfi_out* e_dfi_out*}]
-set_output_delay -clock clk_nbr -min [dict get {slow -148.5 typical -121.2 fast -108.2} $::island_cwb_corner] [get_ports {w_dfi_out* e_dfi_out*}]
+set_input_delay -clock clk_nbr -max [dict get {slow 1213.2 typical 1179.4 fast 1163.2} $::island_cwb_corner] [get_ports {w_dfi_in* e_dfi_in*}]
+set_input_delay -clock clk_nbr -min [dict get {slow 153.4 typical 126.3 fast 112.7} $::island_cwb_corner] [get_ports {w_dfi_in* e_dfi_in*}]
+set_output_delay -clock clk_nbr -max [dict get {slow 846.8 typical 880.6 fast 896.8} $::island_cwb_corner] [get_ports {w_dfi_out* e_dfi_out*}]
+set_output_delay -clock clk_nbr -min [dict get {slow -153.4 typical -126.3 fast -112.7} $::island_cwb_corner] [get_ports {w_dfi_out* e_dfi_out*}]
 
 # Scan ports
 # The chain ends stay wired in functional mode, so each is timed on the clock of its chain, with the North budget.
@@ -93,13 +93,13 @@ for {set chain 0} {$chain < 14} {incr chain} {
     lappend core_chain_inputs [get_ports "scan_in\[$chain\]"]
     lappend core_chain_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay -clock clk_core -max [dict get {slow 695.8 typical 635.3 fast 605.5} $::island_cwb_corner] $core_chain_inputs
-set_input_delay -clock clk_core -min [dict get {slow 256.4 typical 205.4 fast 178.1} $::island_cwb_corner] $core_chain_inputs
-set_output_delay -clock clk_core -max [dict get {slow 144.2 typical 204.7 fast 234.5} $::island_cwb_corner] $core_chain_outputs
-set_output_delay -clock clk_core -min [dict get {slow -236.4 typical -185.4 fast -158.1} $::island_cwb_corner] $core_chain_outputs
+set_input_delay -clock clk_core -max [dict get {slow 691.5 typical 631.1 fast 599.9} $::island_cwb_corner] $core_chain_inputs
+set_input_delay -clock clk_core -min [dict get {slow 251.7 typical 200.9 fast 174.9} $::island_cwb_corner] $core_chain_inputs
+set_output_delay -clock clk_core -max [dict get {slow 148.5 typical 208.9 fast 240.1} $::island_cwb_corner] $core_chain_outputs
+set_output_delay -clock clk_core -min [dict get {slow -231.7 typical -180.9 fast -154.9} $::island_cwb_corner] $core_chain_outputs
 set nbr_chain_inputs [get_ports {scan_in[14] scan_in[15]}]
 set nbr_chain_outputs [get_ports {scan_out[14] scan_out[15]}]
-set_input_delay -clock clk_nbr -max [dict get {slow 597.1 typical 564.2 fast 547.1} $::island_cwb_corner] $nbr_chain_inputs
-set_input_delay -clock clk_nbr -min [dict get {slow 168.5 typical 141.2 fast 128.2} $::island_cwb_corner] $nbr_chain_inputs
-set_output_delay -clock clk_nbr -max [dict get {slow 242.9 typical 275.8 fast 292.9} $::island_cwb_corner] $nbr_chain_outputs
-set_output_delay -clock clk_nbr -min [dict get {slow -148.5 typical -121.2 fast -108.2} $::island_cwb_corner] $nbr_chain_outputs
+set_input_delay -clock clk_nbr -max [dict get {slow 603.2 typical 569.4 fast 553.2} $::island_cwb_corner] $nbr_chain_inputs
+set_input_delay -clock clk_nbr -min [dict get {slow 173.4 typical 146.3 fast 132.7} $::island_cwb_corner] $nbr_chain_inputs
+set_output_delay -clock clk_nbr -max [dict get {slow 236.8 typical 270.6 fast 286.8} $::island_cwb_corner] $nbr_chain_outputs
+set_output_delay -clock clk_nbr -min [dict get {slow -153.4 typical -126.3 fast -112.7} $::island_cwb_corner] $nbr_chain_outputs
