@@ -170,8 +170,8 @@ M8 or M9. Our static IR drop limit is 3% of the supply per rail, 21 mV at the
 typical 0.7 V, counted from those pins, with 1.2 mW per macro. The chip grid's
 drop up to our pins adds to it, so the chip's own budget must leave 3% of the
 supply to the block and hold its grid's drop at our pins to the rest. On the
-fourth full pass the block itself used 2.44% on ``VDD`` and 1.55% on ``VSS``,
-so it has 0.56 and 1.45 points of its 3% to spare.
+fifth full pass (release 1.1) the block itself used 2.08% on ``VDD`` and 1.46%
+on ``VSS``, so it has 0.92 and 1.54 points of its 3% to spare.
 
 Hand-off views
 --------------
@@ -418,8 +418,9 @@ Limits
 Layout figures
 --------------
 
-These figures come from the fourth full pass, the layout that the README
-names. The clock arrivals at the reference registers are in the manifest
+These figures come from the fifth full pass, the layout of release 1.1 that
+the README names. The pin and stripe positions are printed by
+``flow/pin_figures.py`` from its final database. The clock arrivals at the reference registers are in the manifest
 (``views/manifest.rst``), and the clock uncertainties that carry our derate
 share are in the top-level constraints (``views/island_cwb_func_top.sdc`` and
 ``views/island_cwb_shift_top.sdc``), so that they always match the views.
@@ -434,32 +435,33 @@ netlist and is the same at every corner.
    * - figure
      - value
    * - die
-     - 159.732 x 122.850 um
+     - 161.622 x 124.470 um (20,117 um\ :sup:`2`), around a 157.518 x
+       120.150 um core
    * - scan chain lengths
      - 558 or 559 flops in each of chains 0 to 13, 546 in chain 14 and 545 in
        chain 15, 8,907 in all
    * - North pins, M5 and M7, centres from the West edge
-     - update port 50.84 to 75.09 um, ``clk_core`` 75.32, ``clk_nbr`` 75.54,
-       ``scan_clk`` 75.80, ``rst_core_n`` 76.05, ``rst_nbr_n`` 76.28,
-       ``test_mode`` 76.50, ``scan_en`` 76.76, ``scan_in`` 77.01 to 80.60,
-       ``scan_out`` 80.85 to 84.44, lookup port 84.69 to 109.14, ``n_idle``
-       109.40, ``half_phase`` 109.65
+     - update port 51.76 to 75.98 um, ``clk_core`` 76.24, ``clk_nbr`` 76.50,
+       ``scan_clk`` 76.72, ``rst_core_n`` 76.94, ``rst_nbr_n`` 77.20,
+       ``test_mode`` 77.46, ``scan_en`` 77.68, ``scan_in`` 77.90 to 81.52,
+       ``scan_out`` 81.74 to 85.36, lookup port 85.58 to 110.10, ``n_idle``
+       110.32, ``half_phase`` 110.54
    * - South pins, centres from the West edge
-     - ``s_fill_data`` on M5 and ``s_write_data`` on M7, 2.08 to 157.65 um,
-       control pins on M5 and M7, 75.23 to 84.50 um
+     - ``s_fill_data`` on M5 and ``s_write_data`` on M7, 2.08 to 159.57 um,
+       control pins on M5 and M7, 76.09 to 85.52 um
    * - West and East pins, M4 and M6, centres from the South edge
-     - ``w_dfi_in`` and ``e_dfi_out`` 2.12 to 120.72 um, ``e_dfi_in`` and
-       ``w_dfi_out`` 2.32 to 120.54 um
+     - ``w_dfi_in`` and ``e_dfi_out`` 2.12 to 122.38 um, ``e_dfi_in`` and
+       ``w_dfi_out`` 2.32 to 122.12 um
    * - supply pins on M9, vertical, 1.6 um wide, centres from the West edge
      - 15 ``VSS`` stripes 3.05 to 154.25 um and 14 ``VDD`` stripes 8.45 to
        148.85 um, 10.8 um apart
    * - static IR drop at sign-off, limit 3%
-     - 2.44% on ``VDD``, 1.55% on ``VSS``
+     - 2.08% on ``VDD``, 1.46% on ``VSS``
    * - insertion delay max and skew, SS / TT / FF
-     - ``clk_core`` 290.8, 34.6 / 228.5, 31.8 / 196.9, 30.8 ps;
-       ``clk_half`` 276.6, 18.6 / 214.5, 19.1 / 183.0, 19.9 ps;
-       ``clk_nbr`` 193.6, 27.2 / 156.2, 26.9 / 137.8, 27.3 ps
+     - ``clk_core`` 287.6, 35.6 / 225.0, 31.1 / 193.6, 30.1 ps;
+       ``clk_half`` 275.1, 24.5 / 214.3, 24.5 / 183.5, 25.3 ps;
+       ``clk_nbr`` 213.6, 38.3 / 174.0, 37.4 / 154.1, 37.1 ps
    * - ``clk_half`` minus ``clk_core`` at the crossing registers, SS / TT / FF
-     - -7.4 / -8.8 / -9.7 ps
+     - -0.6 / -3.0 / -4.3 ps
    * - hold buffers, SS / TT / FF
-     - 445.5 um\ :sup:`2`, 5.83% of cell area, at every corner
+     - 439.1 um\ :sup:`2`, 5.76% of cell area, at every corner

@@ -71,3 +71,21 @@ in ps. Area is standard-cell area without taps, fill and the SRAMs.
      - 0
      - 0 (sign-off)
      - 7,643
+   * - `floorplan trials A, B and C <fifth_full_pass.rst>`_
+     - 53b81ae
+     - global route
+     - -97.8, -43.1, -66.0 (n_update_valid to evict.idle)
+     - -582.6, -886.2, -768.9
+     - not judged (both corners in one session)
+     - 0
+     - not run
+     - 7,629, 7,601, 7,634
+   * - `fifth full pass <fifth_full_pass.rst>`_ (release 1.1)
+     - 9fa35c8, release commit 1ca6cd6
+     - GDS, ECO, views, full sign-off, SIGNOFF PASS
+     - +3.1
+     - 0
+     - +5.2 (FF, func); +5.2 (FF, shift)
+     - 0
+     - 0 (sign-off)
+     - 7,629

@@ -10,93 +10,107 @@ them. It answers the scheduler's lookups for buffered check bytes four cycles
 after each request, and it carries the neighbouring controller's DFI buses
 across the block. The design is one flat level, `island_cwb`, with 64 entries.
 
-![Fourth full pass](runs/fourth_full_pass.png)
+![Fifth full pass](runs/fifth_full_pass.png)
 
-Fourth full pass, the released layout: SRAM row (red), North logic (blue),
-South registers (green) and pass-through columns (orange).
+Fifth full pass, the layout of release 1.1: SRAM row (red), North logic
+(blue), South registers (green) and pass-through columns (orange).
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 5fcd899: the RTL and flow of commit d690707 with the
-hand-off views, the sign-off record and the notes of the layout that they
-build. `signoff run signoff/island_cwb.toml --record` of that layout printed
-`SIGNOFF PASS island_cwb: 29 passed`, and `signoff run
-signoff/island_cwb.toml --release` of commit c2fa87b, which adds only this
-README, printed `SIGNOFF PASS island_cwb: 30 passed` with nothing open
-(runs/fourth_full_pass.rst). The figures below are those runs' and our own
+Release 1.1 is commit 1ca6cd6: the RTL and bench of release 1.0 on an
+outline derived again from release 1.0's final area at the specified 52%
+utilization (specification, "Outline at release 1.1"), with the hand-off
+views and the sign-off record of the layout that it builds. That layout (the
+fifth full pass) was built by the flow of commit 9fa35c8, whose flow inputs
+the release commit keeps unchanged. `signoff run signoff/island_cwb.toml
+--record` of it printed `SIGNOFF PASS island_cwb: 29 passed`
+(runs/fifth_full_pass.rst). The figures below are that run's and our own
 scripts' on the same layout.
 
 | target | specification | measured, SS / TT / FF | run, commit |
 |---|---|---|---|
-| setup (sign-off, func) | 0 or better | +3.1 / +161.6 / +233.2 ps | fourth full pass, d690707 |
-| hold (sign-off, func) | 0 or better | +20.1 / +14.0 / +5.3 ps | fourth full pass, d690707 |
-| hold (sign-off, shift) | 0 or better | +27.2 / +14.0 / +5.3 ps | fourth full pass, d690707 |
-| slew (sign-off, Liberty) | 0.32 ns | 0.280 / 0.272 / 0.277 ns | fourth full pass, d690707 |
-| static IR drop (sign-off) | at most 3% per rail | 2.44% on VDD, 1.55% on VSS | fourth full pass, d690707 |
-| DRC, LVS, routing (sign-off) | clean | pass | fourth full pass, d690707 |
-| insertion delay, clk_core | 350 ps | 290.8 / 228.5 / 196.9 ps | fourth full pass, d690707 |
-| insertion delay, clk_half | 420 ps | 276.6 / 214.5 / 183.0 ps | fourth full pass, d690707 |
-| insertion delay, clk_nbr | 350 ps | 193.6 / 156.2 / 137.8 ps | fourth full pass, d690707 |
-| skew, clk_core / clk_half / clk_nbr | 80 ps | 34.6, 18.6, 27.2 / 31.8, 19.1, 26.9 / 30.8, 19.9, 27.3 ps | fourth full pass, d690707 |
-| clk_half against clk_core at the crossing registers | 80 ps | -7.4 / -8.8 / -9.7 ps | fourth full pass, d690707 |
-| hold-buffer area | at most 8% of cell area | 5.83% / 5.83% / 5.83% (one netlist) | fourth full pass, d690707 |
-| SLVT share | at most 32% of cells | 9.5% | fourth full pass, d690707 |
-| updates per 1,000 clk_core cycles | at least 999 | 1000, and 1000 with a lookup at every edge | sign-off bench, 5fcd899 |
-| check-line reads by a sequential stream | 0 | 0 in every run that counts them | sign-off bench, 5fcd899 |
-| lookup latency | at most 5 cycles | 4 | sign-off bench, 5fcd899 |
-| size | about 48,000 instances | 50,718 routed (43,289 synthesized) | fourth full pass, d690707 |
-| utilization | 52% | 53.4% with taps (floorplan check) | fourth full pass, d690707 |
-| outline | 1.3:1, die at most 19,700 um2 | 159.732 x 122.850 um, 1.30:1, 19,623 um2 | fourth full pass, d690707 |
-| line and branch coverage | 90% | 99.5% and 99.4% | `--release` run, c2fa87b |
-| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | `--release` run, c2fa87b |
-| scan shift through every chain | no mismatch | 16 chains, 0 mismatches, both broken copies fail | `tests/scan_shift`, clean checkout below |
+| setup (sign-off, func) | 0 or better | +3.1 / +160.7 / +232.4 ps | fifth full pass, 9fa35c8 |
+| hold (sign-off, func) | 0 or better | +24.2 / +12.2 / +5.2 ps | fifth full pass, 9fa35c8 |
+| hold (sign-off, shift) | 0 or better | +24.2 / +12.2 / +5.2 ps | fifth full pass, 9fa35c8 |
+| slew (sign-off, Liberty) | 0.32 ns | 0.297 / 0.287 / 0.292 ns | fifth full pass, 9fa35c8 |
+| static IR drop (sign-off) | at most 3% per rail | 2.08% on VDD, 1.46% on VSS | fifth full pass, 9fa35c8 |
+| DRC, LVS, routing (sign-off) | clean | pass | fifth full pass, 9fa35c8 |
+| insertion delay, clk_core | 350 ps | 287.6 / 225.0 / 193.6 ps | fifth full pass, 9fa35c8 |
+| insertion delay, clk_half | 420 ps | 275.1 / 214.3 / 183.5 ps | fifth full pass, 9fa35c8 |
+| insertion delay, clk_nbr | 350 ps | 213.6 / 174.0 / 154.1 ps | fifth full pass, 9fa35c8 |
+| skew, clk_core / clk_half / clk_nbr | 80 ps | 35.6, 24.5, 38.3 / 31.1, 24.5, 37.4 / 30.1, 25.3, 37.1 ps | fifth full pass, 9fa35c8 |
+| clk_half against clk_core at the crossing registers | 80 ps | -0.6 / -3.0 / -4.3 ps | fifth full pass, 9fa35c8 |
+| hold-buffer area | at most 8% of cell area | 5.76% / 5.76% / 5.76% (one netlist) | fifth full pass, 9fa35c8 |
+| SLVT share | at most 32% of cells | 9.5% | fifth full pass, 9fa35c8 |
+| updates per 1,000 clk_core cycles | at least 999 | 1000, and 1000 with a lookup at every edge | sign-off bench, fifth full pass |
+| check-line reads by a sequential stream | 0 | 0 in every run that counts them | sign-off bench, fifth full pass |
+| lookup latency | at most 5 cycles | 4 | sign-off bench, fifth full pass |
+| size | about 48,000 instances | 50,583 routed (43,289 synthesized) | fifth full pass, 9fa35c8 |
+| utilization | 52% | 51.94% with taps (floorplan check, 51.5% to 52.5%) | fifth full pass, 9fa35c8 |
+| outline | 1.3:1, die 19,950 to 20,300 um2 | 161.622 x 124.470 um, 1.298:1, 20,117 um2 | fifth full pass, 9fa35c8 |
+| line and branch coverage | 90% | 99.5% and 99.4% | fifth full pass `--record` run |
+| mutants caught | 85% of 30, 70% of 20 in control | 30 of 30, 20 of 20 | fifth full pass `--record` run |
+| scan shift through every chain | no mismatch | 16 chains, 0 mismatches, both broken copies fail | `tests/scan_shift` on the fifth pass |
 
 Insertion, skew, the crossing difference and the hold-buffer share are read
 by the flow's own scripts (`make corners`, `tests/check_block_figures.py`),
 one corner a session, since the specification names no corner.
 
-`make signoff NUM_CORES=8` from a clean clone of commit d690707, moved on to
-commit 5fcd899 during its flow step (that commit changes no input of the
-flow, only the committed views, the record, the notes and the bench), passed
-all 9 steps in 2 h 30 min beside other runs, 7,047 s of them in the flow. It
-gave the same layout (the same 122 ECO swaps and slacks), its `make views`
-passed in 682 s, and its sign-off step printed `SIGNOFF PASS island_cwb: 29
-passed`, with `rebuilt` comparing its views with `views/` (18 of 18) and
-`record` its figures with runs/signoff.csv (28 of 28). `lock` was not
-applicable in that clone, which has no copy of the lead's lock beside it.
-No run of `make signoff` started and ended on commit 5fcd899 alone.
+### What changed from release 1.0
 
-### Closed
-
-- Review cases 4, 5 and 6 of the second review of the plan, each with a
-  directed run that failed on the earlier RTL (rows 19 to 21 of the design
-  review), and the 16 findings of the three reviews of their fixes (rows 22
-  to 37), 15 of them closed.
-- Setup and hold in both modes at every corner, slew, capacitance, IR drop,
-  DRC, LVS and routing at sign-off, and every target of the table above.
-- Hand-off views under `views/` (abstract, late and early timing models of
-  both modes at three corners, stand-alone constraints, manifest), which
-  sign-off compares with the rebuilt ones, and their checks in `make views`.
+- The outline: die 159.732 x 122.850 um to 161.622 x 124.470 um, core 155.628
+  x 118.530 um to 157.518 x 120.150 um, so that the final layout fills
+  51.94% of the core instead of 53.36%. Only the flow settings held the old
+  outline; the macro row, pins, pass-through columns, power straps, taps and
+  clock roots follow it by query.
+- The floorplan check judges a final layout against 51.5% to 52.5% and a
+  placed one against 45.8% to 48.7%, and has a third bad input, a database
+  that fills release 1.0's share of its core.
+- Three floorplan trials at global route (runs/fifth_full_pass.rst): a lower
+  SRAM row and a denser placement did not shorten the tag array's worst
+  paths, so the row and density of release 1.0 stay.
+- A setup session at SS ends the repairs after the tree, with the hold
+  buffers held: the shift hold session, which sees no func setup, had put a
+  104 ps delay cell on `n_update_valid` in every trial (-97.8 ps at global
+  route on trial A, -29.6 ps with the session).
+- Setup at SS after detailed routing, before the ECO, is -30.5 ps on 76
+  endpoints (release 1.0: -40.0 ps on 83); the ECO closed it to +3.1 ps with
+  162 swaps (122). Hold at FF is +5.2 ps in both modes (+5.3). The
+  hold-buffer share fell from 5.83% to 5.76%, SLVT stayed at 9.5%, and the
+  static drop fell to 2.08% and 1.46% (2.44% and 1.55%).
+- `make views` and `make corners` run their one-corner sessions side by
+  side, and `make congestion` draws a routing-demand map from the global
+  router's guides.
 
 ### Open and known weaknesses
 
-- Setup at SS has only 3.1 ps of margin, on the checked victim's path into
-  every entry's state, and hold at FF 5.3 ps in both modes.
+- Setup at SS has only 3.1 ps of margin, on the watermark's count of full
+  entries and the entry states behind the tag array's muxes, and hold at FF
+  5.2 ps in both modes.
+- clk_nbr's insertion at SS rose from 193.6 to 213.6 ps and its skew from
+  27.2 to 38.3 ps against release 1.0, within the limits; the cause was not
+  traced.
 - The free-entry term counts FETCH entries as taken, so with slow fills and
   random partial traffic it fetches partial lines early (design review
   row 37). It is listed, not changed.
-- Utilization is 53.4%, over the specified 52%, because the outline was kept
-  within the locked die area after the checks added cells (specification,
-  "Outline at RTL freeze").
 - The SRAM has a typical view only, so every corner's timing of it is a
   typical figure with a 10% derate, and the models carry no OCV derate.
 - The kit has one set of extraction rules, so one SPEF serves every corner.
 - In shift, plain OpenSTA times no South path with `scan_en` held at 1, so
   the views' flat check compares no South interface in shift, and the shift
   model may be up to 30 ps pessimistic.
-- The sign-off DRC ran on 42 of the die's 208 windows, as it chooses.
-- The RTL freeze was reopened for the review cases; the RTL is frozen again
-  at commit d690707.
+- The sign-off DRC ran on 45 of the die's 221 windows, as it chooses.
+- The routing-demand map counts overlapping guides more than once, so it
+  shows where demand gathers, not how near a bin is to overflow.
+
+## Release 1.0
+
+Release 1.0 is commit 5fcd899, on the outline fixed at RTL freeze
+(159.732 x 122.850 um). Its final layout (the fourth full pass) filled 53.36%
+of the core, over the specified 52%, and met every other target:
+runs/fourth_full_pass.rst has its figures and runs/release_1_0_signoff.csv
+its sign-off record. `signoff run --release` of commit c2fa87b printed
+`SIGNOFF PASS island_cwb: 30 passed` with nothing open.
 
 ## Test command
 
@@ -109,16 +123,17 @@ the bench, coverage and mutants; a four-state Icarus run in which no control
 output may be unknown after the resets; the flow through placement, whose own
 checks stop on an unconstrained endpoint, an SDC name that matches nothing, an
 illegal macro or an unconnected supply; the early sign-off on the placed
-database; and the floorplan check with its two bad inputs. The locked goals
+database; and the floorplan check with its three bad inputs. The locked goals
 include the die area, which only a whole run measures, so `make signoff`
 judges them, and the bench itself fails below the specified update rate,
-above the lookup latency or on a fetch of a sequential line. It took 20
-minutes at commit c2436c6 on 8 cores, beside a flow run.
+above the lookup latency or on a fetch of a sequential line. It took 17
+minutes at commit a8c9a6e on 6 cores, beside a flow run.
 
 `make signoff` rebuilds the block from a clean checkout to GDS (`place cts
 grt route eco final`), reads the clock, hold-buffer and SLVT figures at
 every corner (`tests/check_block_figures.py`, with a doctored copy that must
-fail), checks utilization and the floorplan targets on the final layout,
+fail), checks utilization and the floorplan targets on the final layout
+(with a copy that fills release 1.0's share of the core, which must fail),
 runs the scan shift simulation and the four-state run, writes and checks the
 hand-off views (`make views`), and runs `signoff` in full, which compares the
 views with `views/`. It fails unless all of them pass and the verdict is
@@ -164,5 +179,6 @@ The project needs these installed tools, used where they lie:
 | `views` | the hand-off views in `build/handoff/` |
 | `model` | both Murphi models |
 | `picture STAGE=3_place` | the layout picture of a stage in `runs/` |
+| `congestion CONGESTION_STAGE=5_1_grt` | the routing-demand map of a globally routed stage in `runs/` |
 | `signoff` | the whole build, our own checks and the full sign-off run |
 | `ci` | the landing checks |
