@@ -4,8 +4,12 @@ Fifth full pass
 The fifth pass builds release 1.1: the RTL and bench of release 1.0 on an
 outline derived again from release 1.0's final area at the specified 52%
 (specification, "Outline at release 1.1"): a 161.622 x 124.470 um die around
-a 157.518 x 120.150 um core. The flow (``make place cts grt`` on trial A,
-then ``make route eco final NUM_CORES=8``) ran on commit 9fa35c8, whose flow
+a 157.518 x 120.150 um core. Its synthesis, placement and first three
+repair sessions after the tree are those of trial A below (commit 53b81ae,
+``make place cts grt NUM_CORES=8``); the setup session that commit 9fa35c8
+added to the end of ``make cts`` was then run on that database by the same
+command that ``make cts`` issues, the global route was made again, and
+``make route eco final NUM_CORES=8`` followed on commit 9fa35c8, whose flow
 inputs are those of the release commit 1ca6cd6. ``make views`` wrote the
 views of its layout, and ``signoff run signoff/island_cwb.toml --record``
 printed ``SIGNOFF PASS island_cwb: 29 passed``. The figures below come from
@@ -30,7 +34,8 @@ Floorplan trials
 ----------------
 
 Three builds of the new outline ran to global routing side by side from
-commit 53b81ae, each judged at placement and at global routing: utilization,
+commit 53b81ae, B and C with the row's height factor in ``flow/macros.tcl``
+and ``PLACE_DENSITY`` changed in their own copies, each judged at placement and at global routing: utilization,
 the picture, the router's congestion report, the guide map (``make
 congestion``) and setup at SS against the fourth pass's -22.2 ps. The worst
 paths of the fourth pass run from one entry's state, full flag or the evict
@@ -94,7 +99,10 @@ half 6 um more height but the placer kept the tag array as wide as before
 3 ps worse and a fifth more of the map's bins at 80% or more (C). The
 outline's added rows and sites are therefore left to the placer at the
 fourth pass's density and row position, where they fall around the North
-logic and the channels.
+logic and the channels. Not tried: a placement region (fence) that keeps the
+tag array and the evict logic together. The flow has none, and the
+placer's legalisation moves repair and clock buffers out of a fence, so it
+would need trials of its own.
 
 All three trials had one new worst path, the same in each: the shift-mode
 hold session after the tree put a 104 ps delay cell (HB4xp67) on the input
