@@ -250,5 +250,12 @@ to 38.3 ps, both within the specification's 350 and 80 ps. Its registers
 are the pass-through columns along the West and East edges and the scan
 chains 14 and 15; the cause of the rise was not traced.
 
+``signoff run signoff/island_cwb.toml --release`` of commit ca8a47a, which
+adds only notes to the release commit, then printed ``SIGNOFF PASS
+island_cwb: 30 passed`` with nothing open: ``lock`` 3 of 3, ``rebuilt`` 18
+of 18, ``record`` 28 of 28, ``goals`` 6 of 6 (die 20,117 um\ :sup:`2`,
+within 19,950 to 20,300), 30 of 30 mutants and 20 of 20 in control logic,
+and line and branch coverage of 99.5% and 99.4%.
+
 Not checked here: the sign-off DRC ran on 45 of the die's 221 windows, as it
 chooses, and antennas, levels and faults were not applicable.

@@ -24,8 +24,12 @@ views and the sign-off record of the layout that it builds. That layout (the
 fifth full pass) was built by the flow of commit 9fa35c8, whose flow inputs
 the release commit keeps unchanged. `signoff run signoff/island_cwb.toml
 --record` of it printed `SIGNOFF PASS island_cwb: 29 passed`
-(runs/fifth_full_pass.rst). The figures below are that run's and our own
-scripts' on the same layout.
+(runs/fifth_full_pass.rst), and `signoff run signoff/island_cwb.toml
+--release` of commit ca8a47a, which adds only notes to the release commit,
+printed `SIGNOFF PASS island_cwb: 30 passed` with nothing open (`lock` 3 of
+3, `rebuilt` 18 of 18, `record` 28 of 28, `goals` 6 of 6 with the die area
+at 20,117 um2). The figures below are those runs' and our own scripts' on
+the same layout.
 
 | target | specification | measured, SS / TT / FF | run, commit |
 |---|---|---|---|
