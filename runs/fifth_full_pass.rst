@@ -246,9 +246,15 @@ entry states behind the tag array's muxes. The slack after detailed routing
 and before the ECO is 9.5 ps better than release 1.0's.
 
 clk_nbr's insertion at SS rose from 193.6 to 213.6 ps and its skew from 27.2
-to 38.3 ps, both within the specification's 350 and 80 ps. Its registers
-are the pass-through columns along the West and East edges and the scan
-chains 14 and 15; the cause of the rise was not traced.
+to 38.3 ps, both within the specification's 350 and 80 ps. A probe of both
+final databases at SS (one corner, the sign-off SPEF) found the latest
+clk_nbr register to be ``clocks.nbr_reset_sync.sync_stage1``, the first
+stage of clk_nbr's reset synchronizer. The placer put it at the North edge
+beside ``rst_nbr_n`` (79.4, 121.2 um; release 1.0 had it at 76.3, 100.7
+um), far from the pass-through columns, and its leaf buffer
+``clkbuf_leaf_27_clocks.nbr_clock`` drives its four registers with 82.7 ps
+of delay, against 46.1 ps in release 1.0. The rest of the tree differs by a
+few ps a level.
 
 ``signoff run signoff/island_cwb.toml --release`` of commit ca8a47a, which
 adds only notes to the release commit, then printed ``SIGNOFF PASS

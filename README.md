@@ -92,8 +92,10 @@ one corner a session, since the specification names no corner.
   entries and the entry states behind the tag array's muxes, and hold at FF
   5.2 ps in both modes.
 - clk_nbr's insertion at SS rose from 193.6 to 213.6 ps and its skew from
-  27.2 to 38.3 ps against release 1.0, within the limits; the cause was not
-  traced.
+  27.2 to 38.3 ps against release 1.0, within the limits: the leaf of its
+  reset synchronizer, placed at the North edge beside `rst_nbr_n`, has
+  82.7 ps of delay (46.1 ps in release 1.0). Nothing in the flow keeps that
+  leaf short.
 - The free-entry term counts FETCH entries as taken, so with slow fills and
   random partial traffic it fetches partial lines early (design review
   row 37). It is listed, not changed.
