@@ -263,5 +263,18 @@ of 18, ``record`` 28 of 28, ``goals`` 6 of 6 (die 20,117 um\ :sup:`2`,
 within 19,950 to 20,300), 30 of 30 mutants and 20 of 20 in control logic,
 and line and branch coverage of 99.5% and 99.4%.
 
+``make signoff NUM_CORES=8`` from a clean clone of the release commit
+1ca6cd6, with the lock beside it as ``../shared`` and no commit moved into
+the clone while it ran, passed all 10 steps in 2 h 01 min with no other run
+beside it for most of that time: flow 6,123 s (detailed route 61.7 min, 0
+violations) with the same slacks before and after the ECO and the same 162
+swaps, and a final netlist equal byte for byte to this pass's; block figures
+and their doctored copy; floorplan on the final layout and the copy at
+release 1.0's share, which failed utilization as it must; scan shift through
+16 chains with both broken copies failing; four-state; ``make views`` (297 s)
+and sign-off (677 s), which printed ``SIGNOFF PASS island_cwb: 30 passed``
+with ``lock`` 3 of 3, ``rebuilt`` 18 of 18, ``record`` 28 of 28 and
+``goals`` 6 of 6.
+
 Not checked here: the sign-off DRC ran on 45 of the die's 221 windows, as it
 chooses, and antennas, levels and faults were not applicable.

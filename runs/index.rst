@@ -82,7 +82,8 @@ in ps. Area is standard-cell area without taps, fill and the SRAMs.
      - 7,629, 7,601, 7,634
    * - `fifth full pass <fifth_full_pass.rst>`_ (release 1.1)
      - 9fa35c8, release commit 1ca6cd6
-     - GDS, ECO, views, full sign-off, SIGNOFF PASS
+     - GDS, ECO, views, full sign-off, SIGNOFF PASS; ``make signoff`` from a
+       clean clone of 1ca6cd6, SIGNOFF PASS
      - +3.1
      - 0
      - +5.2 (FF, func); +5.2 (FF, shift)

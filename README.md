@@ -31,6 +31,17 @@ printed `SIGNOFF PASS island_cwb: 30 passed` with nothing open (`lock` 3 of
 at 20,117 um2). The figures below are those runs' and our own scripts' on
 the same layout.
 
+`make signoff NUM_CORES=8` from a clean clone of the release commit 1ca6cd6,
+with the lock beside it as `../shared` and no commit moved into the clone
+while it ran, passed all 10 steps in 2 h 01 min on an otherwise quiet
+machine: flow 6,123 s (detailed route 62 min) with the same 162 ECO swaps and
+a final netlist equal to the fifth pass's, block figures and their doctored
+copy, floorplan on the final layout with release 1.0's share failing as it
+must, scan shift through 16 chains with both broken copies failing,
+four-state, `make views` (297 s) and sign-off (677 s), which printed
+`SIGNOFF PASS island_cwb: 30 passed` with `lock` 3 of 3, `rebuilt` 18 of
+18, `record` 28 of 28 and `goals` 6 of 6.
+
 | target | specification | measured, SS / TT / FF | run, commit |
 |---|---|---|---|
 | setup (sign-off, func) | 0 or better | +3.1 / +160.7 / +232.4 ps | fifth full pass, 9fa35c8 |
