@@ -26,9 +26,10 @@ step() {
 
 # The sign-off command exits 0 on PARTIAL, so its last line is read too.
 signoff_step() {
-    local out=$1
-    shift
-    signoff run signoff/island_cwb.toml "$@" --out "$out" -j "$cores" | tee "$out.log"
+    local config=$1
+    local out=$2
+    shift 2
+    signoff run "$config" "$@" --out "$out" -j "$cores" | tee "$out.log"
     local status=${PIPESTATUS[0]}
     [ "$status" -eq 0 ] && tail -n 1 "$out.log" | grep -Eq '^SIGNOFF (PASS|PARTIAL)'
 }
@@ -38,10 +39,18 @@ mkdir -p build/signoff build/floorplan_cases
 # RTL, testbench, mutants and coverage. The locked goals include the die area, which only a
 # whole run measures, so they are judged by make signoff; the bench itself fails below the
 # specified update rate, above the lookup latency or on a fetch of a sequential line.
-step function signoff_step build/signoff/ci_function --only lock,design,bench,mutants,coverage
+step function signoff_step signoff/island_cwb.toml build/signoff/ci_function --only lock,design,bench,mutants,coverage
 
 # No control output unknown after the resets, in four states
 step four_state tests/four_state/run.sh
+
+# Functional ECO 1: its patches applied to a copy of the frozen RTL and testbench, and the
+# testbench's runs on that copy, whose two cases of review row 37 fail on any fetch
+eco_function() {
+    make eco-src && signoff_step signoff/island_cwb_eco1.toml build/signoff/ci_eco1_function --only lock,design,bench
+}
+step eco1_function eco_function
+step eco1_four_state tests/four_state/run.sh build/eco/src/rtl
 
 # Synthesis, floorplan and placement; the placement checks stop the flow on an
 # unconstrained endpoint, an SDC name that matches nothing, an illegal macro or
@@ -49,7 +58,7 @@ step four_state tests/four_state/run.sh
 step place make place NUM_CORES="$cores"
 
 # Constraints and taps on the placed database
-step early signoff_step build/signoff/ci_early --early "$placed"
+step early signoff_step signoff/island_cwb.toml build/signoff/ci_early --early "$placed"
 
 # Floorplan and scan targets, and the three bad inputs that must fail: a misplaced
 # database, wrong settings, and a database that fills release 1.0's share of the

@@ -3,12 +3,17 @@
 set -uo pipefail
 cd "$(dirname "$0")/../.."
 
+# An RTL folder other than rtl/ (the ECO's patched copy) may be given.
+rtl=${1:-rtl}
 out=build/four_state
+if [ "$rtl" != rtl ]; then
+    out=build/four_state/$(basename "$(dirname "$rtl")")
+fi
 mkdir -p "$out"
 cells=$(ls "$FLOW_HOME"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
 
 iverilog -g2012 -DFUNCTIONAL -o "$out/four_state.vvp" -s island_cwb_four_state \
-    rtl/*.sv sim/fakeregfile_64x64.sv $cells tests/four_state/island_cwb_four_state.sv > "$out/build.log" 2>&1
+    "$rtl"/*.sv sim/fakeregfile_64x64.sv $cells tests/four_state/island_cwb_four_state.sv > "$out/build.log" 2>&1
 if [ $? -ne 0 ]; then
     grep -m 10 -i error "$out/build.log"
     echo "FOUR-STATE FAIL: the run does not build"
