@@ -6,8 +6,10 @@ through it, and the later changes to the architecture (rows 16 to 21) were
 reviewed the same way. Rows 22 to 27 were found by that review in the first
 version of the fixes for rows 19 to 21, and rows 28 to 33 by a second review
 of the second version, before either was built into the layout. A third review
-of the version that was built found rows 34 to 37, which needed no change of
-the RTL, and the plan's text was corrected. Row 37 stays open. Every row is a fault that was shown with a failing
+of the version that was built found rows 34 to 37. Rows 34 to 36 needed no
+change of the RTL, and the plan's text was corrected. Row 37 is closed by
+ECO 1, a change of the eviction rule applied as a functional ECO to the
+layout of release 1.1. Every row is a fault that was shown with a failing
 case. The fixes are part of the specification, and each row names the model,
 testbench run or flow run that covers it. Testbench runs are named by their
 ``+test`` plusarg, models by their file under ``model/``, and flow runs by
@@ -388,8 +390,11 @@ their record under ``runs/``.
        stalled by ``n_update_ready`` is exposed once the other partial
        lines have gone.
      - moderate
-     - Not changed. The term is the guard of row 13 and fetches only partial
-       lines, which leave correctly. Counting FETCH entries as free would
-       leave it nothing to do below the clamped watermark. The cost is
-       extra DRAM reads under slow fills, and it is listed as open.
-     - ``review`` (``case_scarce_fetch``)
+     - Closed by ECO 1, which removes the term from the fixes of rows 13
+       and 20. A partial line goes to FETCH only on the timeout, on the
+       watermark or by a flush. The watermark's clamp to
+       ``ENTRIES - 4`` clears row 13's case alone, since a lasting stall with
+       fewer partial lines than that holds at least three FETCH, full or
+       closed entries, which leave once their fills arrive and ``s_write``
+       frees slots.
+     - ``review`` (``case_scarce_fetch``), ``model/eviction_progress.m``

@@ -290,7 +290,9 @@ accepted and ignored.
      - 48
      - a partial line is fetched when the number of partial OPEN entries,
        not counting full lines that wait to close, is at least this value;
-       values above ``ENTRIES - 4`` act as ``ENTRIES - 4``
+       values above ``ENTRIES - 4`` act as ``ENTRIES - 4``; a line whose last
+       bytes came from updates not in a row counts as partial until its
+       mask-row check
    * - 1
      - ``TIMEOUT``
      - 7:0
@@ -314,8 +316,10 @@ update. Lines idle for 4,095 cycles or more count as equally old, and among
 them the lowest entry goes first. During a flush, the lines that hold updates
 accepted before the flush packet go ahead of the others. A timeout is detected within one tick, so a line with no update for
 ``16 * TIMEOUT + 32`` cycles has been chosen unless the fetch port or the
-fetch ordering rule below holds it. Independently of the registers, a line is
-chosen when fewer than four entries are free.
+fetch ordering rule below holds it. No line is chosen because entries are
+short. With ``TIMEOUT`` at 0, no flush, and fewer partial OPEN entries than
+``WATERMARK`` at every edge, no line is fetched at all, however few entries
+are free.
 
 Lookup port
 -----------
@@ -380,15 +384,29 @@ edges later the line is read from the SRAMs, its entry becomes FREE, and the
 line is loaded into the slot. An update accepted after the close allocates a
 new entry for the same line, which leaves later.
 
-A partial line chosen for eviction goes to FETCH and sends
-``s_fetch_line`` with ``s_fetch_id`` equal to its entry index. It goes on
-taking updates and answering lookups. It is closed once its fill has arrived,
-and at the line read each byte is taken from the buffer where its mask bit is
-set and from the fill otherwise. An entry stays in FETCH until its fill has
-arrived, even if it becomes full meanwhile, so an entry index is never in use
-for two fetches at once.
+A partial line chosen for eviction, on the timeout, on the watermark or by a
+flush, goes to FETCH and sends ``s_fetch_line`` with ``s_fetch_id`` equal to
+its entry index. It goes on taking updates and answering lookups. It is closed
+once its fill has arrived, and at the line read each byte is taken from the
+buffer where its mask bit is set and from the fill otherwise. An entry stays in
+FETCH until its fill has arrived, even if it becomes full meanwhile, so an
+entry index is never in use for two fetches at once.
 
 Lines leave through ``s_write`` in the order in which they were closed.
+
+When fewer than three entries are free, ``n_update_ready`` stays low for every
+packet, configuration writes and flushes included, until lines leave and free
+their entries. The block starts no fetch to make room. A FETCH entry can leave
+once its fill has arrived and a full line at any time, but each close takes a
+write-buffer slot, and only an ``s_write`` transfer frees one. The stall
+therefore ends through fills and ``s_write`` transfers. If the partial OPEN
+entries are at the watermark, its fetches go on as usual and their lines
+leave the same way. ``WATERMARK`` acts as ``ENTRIES - 4`` at most, and a
+lasting stall with only partial lines in the buffer needs ``ENTRIES - 2`` of
+them, so such a stall always reaches the watermark. Updates therefore resume without a flush
+or a timeout as long as the South partner returns its fills and accepts
+writes. Once both slots are taken, the stall lasts as long as
+``s_write_ready`` stays low.
 
 Requests that meet on one line
 ------------------------------
@@ -488,9 +506,27 @@ always exact.
        presented on ``s_fetch`` may leave the line chosen; for a line chosen
        with a check request, so may any update accepted during its check
 
-A sequential stream, which fills consecutive lines one after the other, in
-whole words or in parts of words, issues no fetch while at least four entries
-stay free, also while the South write port is stalled.
+A sequential stream fills consecutive lines one after the other, in whole
+words or in parts of words. A shortage of entries or a stalled South write
+port never fetches its lines by itself. The stream issues no fetch, also while
+``n_update_ready`` holds it back, as long as all of these hold:
+
+* no flush packet is accepted while the stream has a partial line in the
+  buffer;
+* ``TIMEOUT`` is 0, or the updates of each of its lines are accepted fewer
+  than ``16 * TIMEOUT - 10`` edges apart, edges with ``n_update_ready`` low
+  included, which keeps the line clear of the timeout window and of the race
+  in the table above;
+* fewer than ``WATERMARK`` partial OPEN entries are held at every edge, the
+  stream's own included.
+
+The stream holds one partial line at a time, the one being written. If other
+updates come between the parts of one of its words, a finished line counts as
+partial too until its mask-row check (Update port). How long ``n_update_ready`` holds
+the stream back depends on the other traffic. For example, when the stall
+waits only for fills of fetches already accepted, with the South ports ready,
+it lasts about as long as the partner's fill latency of up to 256 edges, so a
+``TIMEOUT`` of 20 (320 edges) leaves room for it.
 
 South ports
 -----------

@@ -206,23 +206,35 @@ becomes full at its check, a few cycles after its last update, and leaves as
 a full line (review row 21).
 
 Full lines (all eight flags set) are closed without a fetch. A partial line
-goes to FETCH when its idle stamp passes the timeout, on a flush, when the
-number of partial OPEN entries reaches the watermark, or, while no full OPEN
-line waits to close, when fewer than four entries are free. The victim is the
-partial OPEN entry with the oldest idle stamp, one at a time. A victim with a
-check request (and nine updates or more) stays chosen through its check and
-goes to FETCH at the edge after the result if it is still a partial OPEN
-entry. If the check found it full, or a close cancelled the check, the next
-victim is chosen. The watermark counts
-neither FETCH entries waiting for their fills nor full lines waiting to
-close, and it is clamped to ``ENTRIES - 4``.
+goes to FETCH only when its idle stamp passes the timeout, on a flush, or when
+the number of partial OPEN entries reaches the watermark. The number of free
+entries never starts a fetch (see ECO 1). The victim is the partial OPEN entry
+with the oldest idle stamp, one at a time. A victim with a check request (and
+nine updates or more) stays chosen through its check and goes to FETCH at the
+edge after the result if it is still a partial OPEN entry. If the check found
+it full, or a close cancelled the check, the next victim is chosen. The
+watermark counts neither FETCH entries waiting for their fills nor full lines
+waiting to close, and it is clamped to ``ENTRIES - 4``.
+
+When fewer than three entries are free, ``n_update_ready`` holds back every
+packet, flushes and other configuration writes included, until lines leave.
+A FETCH entry can close once its fill has arrived and a full line at any time,
+but each close needs a free write-buffer slot, and only ``s_write`` transfers
+free the slots. Partial OPEN entries at the watermark are fetched as usual and
+then leave the same way. The clamp keeps the buffer from stalling with partial
+lines alone (see ECO 1).
 
 A sequential stream's newest line is rarely the oldest partial line, and an
 entry written in the last three cycles is never chosen. When the South write
 port stalls, though, the stream's full lines wait in OPEN entries. Counted at
 the watermark, they passed it while the line being written was the only
 partial one, and that line was fetched. A full line waiting to close frees its
-entry without a fetch, so it counts at neither term (review row 20).
+entry without a fetch, so the watermark leaves it out (review row 20). If the
+stall lasts, such lines take the free entries until ``n_update_ready`` holds
+the stream in mid-line. No fetch follows from the shortage itself, and the
+timeout fetches the line being written only if the stall outlasts it. The
+conditions under which a stream issues no fetch are given in the interface
+under Timing that the order leaves free.
 
 A FETCH entry sends a fetch with its index as id, keeps taking updates and
 answering lookups, and stays in FETCH until its fill arrives, even if it
@@ -277,7 +289,9 @@ cycle as messages between the core, ``cwb_south`` and the South partner
 (``model/entry_lifecycle.m``), the other the update and lookup pipelines cycle
 by cycle (``model/update_lookup_pipeline.m``). Each has broken variants that
 must fail. The model-checking document gives what they check, what they leave
-out and what had to be decided to write them.
+out and what had to be decided to write them. A third model, added for ECO 1,
+counts entries at the full size to check that admission can always resume
+(``model/eviction_progress.m``).
 
 Clocks and modes
 ----------------
@@ -742,6 +756,55 @@ capture scan flop's setup of about 35 ps at SS, which leaves about 640 ps for
 wire, mux and merge before their own 5% derate. The trial placement aims at a
 worst setup slack at SS no worse than 5% of the period, with scan flops, clock
 gates, OCV and uncertainty in.
+
+ECO 1
+-----
+
+Release 1.1's RTL stays as it is. ECO 1 changes the eviction rule as a patch
+on a copy of that RTL, and the patched netlist is applied as a functional ECO
+to the routed layout of release 1.1. It adds no port and changes no timing
+window of the interface. The only change seen at the ports is that a partial
+line is no longer fetched because entries are short.
+
+In release 1.1 a partial line was also fetched when fewer than four entries
+were free and no full OPEN line waited to close. That free-entry term counted
+FETCH entries as taken. With slow fills and random partial traffic, once three
+or fewer entries were free it fetched every partial line, one after the other,
+before any fill returned, although the pending fills would have freed enough
+entries. A sequential stream held in mid-line by ``n_update_ready`` in that
+traffic then had its own line fetched, which the requirement that a sequential
+stream issues no check-line reads forbids (review row 37). Counting FETCH
+entries as free would leave the term nothing to do below the clamped
+watermark, so ECO 1 removes it. ``cwb_evict`` now starts a fetch only on a
+flush mark, the timeout or the watermark, and the free count no longer leaves
+the tag array.
+
+The term was first added for review row 13. There the watermark is set above
+``ENTRIES``, the timeout is long and the buffer fills with partial lines, so
+the next update stalls and a flush packet waits behind it. The clamped
+watermark alone clears this case. A stall holds every packet, not only updates
+to new lines, and it lasts only while at most two entries are free, because
+admission needs three after the edge and a fourth only while an update
+resolves (see Update path). At 64 entries that is 62 entries in use or more.
+If 60 or more of them are partial OPEN entries, the watermark, which the clamp
+holds at 60 or below, moves them to FETCH one at a time. Otherwise at least
+three are FETCH entries, full OPEN lines or CLOSED entries. A CLOSED entry is
+free at its line read, and the other two close into a write-buffer slot, a
+FETCH entry once its fill has arrived. The South partner must return every
+fill within 128 ``clk_half`` cycles, and each ``s_write`` transfer frees a
+slot. So as long as writes are accepted these entries leave, the free count
+climbs back to three, and updates flow again without a flush or a timeout.
+While the South write port is stalled, the write buffer fills and then
+nothing leaves, so the port stays closed with or without the term, which could
+only add FETCH entries that need a slot too.
+
+The clamp leaves two entries of margin. With only partial lines in the buffer
+and no fetch under way, a stall that lasts needs ``ENTRIES - 2`` partial lines,
+so any clamp up to ``ENTRIES - 2`` clears it, and ``ENTRIES - 1`` would stall
+the port for good. The entry-count model checks this at 64 entries, with the
+write buffer, the fill buffer and the fetch hold, and its broken variants
+show the stall for an unclamped watermark and for ``ENTRIES - 1`` (*Protocol
+models*, Entry-count model).
 
 Known risks
 -----------

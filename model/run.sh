@@ -1,11 +1,14 @@
 #!/bin/sh
 # Build and run one rumur model: run.sh MODEL THREADS [VARIANT EXPECTED_ERROR]
+# SET=CONSTANT:VALUE gives a constant another value for the run, whose files are then
+# named after the value.
 set -u
 
 model=$1
 threads=$2
 variant=${3:-0}
 expected=${4:-}
+setting=${SET:-}
 
 here=$(cd "$(dirname "$0")" && pwd)
 build=${BUILD:-$here/../build/model}
@@ -14,17 +17,29 @@ cflags=${CFLAGS:--std=c11 -O2 -mcx16}
 mkdir -p "$build" || exit 1
 
 name=$model
+if [ -n "$setting" ]; then
+  constant=${setting%%:*}
+  value=${setting#*:}
+  name=$name.$(echo "$value" | tr 'A-Z' 'a-z')
+fi
 if [ "$variant" != 0 ]; then
-  name=$model.broken$variant
+  name=$name.broken$variant
 fi
 source=$build/$name.m
 log=$build/$name.log
 
-# Model source, with the broken variant switched on
+# Model source, with the broken variant and the setting switched on
 sed "s/^  BROKEN : 0;\$/  BROKEN : $variant;/" "$here/$model.m" > "$source" || exit 1
 if ! grep -q "^  BROKEN : $variant;\$" "$source"; then
   echo "$name: variant switch not found in $model.m"
   exit 1
+fi
+if [ -n "$setting" ]; then
+  sed -i "s/^  $constant : [^;]*;\$/  $constant : $value;/" "$source" || exit 1
+  if ! grep -q "^  $constant : $value;\$" "$source"; then
+    echo "$name: constant $constant not found in $model.m"
+    exit 1
+  fi
 fi
 
 # Verifier

@@ -17,6 +17,13 @@ const
   -- Mask bit of a row read and written at one edge
   MASK_UNKNOWN : 2;
 
+  -- Victim choice. The watermark's clamp, ENTRIES - 4, is zero at four entries, so every
+  -- partial line is at the watermark and is chosen as soon as no other line is in FETCH.
+  -- A choice at any edge, or never, stands for every eviction rule.
+  AT_WATERMARK : 0;
+  AT_ANY_EDGE : 1;
+  VICTIM_CHOICE : AT_WATERMARK;
+
   -- Broken variants, selected by make broken
   BROKEN : 0;
   NO_UPDATE_BYPASS : 1;
@@ -454,14 +461,12 @@ begin
 end;
 
 -- One clk_core edge. A lookup is offered at every edge. The update and the
--- South partner's write and fill acceptance are free choices. At four entries
--- a partial line is chosen for eviction as soon as no other line is in FETCH,
--- because fewer than four entries are then free.
+-- South partner's write and fill acceptance are free choices.
 
 ruleset choice : 0..NO_UPDATE; victim : 0..LINE_COUNT; write_accept : boolean; fill_arrive : boolean do
   rule "clk_core edge"
     (choice = NO_UPDATE | update_ready())
-    & (victim = LINE_COUNT -> !(exists l : line_index do evictable[l] end))
+    & ((victim = LINE_COUNT & VICTIM_CHOICE = AT_WATERMARK) -> !(exists l : line_index do evictable[l] end))
     & (victim != LINE_COUNT -> evictable[victim])
     & (write_accept -> (count > 0 & slot[head].state = LOADED))
     & (fill_arrive -> (fill_pending & !fill_buffer.valid))
