@@ -9,8 +9,13 @@ of the second version, before either was built into the layout. A third review
 of the version that was built found rows 34 to 37. Rows 34 to 36 needed no
 change of the RTL, and the plan's text was corrected. Row 37 is closed by
 ECO 1, a change of the eviction rule applied as a functional ECO to the
-layout of release 1.1. Every row is a fault that was shown with a failing
-case. The fixes are part of the specification, and each row names the model,
+layout of release 1.1. Rows 38 onward were found by a review of ECO 1's
+specification, made by working concrete cases through the requirements and
+the changed specification. Each was then checked against the patched RTL,
+and all eight are faults of the text. The RTL already behaved in a way that
+the corrected text states, so the specification and interface were corrected
+and the RTL of ECO 1 is unchanged. Every row is a fault that was shown with a
+failing case. The fixes are part of the specification, and each row names the model,
 testbench run or flow run that covers it. Testbench runs are named by their
 ``+test`` plusarg, models by their file under ``model/``, and flow runs by
 their record under ``runs/``.
@@ -397,4 +402,111 @@ their record under ``runs/``.
        fewer partial lines than that holds at least three FETCH, full or
        closed entries, which leave once their fills arrive and ``s_write``
        frees slots.
-     - ``review`` (``case_scarce_fetch``), ``model/eviction_progress.m``
+     - ``review`` (``case_scarce_fetch``; ``case_scarce_traffic``, 33
+       fetches on release 1.1 and none after ECO 1; ``case_scarce_stream``,
+       1 fetch of a stream line before and none after;
+       ``review_config_stall`` for row 13 with the term gone),
+       ``model/eviction_progress.m``
+   * - 38
+     - With ``ENTRIES`` 64, ``WATERMARK`` 100 and ``TIMEOUT`` 0, a stream
+       writes words 0 to 3 of line S and pauses, and 59 single-byte updates
+       to new lines follow. The clamp at 60 is reached and S, the oldest
+       partial line, is fetched, but the interface promised no fetch with
+       fewer partial OPEN entries than ``WATERMARK``, here and in the
+       stream's third condition. It said nothing of ``WATERMARK`` 0.
+     - moderate
+     - The interface defines the watermark *W* once, as the smaller of
+       ``WATERMARK`` and ``ENTRIES - 4``, and uses *W* wherever the count is
+       compared. At 0 every partial line is fetched, oldest first.
+     - ``review`` (``case_clamped_stream``: S fetched 11 edges after the
+       update that reached 60, once), ``config`` (``WATERMARK`` 0 and 127)
+   * - 39
+     - The watermark window gave 24 edges with no conditions. After a core
+       reset the watermark can be reached at *j + 52*, but the guard holds
+       the fetch to *j + 277*. A held fetch port or the fetch ordering rule
+       also holds it. With a new partial line at every edge past the
+       watermark, each update reaches it again while fetches go four edges
+       apart, so the 33rd fetch came 109 edges after its update.
+     - moderate
+     - The window holds with ``s_fetch_ready`` high and grows by six edges
+       for every fetch that an earlier reach still owes. It counts from
+       *j + 272* if that is later, and from the ``s_write`` transfer of the
+       victim's line if the fetch ordering rule holds the fetch. Reaching the
+       watermark is defined for an update and for a ``WATERMARK`` write.
+     - ``review`` (``case_fetch_queue``: 33 reaches one edge apart at
+       ``WATERMARK`` 8, and the watermark reached during the guard with the
+       fetch at *j + 277*; both fail with 24 edges alone), the fetch ordering
+       part with no directed run
+   * - 40
+     - At ``WATERMARK`` 48 the oldest partial line X, filled in halves, is
+       chosen with a check request while 48 partial lines are held. Its
+       check finds it full and 47 remain. The text said that the next victim
+       is chosen, although the rule of ECO 1 fetches only on a trigger.
+     - minor
+     - The next victim is chosen only if a timeout, the watermark or a flush
+       still calls for one, which is what the RTL does.
+     - ``review`` (``case_full_victim``: no fetch in the 150 edges after
+       the ``WATERMARK`` write that chose X, and the oldest line fetched 11 edges after a 48th partial line
+       came)
+   * - 41
+     - With 62 partial lines held and ``s_fetch_ready`` low for good,
+       ``n_update_ready`` stays low for good, although the interface said
+       that updates resume as long as the partner returns fills and accepts
+       writes.
+     - minor
+     - The condition names fetches too, and the South partner must accept
+       every fetch that the block offers after a wait that ends.
+     - no directed run; the partner's obligation
+   * - 42
+     - Admission was given three ways, as three free entries, as enough for
+       every update in flight, and as three after the edge with a fourth
+       while an update resolves. None said at which edge the entries are
+       counted, so a testbench could not predict ``n_update_ready``.
+     - minor
+     - The interface gives one rule. ``n_update_ready`` at edge *n* needs
+       three entries FREE after edge *n - 1*, or four if an update with a
+       byte enable accepted at *n - 3* joined an entry that its line already
+       held. The specification refers to it.
+     - no directed run; the RTL follows the rule, and the rule matched
+       ``n_update_ready`` at every edge of the twelve runs when compared with
+       the entry states
+   * - 43
+     - The specification said that the ``clk_half`` registers take their
+       first reset edge at *k + 5* when ``clk_half`` rose at *k + 2*. Then a
+       South transfer could be accepted at *k + 5*, in the core reset,
+       against the interface's reset row.
+     - moderate
+     - The ``clk_half`` registers are reset from the synchronizer output as
+       well, at every ``clk_half`` edge from *k + 2*, so their two edges in
+       reset are *k + 2* or *k + 3* and then *k + 5*. The specification says
+       so, and its reset-length table needs three edges for them. The fetch
+       guard keeps its 21 edges of margin. The RTL already did this.
+     - ``reset_offsets`` (case -4, where ``clk_half`` rose at *k + 2*),
+       every run's check of the South outputs at every ``clk_half`` edge of
+       a reset; with these registers reset from the reset register alone,
+       case -4 has a transfer inside the reset and the run fails
+   * - 44
+     - Slots hold X and Y, E1's fill is in the fill buffer and a full line F
+       waits. ``s_write`` accepts X once and then holds ready low. Only one
+       of E1 and F can close, but the close window counted from the last
+       transfer that freed a slot required both within 20 edges. The order
+       between them was not given.
+     - minor
+     - A line whose fill has arrived closes first and full lines go lowest
+       entry first, as in the RTL. The window counts from the ``s_write``
+       transfer that freed the slot that the line takes. A full line can
+       wait as long as fills keep taking the freed slots.
+     - every testbench run (the reference's close windows count from that
+       transfer)
+   * - 45
+     - A flush of 40 lines is followed by line T, which times out at
+       ``TIMEOUT`` 2. Flush victims go first, so T was fetched 168 edges
+       after its last update, beyond the 72 edges allowed. Fetches go four to
+       six edges apart, so the two edges per earlier timeout of row 36 were
+       also too few. Of 30 lines that time out one edge apart, the last was
+       fetched 164 edges after its update, 12 beyond the 152 allowed.
+     - minor
+     - The timeout window grows by six edges for every line ahead that is
+       not yet fetched, flush victims included.
+     - ``review`` (``case_fetch_queue``: both cases, which fail with the
+       old bounds)

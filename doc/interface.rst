@@ -251,9 +251,12 @@ Update port
 
 A packet is accepted at an edge where ``n_update_valid`` and ``n_update_ready``
 are both high. The block accepts one packet per edge. ``n_update_ready`` is
-high only while the buffer is out of reset and at least three entries are
-free, so an accepted update is never held back and never lost. With free
-entries it stays high, which gives one update per cycle.
+high at edge *n* when the buffer is out of reset and at least three entries
+are FREE after edge *n - 1*, or at least four if an update with a byte enable
+accepted at edge *n - 3* joined an entry that its line already held. The
+three entries are for the updates accepted at *n - 2*, *n - 1* and *n*, each
+of which may take one, so an accepted update is never held back and never
+lost. With free entries it stays high, which gives one update per cycle.
 
 An update with ``n_update_config`` low writes the bytes of ``n_update_data``
 whose enables are set into word ``n_update_word`` of line ``n_update_line``.
@@ -288,11 +291,12 @@ accepted and ignored.
      - ``WATERMARK``
      - 6:0
      - 48
-     - a partial line is fetched when the number of partial OPEN entries,
-       not counting full lines that wait to close, is at least this value;
-       values above ``ENTRIES - 4`` act as ``ENTRIES - 4``; a line whose last
-       bytes came from updates not in a row counts as partial until its
-       mask-row check
+     - the watermark *W* is the smaller of this value and ``ENTRIES - 4``;
+       a partial line is fetched when the number of partial OPEN entries,
+       not counting full lines that wait to close, is *W* or more, so at 0
+       every partial line is fetched, oldest first; a line whose last bytes
+       came from updates not in a row counts as partial until its mask-row
+       check
    * - 1
      - ``TIMEOUT``
      - 7:0
@@ -314,12 +318,17 @@ accepted and ignored.
 Eviction picks one partial line at a time, the OPEN line with the oldest last
 update. Lines idle for 4,095 cycles or more count as equally old, and among
 them the lowest entry goes first. During a flush, the lines that hold updates
-accepted before the flush packet go ahead of the others. A timeout is detected within one tick, so a line with no update for
-``16 * TIMEOUT + 32`` cycles has been chosen unless the fetch port or the
-fetch ordering rule below holds it. No line is chosen because entries are
-short. With ``TIMEOUT`` at 0, no flush, and fewer partial OPEN entries than
-``WATERMARK`` at every edge, no line is fetched at all, however few entries
-are free.
+accepted before the flush packet go ahead of the others. Fetches go one at a
+time, and while a next victim is due and ``s_fetch_ready`` is high, each is
+accepted four to six edges after the one before it. A timeout is detected
+within one tick, so a line with no update for ``16 * TIMEOUT + 32`` cycles
+has been chosen unless the fetch port or the fetch ordering rule below holds
+it, or lines ahead of it are still being fetched. A victim that needs a
+mask-row check is checked first. If the check finds it full, it leaves as a
+full line, and the next victim is chosen only if a timeout, the watermark or
+a flush still calls for one. No line is chosen because entries are short.
+With ``TIMEOUT`` at 0, no flush, and fewer partial OPEN entries than *W* at
+every edge, no line is fetched at all, however few entries are free.
 
 Lookup port
 -----------
@@ -392,20 +401,24 @@ buffer where its mask bit is set and from the fill otherwise. An entry stays in
 FETCH until its fill has arrived, even if it becomes full meanwhile, so an
 entry index is never in use for two fetches at once.
 
-Lines leave through ``s_write`` in the order in which they were closed.
+Lines leave through ``s_write`` in the order in which they were closed. When
+more lines wait to close than write-buffer slots are free, a line whose fill
+has arrived closes first, and full lines close lowest entry first. A full
+line can therefore wait for as long as fills keep taking the slots that
+``s_write`` frees.
 
-When fewer than three entries are free, ``n_update_ready`` stays low for every
-packet, configuration writes and flushes included, until lines leave and free
-their entries. The block starts no fetch to make room. A FETCH entry can leave
+While too few entries are free (Update port), ``n_update_ready`` stays low for
+every packet, configuration writes and flushes included, until lines leave and
+free their entries. The block starts no fetch to make room. A FETCH entry can leave
 once its fill has arrived and a full line at any time, but each close takes a
 write-buffer slot, and only an ``s_write`` transfer frees one. The stall
 therefore ends through fills and ``s_write`` transfers. If the partial OPEN
 entries are at the watermark, its fetches go on as usual and their lines
-leave the same way. ``WATERMARK`` acts as ``ENTRIES - 4`` at most, and a
-lasting stall with only partial lines in the buffer needs ``ENTRIES - 2`` of
-them, so such a stall always reaches the watermark. Updates therefore resume without a flush
-or a timeout as long as the South partner returns its fills and accepts
-writes. Once both slots are taken, the stall lasts as long as
+leave the same way. *W* is ``ENTRIES - 4`` at most, and a lasting stall with
+only partial lines in the buffer needs ``ENTRIES - 2`` of them, so such a
+stall always reaches the watermark. Updates therefore resume without a flush
+or a timeout as long as the South partner accepts fetches, returns its fills
+and accepts writes. Once both slots are taken, the stall lasts as long as
 ``s_write_ready`` stays low.
 
 Requests that meet on one line
@@ -469,8 +482,9 @@ always exact.
    * - event
      - window
    * - close of a line that is full, or whose fill has arrived
-     - within 20 edges of the later of that event, the last ``s_write``
-       transfer that freed a slot, and the previous close, where every word
+     - within 20 edges of the later of that event, the ``s_write`` transfer
+       that freed the slot that the line takes, and the previous close, where
+       every word
        of the line was written whole by one update; a line that needs a
        mask-row check closes after it, and the check has no bound of its own
        while other entries wait for theirs
@@ -488,14 +502,20 @@ always exact.
        accepted for 10 edges
    * - timeout fetch, with ``s_fetch_ready`` high
      - accepted on ``s_fetch`` between ``16 * TIMEOUT - 2`` and
-       ``16 * TIMEOUT + 40`` edges after the line's last update, plus two
-       edges for every line whose timeout came earlier and which is not yet
-       fetched, where neither the line nor a victim chosen before it needs a
+       ``16 * TIMEOUT + 40`` edges after the line's last update, plus six
+       edges for every line ahead of it, flush victims and lines whose
+       timeout came earlier, that is not yet fetched when its own timeout
+       comes, where neither the line nor a victim chosen before it needs a
        mask-row check
-   * - watermark fetch
+   * - watermark fetch, with ``s_fetch_ready`` high
      - accepted within 24 edges of the update or configuration write that
-       reaches the watermark, where neither the victim nor one chosen before
-       it needs a mask-row check
+       reaches the watermark, plus six edges for every fetch that an earlier
+       reach still owes, where neither the victim nor one chosen before it
+       needs a mask-row check; the 24 edges count from edge *j + 272* instead
+       if that is later, and from the ``s_write`` transfer of the victim's
+       line if the fetch ordering rule holds the fetch; an update reaches the
+       watermark when it brings the partial OPEN entries from *W - 1* to *W*,
+       and a ``WATERMARK`` write when it sets *W* at or below their number
    * - fetch guard after a core reset
      - ``s_fetch_valid`` low at every ``clk_half`` edge through *j + 272*
    * - update with no byte enable
@@ -517,8 +537,8 @@ port never fetches its lines by itself. The stream issues no fetch, also while
   than ``16 * TIMEOUT - 10`` edges apart, edges with ``n_update_ready`` low
   included, which keeps the line clear of the timeout window and of the race
   in the table above;
-* fewer than ``WATERMARK`` partial OPEN entries are held at every edge, the
-  stream's own included.
+* fewer than *W* partial OPEN entries are held at every edge, the stream's
+  own included.
 
 The stream holds one partial line at a time, the one being written. If other
 updates come between the parts of one of its words, a finished line counts as
@@ -547,6 +567,9 @@ cycle, because a core reset can stretch one ``clk_half`` cycle to three
 
 The South partner must:
 
+* accept every fetch that the block offers, after a wait that ends, because
+  a buffer held by ``n_update_ready`` with partial lines at the watermark
+  frees entries only through fetches (Line life cycle);
 * return exactly one fill for each accepted fetch, with the fetch's id, in any
   order, offered within 128 ``clk_half`` cycles of the fetch's acceptance;
 * serve each fetch after every write to the same line that it accepted

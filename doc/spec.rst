@@ -121,8 +121,9 @@ check request, and the mask row is checked later (see Eviction and merge).
 A run that completes its word puts the request back as it was before the
 run.
 
-An accepted update never stalls. ``n_update_ready`` needs at least three free
-entries, enough for every update in flight to allocate. The pipeline therefore
+An accepted update never stalls. ``n_update_ready`` admits a packet only
+while every update in flight can still take an entry, by the rule given in the
+interface under Update port. The pipeline therefore
 runs in lock step, and the one bypass and the one forward cover every update
 in flight. Configuration packets
 take the same path and act at the same stage as updates, so order is kept.
@@ -212,9 +213,12 @@ entries never starts a fetch (see ECO 1). The victim is the partial OPEN entry
 with the oldest idle stamp, one at a time. A victim with a check request (and
 nine updates or more) stays chosen through its check and goes to FETCH at the
 edge after the result if it is still a partial OPEN entry. If the check found
-it full, or a close cancelled the check, the next victim is chosen. The
-watermark counts neither FETCH entries waiting for their fills nor full lines
-waiting to close, and it is clamped to ``ENTRIES - 4``.
+it full, or a close cancelled the check, the next victim is chosen if a
+timeout, the watermark or a flush still calls for one. The watermark counts
+neither FETCH entries waiting for their fills nor full lines waiting to close,
+and it is clamped to ``ENTRIES - 4`` (the interface's *W*). A fetch start
+holds off the next choice until that fetch has been taken by ``cwb_south``, so
+fetches go four to six edges apart.
 
 When fewer than three entries are free, ``n_update_ready`` holds back every
 packet, flushes and other configuration writes included, until lines leave.
@@ -243,6 +247,8 @@ The entry is closed once its fill is in the fill buffer, and at the line read
 the merge takes each byte from the buffer where its mask bit is set and from
 the fill otherwise. The merged line waits in its write-buffer slot until the
 South write port accepts it. Lines leave in the order in which they closed.
+When a slot frees and several lines wait, the line whose fill is in the fill
+buffer closes first, and full lines go lowest entry first.
 
 A fetch of a line is held while the write buffer holds or has reserved a slot
 for that line. ``cwb_south`` in turn never presents a fetch of a line while a
@@ -391,7 +397,7 @@ the integrator checks is then simply the time the port is low.
      - ``clk_nbr`` edges
    * - two ``clk_half`` edges in reset, one ``clk_half`` cycle possibly
        stretched
-     - 5
+     - 3
      -
    * - deepest pipeline (lookup, acceptance to response)
      - 4
@@ -400,7 +406,7 @@ the integrator checks is then simply the time the port is low.
      -
      - 1
    * - held in reset, the largest of the above
-     - 5
+     - 4
      - 1
    * - synchronizer and reset register
      - 3
@@ -409,21 +415,27 @@ the integrator checks is then simply the time the port is low.
      - 8
      - 4
 
+The ``clk_core`` minimum of 8 edges keeps one edge more than these need.
+
 The ``clk_half`` registers need two of their own edges in reset. The first
 loads their reset values. The second loads every ``clk_half`` register that is
 fed by another ``clk_half`` register, or by the ``clk_core`` side of a
-crossing, from a register that is already in reset. Two ``clk_half`` edges
-normally take four ``clk_core`` edges. The phase register is forced at the
-start of the reset, however, and in the worst case the reset starts just after
-a ``clk_half`` edge and the stretched cycle comes first. The two edges are then
-the third and fifth ``clk_core`` edges in reset.
+crossing, from a register that is already in reset. These registers take
+their reset from the synchronizer output as well as from the reset register,
+so they are in reset one edge earlier than the rest, at every ``clk_half``
+edge from *k + 2* through *j + 2*. Their first edge in reset is *k + 2* or
+*k + 3*, depending on the phase. The phase register is forced at *k + 3*, and
+when ``clk_half`` rose at *k + 2* the stretched cycle follows, so the second
+edge is *k + 5* in both phases, the third ``clk_core`` edge in reset. The
+South outputs therefore hold their reset values at every ``clk_half`` edge from
+*k + 4*, and the last transfer before the reset is at *k + 2* or *k + 3*.
 
 The deepest pipeline is the lookup, four edges from acceptance to response.
 Every register that needs a reset (valid bits, tag states, slot, fill and
 fetch flags) takes it at every edge in reset, so the pipelines are empty after
 the first. A register with no reset, such as a pipeline data register, holds a
 value loaded from reset state after at most four edges, which the four-state
-simulation checks. Five edges in reset cover both demands.
+simulation checks. Four edges in reset cover both demands.
 
 The two pass-through stages both reset at the same edge, so one edge in reset
 clears them. Note that 8 ``clk_core`` cycles and 4 ``clk_nbr`` cycles are both
@@ -783,9 +795,8 @@ The term was first added for review row 13. There the watermark is set above
 ``ENTRIES``, the timeout is long and the buffer fills with partial lines, so
 the next update stalls and a flush packet waits behind it. The clamped
 watermark alone clears this case. A stall holds every packet, not only updates
-to new lines, and it lasts only while at most two entries are free, because
-admission needs three after the edge and a fourth only while an update
-resolves (see Update path). At 64 entries that is 62 entries in use or more.
+to new lines. Once it has lasted three edges no update is in flight, so it
+lasts only while at most two entries are free (interface, Update port). At 64 entries that is 62 entries in use or more.
 If 60 or more of them are partial OPEN entries, the watermark, which the clamp
 holds at 60 or below, moves them to FETCH one at a time. Otherwise at least
 three are FETCH entries, full OPEN lines or CLOSED entries. A CLOSED entry is

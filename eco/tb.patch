@@ -1,7 +1,7 @@
 Testbench of functional ECO 1, under which the free entries start no fetch
 --- a/tb/island_cwb_tb.sv
 +++ b/tb/island_cwb_tb.sv
-@@ -1409,7 +1409,7 @@ module island_cwb_tb;
+@@ -1409,7 +1409,7 @@
      configure(1, 64);
    endtask
  
@@ -10,7 +10,7 @@ Testbench of functional ECO 1, under which the free entries start no fetch
    // below the watermark.
    task automatic case_scarce_fetch();
      int fetches_before;
-@@ -1427,14 +1427,130 @@ module island_cwb_tb;
+@@ -1427,14 +1427,318 @@
        update(next_fresh_line(), 0, random.next(), 8'h01);
      fetches_before = dram.fetches;
      wait_cycles(40);
@@ -140,10 +140,198 @@ Testbench of functional ECO 1, under which the free entries start no fetch
 +    configure(1, 64);
 +  endtask
 +
++  // A WATERMARK above ENTRIES - 4 acts as ENTRIES - 4. Stream line S holds words 0 to 3 and pauses, and
++  // ENTRIES - 5 single-byte lines follow, so S is the oldest of ENTRIES - 4 partial lines and is fetched.
++  task automatic case_clamped_stream();
++    int line;
++    int reach_edge;
++    int fetch_edge;
++    int fetches_before;
++    drain();
++    configure(0, 100);
++    configure(1, 0);
++    line = next_stream_base(1);
++    for (int word = 0; word < 4; word++)
++      update(line, word, random.next(), 8'hFF);
++    fetches_before = dram.fetches;
++    for (int index = 0; index < ENTRIES - 5; index++)
++      update(next_fresh_line(), random.below(8), random.next(), 8'h01 << random.below(8));
++    reach_edge = edge_number;
++    if (reference.fetch_count(line, 0) != 0)
++      error($sformatf("clamped stream case: line %06h fetched below the clamped watermark", line));
++    wait_fetch(line, 0, 100, fetch_edge);
++    wait_cycles(60);
++    $display("clamped stream case: stream line fetched %0d edges after the update that reached ENTRIES - 4",
++             fetch_edge - reach_edge);
++    check_range("clamped stream case: fetch of the stream line at the clamp", fetch_edge - reach_edge, 1, 24);
++    if (dram.fetches - fetches_before != 1)
++      error($sformatf("clamped stream case: %0d fetches with ENTRIES - 4 partial lines, expected 1",
++                      dram.fetches - fetches_before));
++    drain();
++    configure(0, 48);
++    configure(1, 64);
++  endtask
++
++  // After a victim's check finds it full, the next victim is chosen only while a trigger holds. Line X,
++  // filled in halves at entry 48, is the oldest partial line. Entries 0 to 46 hold lines with eight
++  // partial updates, and each takes a ninth just after X's last update. Line E at entry 47, filled in
++  // halves just before X, is checked first. The checks then go lowest entry first, so X is unchecked
++  // when WATERMARK is set to the 48 partial lines. X is checked as the victim and found full, which
++  // leaves 47, and nothing is fetched until one more partial line comes.
++  task automatic case_full_victim();
++    int lines[$];
++    int x;
++    int e;
++    int fetches_before;
++    int reach_edge;
++    int fetch_edge;
++    drain();
++    configure(0, 127);
++    configure(1, 0);
++    for (int index = 0; index < 47; index++) begin
++      lines.push_back(next_fresh_line());
++      for (int word = 0; word < 8; word++)
++        update(lines[index], word, random.next(), 8'h0F);
++    end
++    e = next_fresh_line();
++    x = next_fresh_line();
++    for (int word = 0; word < 8; word++)
++      update(e, word, random.next(), 8'h0F);
++    for (int word = 0; word < 7; word++)
++      update(e, word, random.next(), 8'hF0);
++    for (int word = 0; word < 8; word++)
++      update(x, word, random.next(), 8'h0F);
++    for (int word = 0; word < 7; word++)
++      update(x, word, random.next(), 8'hF0);
++    update(e, 7, random.next(), 8'hF0);
++    update(x, 7, random.next(), 8'hF0);
++    foreach (lines[index])
++      update(lines[index], 0, random.next(), 8'hF0);
++    fetches_before = dram.fetches;
++    configure(0, 48);
++    wait_cycles(150);
++    if (dram.fetches != fetches_before)
++      error($sformatf("full victim case: %0d fetches after the victim's check found it full, with 47 partial lines and WATERMARK 48",
++                      dram.fetches - fetches_before));
++    if (write_count(x) != 1 || reference.fetch_count(x, 0) != 0)
++      error($sformatf("full victim case: line %06h filled in halves written %0d times and fetched %0d times, expected 1 and 0",
++                      x, write_count(x), reference.fetch_count(x, 0)));
++    update(next_fresh_line(), 0, random.next(), 8'h01);
++    reach_edge = edge_number;
++    wait_fetch(lines[0], 0, 100, fetch_edge);
++    $display("full victim case: oldest line fetched %0d edges after the 48th partial line", fetch_edge - reach_edge);
++    check_range("full victim case: fetch once 48 partial lines are held", fetch_edge - reach_edge, 1, 24);
++    drain();
++    configure(0, 48);
++    configure(1, 64);
++  endtask
++
++  // Fetch windows behind other victims. Fetches go one at a time, four to six edges apart, so each
++  // window grows by six edges for every line ahead that is not yet fetched.
++  function automatic int fetches_after(int lines[$], int earlier, int edge_number);
++    int count = 0;
++    for (int index = 0; index < earlier; index++)
++      if (reference.first_fetch_edge(lines[index], 0) > edge_number)
++        count++;
++    return count;
++  endfunction
++
++  task automatic case_fetch_queue();
++    int lines[$];
++    int reaches[$];
++    int line;
++    int last_edge;
++    int fetch_edge;
++    int reach_edge;
++    int ahead;
++    int most;
++    drain();
++
++    // 30 lines time out one edge apart.
++    configure(0, 127);
++    configure(1, 4);
++    for (int index = 0; index < 30; index++) begin
++      lines.push_back(next_fresh_line());
++      update(lines[index], 0, random.next(), 8'h01);
++    end
++    wait_quiet(1000);
++    most = 0;
++    foreach (lines[index]) begin
++      last_edge = reference.updates[lines[index]][$].edge_number;
++      fetch_edge = reference.first_fetch_edge(lines[index], 0);
++      ahead = fetches_after(lines, index, last_edge + 16 * 4);
++      check_range($sformatf("fetch queue case: timeout fetch of line %0d of 30", index), fetch_edge - last_edge,
++                  16 * 4 - 2, 16 * 4 + 40 + 6 * ahead);
++      if (fetch_edge - last_edge > most)
++        most = fetch_edge - last_edge;
++    end
++    $display("fetch queue case: 30 timeouts one edge apart, the last fetched %0d edges after its last update", most);
++
++    // A flush of 40 lines ahead of a line that times out after it.
++    configure(1, 0);
++    lines.delete();
++    for (int index = 0; index < 40; index++) begin
++      lines.push_back(next_fresh_line());
++      update(lines[index], 0, random.next(), 8'h01);
++    end
++    configure(2, 0);
++    line = next_fresh_line();
++    update(line, 0, random.next(), 8'h01);
++    last_edge = edge_number;
++    configure(1, 2);
++    wait_quiet(1000);
++    fetch_edge = reference.first_fetch_edge(line, 0);
++    ahead = fetches_after(lines, 40, last_edge + 16 * 2);
++    $display("fetch queue case: timeout behind a flush of 40 lines, fetched %0d edges after its last update with %0d flush victims ahead",
++             fetch_edge - last_edge, ahead);
++    check_range("fetch queue case: timeout fetch behind a flush", fetch_edge - last_edge, 16 * 2 - 2, 16 * 2 + 40 + 6 * ahead);
++
++    // Each new partial line reaches WATERMARK 8 again while the fetches drain.
++    configure(1, 0);
++    configure(0, 8);
++    lines.delete();
++    for (int index = 0; index < 40; index++) begin
++      lines.push_back(next_fresh_line());
++      update(lines[index], 0, random.next(), 8'h01);
++      if (index >= 7)
++        reaches.push_back(edge_number);
++    end
++    wait_cycles(300);
++    most = 0;
++    foreach (reaches[index]) begin
++      fetch_edge = reference.first_fetch_edge(lines[index], 0);
++      ahead = fetches_after(lines, index, reaches[index]);
++      check_range($sformatf("fetch queue case: watermark fetch %0d of 33", index), fetch_edge - reaches[index], 1, 24 + 6 * ahead);
++      if (fetch_edge - reaches[index] > most)
++        most = fetch_edge - reaches[index];
++    end
++    $display("fetch queue case: 33 reaches of WATERMARK 8 one edge apart, the last fetch %0d edges after its reach", most);
++    drain();
++
++    // The watermark reached during the fetch guard after a core reset
++    core_reset(8);
++    wait_after_reset(4);
++    lines.delete();
++    for (int index = 0; index < 48; index++) begin
++      lines.push_back(next_fresh_line());
++      update(lines[index], 0, random.next(), 8'h01);
++    end
++    reach_edge = edge_number;
++    wait_after_reset(NO_FETCH_AFTER_RESET + 40);
++    fetch_edge = reference.first_fetch_edge(lines[0], 0);
++    $display("fetch queue case: watermark reached at j + %0d during the guard, fetch at j + %0d", reach_edge - core_j,
++             fetch_edge - core_j);
++    check_range("fetch queue case: watermark fetch after the guard", fetch_edge - core_j, NO_FETCH_AFTER_RESET + 1,
++                NO_FETCH_AFTER_RESET + 24);
++    drain();
++    configure(0, 48);
++    configure(1, 64);
++  endtask
++
    // A full line ends on word 7 and leaves. The next update, to word 7 of a new line in the freed
    // entry, must not complete the old run, so the new line is partial and is fetched.
    task automatic case_run_after_reuse();
-@@ -2078,6 +2194,8 @@ module island_cwb_tb;
+@@ -2078,6 +2382,8 @@
      start_edge = edge_number;
      while (update_ready_low_edges == 0 && edge_number - start_edge < 400)
        update(next_fresh_line(), random.below(8), random.next(), 8'h18);
@@ -152,7 +340,7 @@ Testbench of functional ECO 1, under which the free entries start no fetch
      update(next_fresh_line(), 5, random.next(), 8'h18);
      configure(2, 0);
      if (edge_number - start_edge > 1000)
-@@ -2431,6 +2549,8 @@ module island_cwb_tb;
+@@ -2431,8 +2737,13 @@
      case_flush_under_updates();
      case_check_stalled();
      case_scarce_fetch();
@@ -160,4 +348,9 @@ Testbench of functional ECO 1, under which the free entries start no fetch
 +    case_scarce_stream();
      case_watermark_count();
      case_victim_checks();
++    case_clamped_stream();
++    case_full_victim();
++    case_fetch_queue();
      case_run_after_reuse();
+     model_cases();
+     finish_run();
