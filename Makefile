@@ -23,7 +23,7 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/island_cwb
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/island_cwb/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/island_cwb/$(FLOW_VARIANT)
 
-.PHONY: synth units floorplan place cts grt route eco final corners views model signoff ci picture congestion clean-flow
+.PHONY: synth units floorplan place cts grt route eco final corners views model signoff ci picture congestion clean-flow eco-src eco1-synth eco1 eco1-frozen
 
 # Flow stages
 synth floorplan place: | $(FLOW_WORK)
@@ -87,70 +87,138 @@ units: | $(FLOW_WORK)
 	$(ORFS) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 $(FLOW_WORK)/results/asap7/island_cwb/units/1_2_yosys.v
 	tclsh flow/unit_cells.tcl $(FLOW_REPORTS)/units/synth_stat.txt
 
+# The [frozen] exceptions of ECO 1 from its patch and swaps, to be committed with them
+eco1-frozen:
+	$(PYTHON_EXE) eco/frozen_table.py $(ECO_REPORTS)/6_0_eco_patch.rpt $(ECO_RESULTS)/6_1_fill_eco_swaps.txt \
+	  signoff/island_cwb_eco1_frozen.toml
+
 # Hand-off and sign-off
 # Views for the chip: the block's flat timing, then the models, constraints and
 # abstract, each checked, and a doctored file for each check that must fail it.
 # Every session runs one mode at one corner; the six mode and corner pairs run
 # side by side, each in sessions of its own, and their logs follow in turn.
+HANDOFF ?= build/handoff
 views: | $(FLOW_WORK)
 	@for stem in odb spef gds v; do \
 	  test -f $(FLOW_RESULTS)/6_final.$$stem || { echo "views: $(FLOW_RESULTS)/6_final.$$stem is missing, run make final first"; exit 1; }; \
 	done
-	rm -rf build/handoff
-	mkdir -p build/handoff/timing build/handoff/check
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/timing $(HANDOFF)/check
 	pids=""; \
 	for mode in func shift; do \
 	  for corner in slow typical fast; do \
-	    ( ($(ORFS) run VIEW_DIR=$(CURDIR)/build/handoff RUN_SCRIPT=$(CURDIR)/flow/views_flat.tcl VIEW_MODE=$$mode VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=views_flat_$${mode}_$$corner) && \
-	      ($(ORFS) run VIEW_DIR=$(CURDIR)/build/handoff RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW_MODE=$$mode VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=views_$${mode}_$$corner) && \
-	      tclsh flow/views_early.tcl build/handoff/island_cwb_$${mode}_$$corner.lib build/handoff/timing/model_$${mode}_$$corner.txt \
-	        build/handoff/island_cwb_$${mode}_$${corner}_early.lib ) > build/handoff/check/views_$${mode}_$$corner.log 2>&1 & \
+	    ( ($(ORFS) run VIEW_DIR=$(CURDIR)/$(HANDOFF) RUN_SCRIPT=$(CURDIR)/flow/views_flat.tcl VIEW_MODE=$$mode VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=views_flat_$${mode}_$$corner) && \
+	      ($(ORFS) run VIEW_DIR=$(CURDIR)/$(HANDOFF) RUN_SCRIPT=$(CURDIR)/flow/views.tcl VIEW_MODE=$$mode VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=views_$${mode}_$$corner) && \
+	      tclsh flow/views_early.tcl $(HANDOFF)/island_cwb_$${mode}_$$corner.lib $(HANDOFF)/timing/model_$${mode}_$$corner.txt \
+	        $(HANDOFF)/island_cwb_$${mode}_$${corner}_early.lib ) > $(HANDOFF)/check/views_$${mode}_$$corner.log 2>&1 & \
 	    pids="$$pids $$!"; \
 	  done; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	for mode in func shift; do for corner in slow typical fast; do cat build/handoff/check/views_$${mode}_$$corner.log; done; done; \
-	if [ $$status -ne 0 ]; then echo "views: a timing view failed, see build/handoff/check/views_*.log"; exit 1; fi
+	for mode in func shift; do for corner in slow typical fast; do cat $(HANDOFF)/check/views_$${mode}_$$corner.log; done; done; \
+	if [ $$status -ne 0 ]; then echo "views: a timing view failed, see $(HANDOFF)/check/views_*.log"; exit 1; fi
 	for mode in func shift; do \
-	  tclsh flow/views_sdc.tcl $$mode build/handoff/timing build/handoff || exit 1; \
+	  tclsh flow/views_sdc.tcl $$mode $(HANDOFF)/timing $(HANDOFF) || exit 1; \
 	done
-	$(ORFS) run VIEW_DIR=$(CURDIR)/build/handoff RUN_SCRIPT=$(CURDIR)/flow/views_abstract.tcl RUN_LOG_NAME_STEM=views_abstract
-	cp $(FLOW_RESULTS)/6_final.gds build/handoff/island_cwb.gds
-	cp $(FLOW_RESULTS)/6_final.v build/handoff/island_cwb.v
-	cp $(FLOW_RESULTS)/6_final.spef build/handoff/island_cwb.spef
+	$(ORFS) run VIEW_DIR=$(CURDIR)/$(HANDOFF) RUN_SCRIPT=$(CURDIR)/flow/views_abstract.tcl RUN_LOG_NAME_STEM=views_abstract
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF)/island_cwb.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/island_cwb.v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF)/island_cwb.spef
 	status=0; \
 	export VIEW_LIBS_SLOW="$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p')"; \
 	export VIEW_LIBS_TYPICAL="$$($(ORFS) print-TC_NLDM_LIB_FILES | sed -n 's/^TC_NLDM_LIB_FILES: //p') $$($(ORFS) print-ADDITIONAL_LIBS | sed -n 's/^ADDITIONAL_LIBS: //p')"; \
 	export VIEW_LIBS_FAST="$$($(ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')"; \
 	for mode in func shift; do \
-	  VIEW_DIR=build/handoff VIEW_MODE=$$mode sta -no_splash -exit flow/views_check.tcl > build/handoff/check/models_$$mode.log 2>&1 || status=1; \
-	  cat build/handoff/check/models_$$mode.log; \
+	  VIEW_DIR=$(HANDOFF) VIEW_MODE=$$mode sta -no_splash -exit flow/views_check.tcl > $(HANDOFF)/check/models_$$mode.log 2>&1 || status=1; \
+	  cat $(HANDOFF)/check/models_$$mode.log; \
 	  for corner in slow typical fast; do \
-	    (cd build/handoff && VIEW_MODE=$$mode VIEW_CORNER=$$corner sta -no_splash -exit $(CURDIR)/flow/views_sdc_check.tcl) > build/handoff/check/sdc_$${mode}_$$corner.log 2>&1 || status=1; \
-	    grep -v '^Warning 1212' build/handoff/check/sdc_$${mode}_$$corner.log; \
-	    (cd build/handoff && VIEW_MODE=$$mode VIEW_CORNER=$$corner sta -no_splash -exit $(CURDIR)/flow/views_model_check.tcl) > build/handoff/check/model_$${mode}_$$corner.log 2>&1 || status=1; \
-	    grep -v '^Warning 1212' build/handoff/check/model_$${mode}_$$corner.log; \
+	    (cd $(HANDOFF) && VIEW_MODE=$$mode VIEW_CORNER=$$corner sta -no_splash -exit $(CURDIR)/flow/views_sdc_check.tcl) > $(HANDOFF)/check/sdc_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -v '^Warning 1212' $(HANDOFF)/check/sdc_$${mode}_$$corner.log; \
+	    (cd $(HANDOFF) && VIEW_MODE=$$mode VIEW_CORNER=$$corner sta -no_splash -exit $(CURDIR)/flow/views_model_check.tcl) > $(HANDOFF)/check/model_$${mode}_$$corner.log 2>&1 || status=1; \
+	    grep -v '^Warning 1212' $(HANDOFF)/check/model_$${mode}_$$corner.log; \
 	  done; \
 	done; \
-	sed 's/\[get_ports half_phase\]/[get_ports half_phase_out]/' build/handoff/island_cwb_func.sdc > build/handoff/check/bad_func.sdc; \
-	grep -q half_phase_out build/handoff/check/bad_func.sdc || status=1; \
-	if (cd build/handoff && VIEW_SDC=check/bad_func.sdc VIEW_MODE=func VIEW_CORNER=slow sta -no_splash -exit $(CURDIR)/flow/views_sdc_check.tcl) > build/handoff/check/bad_sdc.log 2>&1 \
-	   || ! grep -q "port 'half_phase_out' not found" build/handoff/check/bad_sdc.log; then \
+	sed 's/\[get_ports half_phase\]/[get_ports half_phase_out]/' $(HANDOFF)/island_cwb_func.sdc > $(HANDOFF)/check/bad_func.sdc; \
+	grep -q half_phase_out $(HANDOFF)/check/bad_func.sdc || status=1; \
+	if (cd $(HANDOFF) && VIEW_SDC=check/bad_func.sdc VIEW_MODE=func VIEW_CORNER=slow sta -no_splash -exit $(CURDIR)/flow/views_sdc_check.tcl) > $(HANDOFF)/check/bad_sdc.log 2>&1 \
+	   || ! grep -q "port 'half_phase_out' not found" $(HANDOFF)/check/bad_sdc.log; then \
 	  echo "views: the constraints with a port that matches nothing were not caught"; status=1; \
-	else echo "bad input caught: the sdc check failed on check/bad_func.sdc" >> build/handoff/check/bad_sdc.log; fi; \
-	grep -v '^Warning 1212' build/handoff/check/bad_sdc.log; \
-	grep -v '^set_multicycle_path' build/handoff/island_cwb_func_top.sdc > build/handoff/check/bad_func_top.sdc; \
-	cmp -s build/handoff/island_cwb_func_top.sdc build/handoff/check/bad_func_top.sdc && status=1; \
-	if (cd build/handoff && VIEW_SDC=check/bad_func_top.sdc VIEW_MODE=func VIEW_CORNER=slow sta -no_splash -exit $(CURDIR)/flow/views_model_check.tcl) > build/handoff/check/bad_model.log 2>&1 \
-	   || ! grep -q "^south_in .*FAIL" build/handoff/check/bad_model.log; then \
+	else echo "bad input caught: the sdc check failed on check/bad_func.sdc" >> $(HANDOFF)/check/bad_sdc.log; fi; \
+	grep -v '^Warning 1212' $(HANDOFF)/check/bad_sdc.log; \
+	grep -v '^set_multicycle_path' $(HANDOFF)/island_cwb_func_top.sdc > $(HANDOFF)/check/bad_func_top.sdc; \
+	cmp -s $(HANDOFF)/island_cwb_func_top.sdc $(HANDOFF)/check/bad_func_top.sdc && status=1; \
+	if (cd $(HANDOFF) && VIEW_SDC=check/bad_func_top.sdc VIEW_MODE=func VIEW_CORNER=slow sta -no_splash -exit $(CURDIR)/flow/views_model_check.tcl) > $(HANDOFF)/check/bad_model.log 2>&1 \
+	   || ! grep -q "^south_in .*FAIL" $(HANDOFF)/check/bad_model.log; then \
 	  echo "views: the top level without the South multicycle paths was not caught"; status=1; \
-	else echo "bad input caught: the model check failed on check/bad_func_top.sdc" >> build/handoff/check/bad_model.log; fi; \
-	grep -v '^Warning 1212' build/handoff/check/bad_model.log; \
-	tclsh flow/views_manifest.tcl build/handoff $(FLOW_RESULTS) $(FLOW_VARIANT) || status=1; \
+	else echo "bad input caught: the model check failed on check/bad_func_top.sdc" >> $(HANDOFF)/check/bad_model.log; fi; \
+	grep -v '^Warning 1212' $(HANDOFF)/check/bad_model.log; \
+	tclsh flow/views_manifest.tcl $(HANDOFF) $(FLOW_RESULTS) $(FLOW_VARIANT) || status=1; \
 	exit $$status
 
 model:
 	$(MAKE) -C model
+
+# Functional ECO 1
+# The frozen RTL and testbench, with eco/'s patches applied, in a copy under build/eco/src.
+# Only files whose content changed are rewritten, so the ECO's synthesis is redone only for
+# a new patch.
+ECO_SRC = $(CURDIR)/build/eco/src
+eco-src:
+	rm -rf build/eco/patched
+	mkdir -p build/eco/patched $(ECO_SRC)
+	cp -r rtl tb build/eco/patched/
+	for patch in eco/*.patch; do \
+	  patch -d build/eco/patched -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	rsync -rc --delete build/eco/patched/ $(ECO_SRC)/
+
+# The ECO's own variant of the frozen flow: synthesis of the patched RTL with release
+# 1.1's settings, and the routed database of release 1.1 as its start.
+ECO_VARIANT = eco1
+ECO_ORFS = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/island_cwb/$(ECO_VARIANT)
+ECO_REPORTS = $(FLOW_REPORTS)/$(ECO_VARIANT)
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/island_cwb/$(ECO_VARIANT)
+ECO_START = $(FLOW_WORK)/results/asap7/island_cwb/base
+ECO_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+eco1-synth: eco-src | $(FLOW_WORK)
+	$(ECO_ORFS) VERILOG_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | tr '\n' ' ')" $(ECO_RESULTS)/1_2_yosys.v
+
+# The patch, placement and routing, then the frozen flow's threshold-voltage ECO and its
+# final report and GDS. All of it is redone when the start database, the new netlist or
+# a script of the ECO changes content.
+ECO_INPUTS = $(ECO_START)/6_final.odb $(ECO_RESULTS)/1_2_yosys.v eco/netlist_dump.tcl eco/cone_patch.py \
+	eco/functional_eco.tcl eco/functional_route.tcl flow/eco.tcl flow/config.mk
+ECO_REPAIR = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_STAGE=6_1_fill
+eco1: eco1-synth
+	@test -f $(ECO_START)/6_final.odb || { echo "eco1: $(ECO_START)/6_final.odb is missing, run make final first"; exit 1; }
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
+	stamp="$$(cat $(ECO_INPUTS) | sha1sum | cut -c1-40) NUM_CORES=$(NUM_CORES)"; \
+	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/eco1.stamp 2>/dev/null)" = "$$stamp" ]; then \
+	  echo "eco1: the layout is up to date"; exit 0; \
+	fi; \
+	rm -f $(ECO_RESULTS)/eco1.stamp $(ECO_RESULTS)/6_* && \
+	DUMP_ODB=$(ECO_START)/6_final.odb DUMP_FILE=$(ECO_RESULTS)/6_0_old_netlist.txt \
+	  openroad -no_init -no_splash -exit eco/netlist_dump.tcl > $(ECO_LOGS)/6_0_dump_old.log 2>&1 && \
+	($(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/netlist_dump.tcl DUMP_VERILOG=$(ECO_RESULTS)/1_2_yosys.v \
+	  DUMP_FILE=$(ECO_RESULTS)/6_0_new_netlist.txt RUN_LOG_NAME_STEM=6_0_dump_new > /dev/null) && \
+	$(PYTHON_EXE) eco/cone_patch.py $(ECO_RESULTS)/6_0_old_netlist.txt $(ECO_RESULTS)/6_0_new_netlist.txt \
+	  $(ECO_RESULTS)/6_0_eco_patch.tcl $(ECO_REPORTS)/6_0_eco_patch.rpt \
+	  $(ECO_LIBERTY)/*_TT_*.lib.gz $(ECO_LIBERTY)/asap7sc7p5t_SEQ_*VT_TT_nldm_220123.lib $(ECO_LIBERTY)/fakeregfile_64x64.lib && \
+	($(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/functional_eco.tcl ECO_START_ODB=$(ECO_START)/6_final.odb \
+	  ECO_PATCH=$(ECO_RESULTS)/6_0_eco_patch.tcl RUN_LOG_NAME_STEM=6_0_functional_eco > /dev/null) && \
+	($(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/functional_route.tcl RUN_LOG_NAME_STEM=6_0_functional_route > /dev/null) && \
+	cp $(ECO_START)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
+	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
+	($(ECO_REPAIR) ECO_CORNER=slow ECO_MODE=func ECO_ACTION=record RUN_LOG_NAME_STEM=6_1_eco_1_record > /dev/null) && \
+	($(ECO_REPAIR) ECO_CORNER=fast ECO_MODE=func ECO_ACTION=hold RUN_LOG_NAME_STEM=6_1_eco_2_hold > /dev/null) && \
+	($(ECO_REPAIR) ECO_CORNER=fast ECO_MODE=shift ECO_ACTION=hold RUN_LOG_NAME_STEM=6_1_eco_3_hold > /dev/null) && \
+	($(ECO_REPAIR) ECO_CORNER=slow ECO_MODE=shift ECO_ACTION=hold RUN_LOG_NAME_STEM=6_1_eco_4_hold > /dev/null) && \
+	($(ECO_REPAIR) ECO_CORNER=slow ECO_MODE=func ECO_ACTION=setup RUN_LOG_NAME_STEM=6_1_eco_5_setup > /dev/null) && \
+	($(ECO_REPAIR) ECO_CORNER=slow ECO_MODE=func ECO_ACTION=apply RUN_LOG_NAME_STEM=6_1_eco_6_apply > /dev/null) && \
+	($(ECO_ORFS) do-6_report do-gds > $(ECO_LOGS)/6_final_make.log) && \
+	echo "$$stamp" > $(ECO_RESULTS)/eco1.stamp
 
 # Everything from a clean checkout to GDS, the sign-off command and our own checks
 signoff:

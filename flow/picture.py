@@ -22,6 +22,8 @@ kinds = {
     "load_4": 0xfd8d3c,
     "load_5": 0xd7301f,
     "macro_frame": 0x000000,
+    # Cells of a functional ECO
+    "eco": 0x111111,
 }
 
 layout = db.Layout()

@@ -16,6 +16,8 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$master isBlock]} {
     set kind macro
+  } elseif {[string match eco1_cell_* [$inst getName]]} {
+    set kind eco
   } elseif {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
     set kind filler
   } elseif {![$master isSequential]} {
