@@ -188,7 +188,7 @@ eco1-synth: eco-src | $(FLOW_WORK)
 # The patch, placement and routing, then the frozen flow's threshold-voltage ECO and its
 # final report and GDS. All of it is redone when the start database, the new netlist or
 # a script of the ECO changes content.
-ECO_INPUTS = $(ECO_START)/6_final.odb $(ECO_RESULTS)/1_2_yosys.v eco/netlist_dump.tcl eco/cone_patch.py \
+ECO_INPUTS = $(ECO_START)/6_final.odb $(ECO_RESULTS)/1_2_yosys.v eco/netlist_dump.tcl eco/netlist_patch.py \
 	eco/functional_eco.tcl eco/functional_route.tcl flow/eco.tcl flow/config.mk
 ECO_REPAIR = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_STAGE=6_1_fill
 eco1: eco1-synth
@@ -203,7 +203,7 @@ eco1: eco1-synth
 	  openroad -no_init -no_splash -exit eco/netlist_dump.tcl > $(ECO_LOGS)/6_0_dump_old.log 2>&1 && \
 	($(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/netlist_dump.tcl DUMP_VERILOG=$(ECO_RESULTS)/1_2_yosys.v \
 	  DUMP_FILE=$(ECO_RESULTS)/6_0_new_netlist.txt RUN_LOG_NAME_STEM=6_0_dump_new > /dev/null) && \
-	$(PYTHON_EXE) eco/cone_patch.py $(ECO_RESULTS)/6_0_old_netlist.txt $(ECO_RESULTS)/6_0_new_netlist.txt \
+	$(PYTHON_EXE) eco/netlist_patch.py $(ECO_RESULTS)/6_0_old_netlist.txt $(ECO_RESULTS)/6_0_new_netlist.txt \
 	  $(ECO_RESULTS)/6_0_eco_patch.tcl $(ECO_REPORTS)/6_0_eco_patch.rpt \
 	  $(ECO_LIBERTY)/*_TT_*.lib.gz $(ECO_LIBERTY)/asap7sc7p5t_SEQ_*VT_TT_nldm_220123.lib $(ECO_LIBERTY)/fakeregfile_64x64.lib && \
 	($(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/functional_eco.tcl ECO_START_ODB=$(ECO_START)/6_final.odb \

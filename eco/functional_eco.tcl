@@ -7,14 +7,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set touched [dict create]
 
-# Fillers come out, so that new cells find free sites
-remove_fillers
-
 # Routing layers and adjustments of the frozen flow
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
 
-# Edits of eco/cone_patch.py
+# Edits of eco/netlist_patch.py
 proc touch {net} {
   if {$net ne "NULL"} {
     dict set ::touched [$net getName] 1
@@ -25,12 +22,19 @@ proc eco_net {name} {
   odb::dbNet_create $::block $name
 }
 
-proc eco_cell {name master} {
+# A cell that replaces a removed one starts at its place
+proc eco_cell {name master {replaced ""}} {
   set cell [$::db findMaster $master]
   if {$cell eq "NULL"} {
     utl::error FLW 1060 "No master $master for $name."
   }
-  odb::dbInst_create $::block $cell $name
+  set inst [odb::dbInst_create $::block $cell $name]
+  if {$replaced ne ""} {
+    lassign [dict get $::removed_at $replaced] x y orient
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
 }
 
 proc eco_connect {inst_name pin net_name} {
@@ -55,11 +59,13 @@ proc eco_disconnect {inst_name pin} {
 }
 
 set removed 0
+set removed_at [dict create]
 proc eco_remove {inst_name} {
   set inst [$::block findInst $inst_name]
   if {$inst eq "NULL"} {
     utl::error FLW 1062 "eco_remove: $inst_name not found."
   }
+  dict set ::removed_at $inst_name [list {*}[$inst getLocation] [$inst getOrient]]
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] ni {POWER GROUND}} {
       touch [$iterm getNet]
@@ -92,7 +98,12 @@ foreach inst [$block getInsts] {
     lappend added $inst
   }
 }
-set unplaced $added
+set unplaced {}
+foreach inst $added {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+    lappend unplaced $inst
+  }
+}
 for {set pass 0} {$pass < 20 && [llength $unplaced] > 0} {incr pass} {
   set later {}
   foreach inst $unplaced {
@@ -128,7 +139,7 @@ if {[llength $unplaced] > 0} {
   utl::error FLW 1063 "[llength $unplaced] new cells have no placed neighbour."
 }
 
-# Legalize the new cells alone
+# Legalize the new cells alone, with the fillers held too
 set held {}
 foreach inst [$block getInsts] {
   set status [$inst getPlacementStatus]

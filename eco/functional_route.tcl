@@ -5,9 +5,10 @@ set_thread_count $::env(NUM_CORES)
 read_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 set block [ord::get_db_block]
 
-# Routing only the changed nets stopped three times at DRT-1231, on scan-enable pins of
-# untouched flops whose nets the repair iterations had ripped up. So every signal net is
-# routed again from the global routes, which the incremental global routing kept.
+# Routing only the changed nets stopped at DRT-1231 on a pin of an untouched net, with a patch
+# of 1,477 cells and again with one of six, at tag_array.entry[55].tag[9]'s scan enable in both.
+# So every signal net is routed again from the global routes that the incremental global
+# routing kept.
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]

@@ -1,4 +1,4 @@
-# Connectivity of a netlist for eco/cone_patch.py: one line per cell, cell pin and port
+# Connectivity of a netlist for eco/netlist_patch.py: one line per cell, cell pin and port
 
 if {[info exists ::env(DUMP_ODB)]} {
   read_db $::env(DUMP_ODB)

@@ -92,14 +92,16 @@ modes = ["func"]
 reason = "each reset port is asynchronous and enters a two-stage synchronizer on its own clock"
 
 # The layout of release 1.1 is the start. Only the cells of the patch and of the timing repair
-# after it may differ, which the generated table lists by name: the removed registers and
-# their old fan-out, the copies of the new cones, the start cells that they drive, and the
-# cells that the repair swaps. The power grid above the signal layers stays as it is.
+# after it may differ, which the generated table lists by name: the two removed registers, the
+# gates that their constant made constant, smaller or unloaded, the kit cell that replaces one
+# of them, the next stage of each removed register's scan chain, and the cells that the repair
+# swaps. Every signal net is routed again, so no layer up to M7 is held. The power grid above
+# it stays as it is.
 [frozen]
 start = "build/flow/results/asap7/island_cwb/$start/6_final.odb"
 keep = ["ports", "netlist", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "ECO 1 removes the free-entry term of the fetch decision. Its two registers leave with the logic that only they fed, the registers that the term reached get the fan-in cones of the resynthesized RTL on free sites, and the threshold-voltage ECO swaps cells on the paths that then miss setup or hold."
+reason = "ECO 1 removes the free-entry term of the fetch decision. Its two registers leave their scan chains, the gates that only they fed go, one gate left with a smaller function becomes a kit cell of that function in its place, and the threshold-voltage ECO swaps cells on paths that then miss setup or hold."
 
 # ECO 1's goals, from the testbench's two cases of design review row 37. Random partial traffic
 # with two fills held long and three entries free stays below the clamped watermark with no
@@ -113,7 +115,8 @@ max = 0
 figure = "bench_scarce_stream_fetches"
 max = 0
 
-# Hand-off views, kept under views/ for the chip team, against the ones that make views has just built
+# Hand-off views of the ECO's layout, kept under views/eco1/ for the chip team, against the ones that
+# make views FLOW_VARIANT=eco1 HANDOFF=build/handoff_eco1 has just built
 [[rebuilt]]
 committed = "views/eco1/island_cwb.lef"
 built = "build/handoff_eco1/island_cwb.lef"
@@ -129,3 +132,7 @@ built = "build/handoff_eco1/island_cwb_*.sdc"
 [[rebuilt]]
 committed = "views/eco1/manifest.rst"
 built = "build/handoff_eco1/manifest.rst"
+
+[[rebuilt]]
+committed = "views/eco1/island_cwb.v"
+built = "build/handoff_eco1/island_cwb.v"
