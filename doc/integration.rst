@@ -212,6 +212,19 @@ stay build outputs, the check outcomes and the layout figures.
    * - ``manifest.rst``
      - checksums, check outcomes and layout figures
 
+Views of ECO 1
+~~~~~~~~~~~~~~
+
+ECO 1 changes no port, pin, budget or outline, so a chip built around release
+1.1 needs no change at the boundary. Its views are the same set, written by
+``make views FLOW_VARIANT=eco1 HANDOFF=build/handoff_eco1`` and kept under
+``views/eco1/``, where the routed netlist is kept too. Use them for a chip that
+takes the ECO's layout, and ``views/`` for release 1.1's. The abstract is the
+same file in both. The timing models differ by the ECO's swaps and rerouted
+wires, and the scan chains by the two registers that the ECO removes: 8,905
+flops, one fewer in each of two of chains 0 to 13, so that chain 6 holds 557. The ECO's layout is not signed
+off yet (README, Release 1.2).
+
 Constraints of the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -90,3 +90,21 @@ in ps. Area is standard-cell area without taps, fill and the SRAMs.
      - 0
      - 0 (sign-off)
      - 7,629
+   * - `ECO 1, cone copy <eco1.rst>`_
+     - 150cadb
+     - threshold-voltage ECO on the routed patch
+     - -927.5 before, -435.3 after 979 swaps
+     - not read
+     - +5.0 (FF, func)
+     - 0
+     - 0 (router)
+     - not read
+   * - `ECO 1 <eco1.rst>`_ (release 1.2, not signed off)
+     - 3c4b745
+     - GDS, views, full sign-off, OPEN on slew at FF
+     - +3.0
+     - 0
+     - +5.2 (FF, func); +5.2 (FF, shift)
+     - 0
+     - 0 (sign-off)
+     - 7,628

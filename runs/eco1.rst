@@ -1,0 +1,193 @@
+ECO 1 on the routed layout of release 1.1
+=========================================
+
+ECO 1 removes the free-entry term from the fetch decision (specification, ECO 1;
+design review row 37). Release 1.1's RTL, testbench and flow stay as they are, and
+``make eco1`` applies the change to the routed database that the frozen flow rebuilds
+(``6_final.odb`` of flow variant ``base``). The result is flow variant ``eco1``.
+
+The patch
+---------
+
+``make eco-src`` applies ``eco/rtl.patch`` and ``eco/tb.patch`` to a copy of
+``rtl/`` and ``tb/``, and ``make eco1-synth`` synthesizes the patched RTL with
+release 1.1's settings. The new netlist has the same 8,905 registers as the routed
+one, less ``evict.entries_scarce`` and ``evict.full_waiting``.
+
+We first copied the changed registers' fan-in cones from the new netlist. Random
+simulation of both netlists, with the same values on every port and register,
+shows only 22 of 10,247 endpoints differing, because the term acts only when
+fewer than four entries are free. So the whole fan-out of the two registers up to
+the next registers (210 endpoints: the 192 entry-state bits, the fetch and check
+registers) took the new netlist's cones, cut where a net of the routed netlist has
+the same values. That patch added 810 cells and removed 667. Routed, it missed
+setup at SS by 927.5 ps on 282 endpoints, and the threshold-voltage ECO left
+-435.3 ps after 979 swaps. The worst path ran through
+``tag_array.entry[57].state[1]``: the copied cone put ten gates behind a net of
+the routed netlist that already arrived at 1,160 ps, because ABC had built the new
+cone for its own arrival times and not for the placed ones.
+
+The change is the old RTL with ``entries_scarce`` held at 0, so the patch that we
+kept (``eco/netlist_patch.py``) finds that constant by simulation and propagates it
+through the routed logic. With both registers at 0, 0 of 10,247 endpoints differ
+from the new netlist, and with ``entries_scarce`` at 1, 63 differ. The propagation
+found one gate, an ``OA211x2`` whose OR term the constant fills, which becomes an
+``AND2x2`` in its place, one inverter that becomes constant, and the
+``free_count < 4`` gate left without a load. The two registers leave their scan
+chains, their scan inputs feeding what their outputs fed. The patched netlist was
+simulated again and matches the new one at every endpoint. Sign-off's ``equiv``
+proves it against the new netlist.
+
+From ``build/flow/reports/asap7/island_cwb/eco1/6_0_eco_patch.rpt``::
+
+  with evict.entries_scarce$_DFF_P_ and evict.full_waiting$_DFF_P_ at 0 and 0: 0 of 10247 endpoints differ
+  with evict.entries_scarce$_DFF_P_ and evict.full_waiting$_DFF_P_ at 1 and 0: 63 of 10247 endpoints differ
+  _39766_ (INVx1_ASAP7_75t_R) is constant 0
+  _39767_ (OA211x2_ASAP7_75t_R) becomes eco1_cell_1 (AND2x2_ASAP7_75t_R)
+  evict.entries_scarce$_DFF_P_ leaves its chain: evict.close_index\[5\]$_DFF_P_/SI now reads _01345_
+  evict.full_waiting$_DFF_P_ leaves its chain: hold11947/A now reads net11424
+  _66213_ (AND5x1_ASAP7_75t_R) has no load left
+  after the patch: 0 of 10247 endpoints differ
+
+Placement and routing
+---------------------
+
+The new cell starts at the place of the gate that it replaces, and
+``detailed_placement`` legalizes it with every other cell locked. Fillers fill the
+sites of the removed cells. Global routing runs incrementally around the edits.
+
+Routing only the changed nets failed four times with DRT-1231, a pin of an
+untouched net without an access point, each time after the router's repair
+iterations had ripped up nets far from the patch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - nets whose wires were destroyed first
+     - stopped at
+   * - cone copy
+     - the 1,703 changed nets (a second attempt in the same session)
+     - ``tag_array.entry[55].tag[9]/SE``, iteration 0, 6 min
+   * - cone copy
+     - also that pin's net
+     - ``merge.slot_data[279]/D``, iteration 2, about 25 min
+   * - cone copy
+     - also that pin's net
+     - ``tag_array.entry[12].tag[4]/SE``, iteration 2, about 25 min
+   * - constant (six cells)
+     - the 13 changed nets
+     - ``tag_array.entry[55].tag[9]/SE``, iteration 0, 4 min
+
+So ``eco/functional_route.tcl`` destroys the wires of every signal net and routes
+them again from the kept global routes. With the cone copy that took 52 min at 8
+threads (18,882, 2,734, 1,949 and 85 violations after the first four iterations,
+none after the eighth). With the kept patch it took 56 min (18,367, 2,585, 1,850,
+91, 14, 14 and 0 violations). ``[frozen]`` therefore holds the layers from V7 up,
+and not the signal wiring.
+
+Timing repair
+-------------
+
+The frozen flow's threshold-voltage ECO then runs as in release 1.1 (``flow/eco.tcl``,
+six sessions).
+
+Setup at SS after the reroute was -4.9 ps on 16 endpoints, against -30.5 ps on 76
+before release 1.1's own threshold-voltage ECO. The sessions' lines, from
+``6_1_eco_*.log``::
+
+  before the ECO fast func: setup 229.8 ps (0 endpoints failing), hold 2.7 ps (0 endpoints failing)
+  after the ECO fast func: setup 229.8 ps (0 endpoints failing), hold 5.2 ps (0 endpoints failing)
+  before the ECO fast shift: setup 913.2 ps (0 endpoints failing), hold 5.2 ps (0 endpoints failing)
+  after the ECO fast shift: setup 913.2 ps (0 endpoints failing), hold 5.2 ps (0 endpoints failing)
+  before the ECO slow shift: setup 891.7 ps (0 endpoints failing), hold 25.7 ps (0 endpoints failing)
+  after the ECO slow shift: setup 891.7 ps (0 endpoints failing), hold 25.7 ps (0 endpoints failing)
+  before the ECO slow func: setup -4.9 ps (16 endpoints failing), hold 25.7 ps (0 endpoints failing)
+  after the ECO slow func: setup 3.0 ps (0 endpoints failing), hold 25.7 ps (0 endpoints failing)
+  48 swaps applied.
+
+One of the swaps sped up ``place7537``, a ``BUFx5`` that drives 48 loads, because
+its net was over the slew limit. It was already the fastest flavour at FF, and
+its net, rerouted longer than in release 1.1, still reaches 0.323 ns there
+against the limit of 0.32 ns. That is the one target that the ECO's layout
+misses (see below).
+
+Results
+-------
+
+Our own scripts (``make corners``, ``tests/check_floorplan.py``,
+``tests/scan_shift``) on the ECO's final database, against release 1.1's fifth
+full pass. Slack is at SS / TT / FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ECO 1
+     - release 1.1
+   * - setup (func)
+     - +3.0 / +156.7 / +229.0 ps
+     - +3.1 / +160.7 / +232.4 ps
+   * - hold (func)
+     - +21.7 / +13.3 / +5.2 ps
+     - +24.2 / +12.2 / +5.2 ps
+   * - Liberty slew, worst slack at 0.32 ns
+     - +2.8 / +6.8 / -3.0 ps (10 pins over at FF)
+     - +22.8 / +33.3 / +28.5 ps
+   * - insertion, clk_core / clk_half / clk_nbr
+     - 287.7, 276.0, 213.8 / 225.0, 214.9, 174.1 / 193.6, 183.9, 154.2 ps
+     - 287.6, 275.1, 213.6 / 225.0, 214.3, 174.0 / 193.6, 183.5, 154.1 ps
+   * - skew, clk_core / clk_half / clk_nbr
+     - 34.6, 24.8, 38.4 / 30.5, 24.7, 37.4 / 29.6, 25.4, 37.2 ps
+     - 35.6, 24.5, 38.3 / 31.1, 24.5, 37.4 / 30.1, 25.3, 37.1 ps
+   * - clk_half against clk_core at the crossings
+     - -1.1 / -3.4 / -4.7 ps
+     - -0.6 / -3.0 / -4.3 ps
+   * - cells, cell area
+     - 50,579, 7,628.1 um2
+     - 50,583, 7,629 um2
+   * - utilization (floorplan check)
+     - 51.94%
+     - 51.94%
+   * - hold buffers, SLVT
+     - 4,302 (5.76%), 9.5%
+     - 4,302 (5.76%), 9.5%
+   * - scan flops and chains
+     - 8,905 in 16 chains, 0 mismatches, both broken copies fail
+     - 8,907 in 16 chains
+   * - ``[frozen]``
+     - 1 cell added, 5 removed, 48 resized, 3 reconnected, 0 moved
+     - 
+
+The abstract (``views/eco1/island_cwb.lef``) is the same file as release 1.1's,
+since no pin, obstruction or outline moved.
+
+Sign-off
+--------
+
+``signoff run signoff/island_cwb_eco1.toml --record`` of the layout that
+``make eco1`` built with the scripts of commit 3c4b745 printed::
+
+  OPEN  electrical   11 of 13 items passed, 96 s
+  SIGNOFF OPEN island_cwb_eco1 (not signed off): 29 passed; open: electrical; not applicable: antenna, levels, faults, record
+
+Every other check passed, among them ``equiv`` (the final netlist against the
+resynthesized one), ``frozen`` (12 of 12: 1 cell added, 5 removed, 48 resized, 0
+moved, 25,857 nets rerouted), ``drc``, ``lvs``, ``rebuilt`` (19 of 19 against
+``views/eco1/``), ``mutants`` and ``coverage`` on the patched RTL, and ``goals``
+(8 of 8, with ``bench_scarce_fetches`` and ``bench_scarce_stream_fetches`` at 0).
+``signoff run signoff/island_cwb.toml`` of release 1.1 printed
+``SIGNOFF PASS island_cwb: 30 passed`` in the same session.
+
+What failed or went unchecked
+-----------------------------
+
+- Slew at FF: ``net7536`` (``place7537``, 48 loads) reaches 0.323 ns at 10
+  pins against 0.32 ns, in func and shift. Sign-off's ``electrical`` fails on it,
+  so ``island_cwb_eco1`` is listed in ``signoff/pending`` and is not signed off.
+  The fix needs a stronger driver or a split load, and so routing again.
+- Routing only the changed nets did not work on this database (DRT-1231 on pins of
+  untouched nets), so every signal wire of the ECO's layout differs from release
+  1.1's. We have not found why those pins lose their access points. Without
+  fillers during routing it stopped at the same pin.
+- The clean-checkout run of the ECO's target has not been made.

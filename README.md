@@ -15,6 +15,50 @@ across the block. The design is one flat level, `island_cwb`, with 64 entries.
 Fifth full pass, the layout of release 1.1: SRAM row (red), North logic
 (blue), South registers (green) and pass-through columns (orange).
 
+## Release 1.2 (ECO 1), in progress
+
+Release 1.2 is functional ECO 1 on the routed layout of release 1.1, and it is
+not signed off yet. ECO 1 removes the free-entry term from the fetch decision
+(specification, ECO 1; design review row 37): a partial line is now fetched only
+on its timeout, on the watermark or by a flush, never because entries are short.
+Nothing changes at the ports, and the abstract is the same file. Release 1.1's
+RTL, testbench and flow stay as they are; the change is `eco/rtl.patch` and
+`eco/tb.patch` on a copy, and `make eco1` applies it to the routed database that
+the frozen flow rebuilds (runs/eco1.rst).
+
+| row 37 case (testbench, `review` run) | release 1.1 | ECO 1 |
+|---|---|---|
+| `case_scarce_traffic`: fetches of 59 partial lines while two fills are held, 3 entries free | 33 | 0 |
+| `case_scarce_stream`: fetches of a sequential stream's lines in that traffic | 1 | 0 |
+
+In the layout the two registers of the term leave their scan chains, one gate
+left with a smaller function becomes an `AND2x2` in its place, three gates go,
+and the threshold-voltage ECO makes 48 swaps. Every signal net is routed again
+from the kept global routes, because routing only the changed nets stopped at
+DRT-1231 on pins of untouched nets. `signoff run signoff/island_cwb_eco1.toml
+--record` of that layout is OPEN: every check passes except `electrical`, where
+10 pins of one 48-load net reach 0.323 ns of slew at FF against 0.32 ns
+(listed in `signoff/pending`). `signoff run signoff/island_cwb.toml` of release
+1.1 still prints `SIGNOFF PASS island_cwb: 30 passed`.
+
+| target, ECO 1's layout | specification | measured, SS / TT / FF |
+|---|---|---|
+| setup (func) | 0 or better | +3.0 / +156.7 / +229.0 ps |
+| hold (func) | 0 or better | +21.7 / +13.3 / +5.2 ps |
+| slew (Liberty) | 0.32 ns | 0.317 / 0.313 / 0.323 ns (missed at FF) |
+| insertion delay, clk_core / clk_half / clk_nbr | 350 / 420 / 350 ps | 287.7, 276.0, 213.8 / 225.0, 214.9, 174.1 / 193.6, 183.9, 154.2 ps |
+| skew, clk_core / clk_half / clk_nbr | 80 ps | 34.6, 24.8, 38.4 / 30.5, 24.7, 37.4 / 29.6, 25.4, 37.2 ps |
+| clk_half against clk_core at the crossings | 80 ps | -1.1 / -3.4 / -4.7 ps |
+| hold-buffer area, SLVT share | 8%, 32% | 5.76%, 9.5% |
+| utilization | 52% | 51.94% (floorplan check) |
+| updates per 1,000 cycles, sequential fetches, lookup latency | 999, 0, 5 | 1000, 0, 4 (ECO bench) |
+
+The figures come from our own scripts (`make corners`, `tests/check_floorplan.py`)
+on the layout of `make eco1` at commit 3c4b745, and the ECO's views are in
+`views/eco1/`. Open: the slew miss at FF, why the router cannot route only the
+changed nets here, and the run of `make signoff` from a clean checkout, which now
+builds and signs off both levels.
+
 ## Release 1.1
 
 Release 1.1 is commit 1ca6cd6: the RTL and bench of release 1.0 on an
@@ -109,7 +153,7 @@ one corner a session, since the specification names no corner.
   leaf short.
 - The free-entry term counts FETCH entries as taken, so with slow fills and
   random partial traffic it fetches partial lines early (design review
-  row 37). It is listed, not changed.
+  row 37). Release 1.1 keeps it; ECO 1 removes it.
 - The SRAM has a typical view only, so every corner's timing of it is a
   typical figure with a 10% derate, and the models carry no OCV derate.
 - The kit has one set of extraction rules, so one SPEF serves every corner.
@@ -140,7 +184,9 @@ the bench, coverage and mutants; a four-state Icarus run in which no control
 output may be unknown after the resets; the flow through placement, whose own
 checks stop on an unconstrained endpoint, an SDC name that matches nothing, an
 illegal macro or an unconnected supply; the early sign-off on the placed
-database; and the floorplan check with its three bad inputs. The locked goals
+database; the floorplan check with its three bad inputs; and ECO 1's patches
+applied to a copy of the RTL and testbench, with the bench's runs and the
+four-state run on that copy. The locked goals
 include the die area, which only a whole run measures, so `make signoff`
 judges them, and the bench itself fails below the specified update rate,
 above the lookup latency or on a fetch of a sequential line. It took 17
@@ -153,8 +199,12 @@ fail), checks utilization and the floorplan targets on the final layout
 (with a copy that fills release 1.0's share of the core, which must fail),
 runs the scan shift simulation and the four-state run, writes and checks the
 hand-off views (`make views`), and runs `signoff` in full, which compares the
-views with `views/`. It fails unless all of them pass and the verdict is
-SIGNOFF PASS.
+views with `views/`. Then it builds ECO 1 on the routed database
+(`make eco1`, which starts once the frozen flow has finished and runs beside
+release 1.1's checks), repeats the same checks on the ECO's layout, and runs
+`signoff` on `signoff/island_cwb_eco1.toml`, which compares its views with
+`views/eco1/`. It fails unless all of them pass and both verdicts are SIGNOFF
+PASS.
 
 ## Tools
 
@@ -180,7 +230,9 @@ The project needs these installed tools, used where they lie:
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the flow's SDC |
 | `flow/` | ORFS settings and the project's Tcl hooks |
 | `signoff/` | sign-off configuration and the locked limits |
-| `views/` | hand-off abstract, timing models, constraints and manifest of the released layout, written by `make views` |
+| `views/` | hand-off abstract, timing models, constraints and manifest of release 1.1's layout, written by `make views` |
+| `views/eco1/` | the same for ECO 1's layout (release 1.2), with its routed netlist, written by `make views FLOW_VARIANT=eco1 HANDOFF=build/handoff_eco1` |
+| `eco/` | ECO 1: the RTL and testbench patches, its design.json, and the scripts that patch, place and route release 1.1's routed database |
 | `doc/` | specification, interface, integration notes, design review, model checking |
 | `runs/` | run table and records |
 | `tests/` | CI and sign-off scripts, the floorplan, block-figure and scan shift checks with their bad inputs |
@@ -197,5 +249,8 @@ The project needs these installed tools, used where they lie:
 | `model` | both Murphi models |
 | `picture STAGE=3_place` | the layout picture of a stage in `runs/` |
 | `congestion CONGESTION_STAGE=5_1_grt` | the routing-demand map of a globally routed stage in `runs/` |
-| `signoff` | the whole build, our own checks and the full sign-off run |
+| `eco-src` | release 1.1's RTL and testbench with `eco/`'s patches, in `build/eco/src` |
+| `eco1-synth`, `eco1` | ECO 1's synthesis with release 1.1's settings, and its patch, placement, routing, threshold-voltage ECO, final report and GDS on release 1.1's routed database (flow variant `eco1`) |
+| `eco1-frozen` | the generated `[frozen]` exceptions (`signoff/island_cwb_eco1_frozen.toml`) from ECO 1's patch and swaps |
+| `signoff` | the whole build of both levels, our own checks and the full sign-off runs |
 | `ci` | the landing checks |
