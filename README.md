@@ -32,7 +32,7 @@ the frozen flow rebuilds (runs/eco1.rst).
 | `case_scarce_stream`: fetches of a sequential stream's lines in that traffic | 1 | 0 |
 
 In the layout the two registers of the term leave their scan chains, one gate
-left with a smaller function becomes an `AND2x2` in its place, three gates go,
+left with a smaller function becomes an `AND2x2` in its place, two more gates go,
 and the threshold-voltage ECO makes 48 swaps. Every signal net is routed again
 from the kept global routes, because routing only the changed nets stopped at
 DRT-1231 on pins of untouched nets. `signoff run signoff/island_cwb_eco1.toml
