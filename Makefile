@@ -87,9 +87,10 @@ units: | $(FLOW_WORK)
 	$(ORFS) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 $(FLOW_WORK)/results/asap7/island_cwb/units/1_2_yosys.v
 	tclsh flow/unit_cells.tcl $(FLOW_REPORTS)/units/synth_stat.txt
 
-# The [frozen] exceptions of ECO 1 from its patch and swaps, to be committed with them
+# The [frozen] exceptions of ECO 1 from its patch, split buffer and swaps, to be committed with them
 eco1-frozen:
-	$(PYTHON_EXE) eco/frozen_table.py $(ECO_REPORTS)/6_0_eco_patch.rpt $(ECO_RESULTS)/6_1_fill_eco_swaps.txt \
+	$(PYTHON_EXE) eco/frozen_table.py $(ECO_REPORTS)/6_0_eco_patch.rpt $(ECO_REPORTS)/6_0_eco_split.rpt \
+	  $(ECO_RESULTS)/6_1_fill_eco_swaps.txt \
 	  signoff/island_cwb_eco1_frozen.toml
 
 # Hand-off and sign-off

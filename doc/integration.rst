@@ -222,8 +222,9 @@ ECO 1 changes no port, pin, budget or outline, so a chip built around release
 takes the ECO's layout, and ``views/`` for release 1.1's. The abstract is the
 same file in both. The timing models differ by the ECO's swaps and rerouted
 wires, and the scan chains by the two registers that the ECO removes: 8,905
-flops, one fewer in each of two of chains 0 to 13, so that chain 6 holds 557. The ECO's layout is not signed
-off yet (README, Release 1.2).
+flops, one fewer in each of two of chains 0 to 13, so that chain 6 holds 557. The netlist
+also has one buffer more, ``eco1_cell_2``, which drives 24 of the loads that
+``place7537`` drove. The ECO's layout is release 1.2 (README, Release 1.2).
 
 Constraints of the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

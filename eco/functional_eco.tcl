@@ -77,6 +77,89 @@ proc eco_remove {inst_name} {
 
 source $::env(ECO_PATCH)
 
+# Electrical edit: a buffer takes a net's far loads. net7536 (driver place7537, 48 OR3 loads
+# in two groups, 25 to 31 um and 38 to 50 um from it, Manhattan) is the one net of release
+# 1.1 within 40 ps of the 0.32 ns slew limit at FF (0.292 ns; the next net reads 0.275 ns).
+# Its slew there comes from the wire (0.04 ns at the driver), so a stronger driver gains
+# little (0.309 ns with a BUFx10 on the first ECO route, which read 0.323 ns with the BUFx5
+# at the far group). The far group gets a buffer of its own at its middle.
+set split_report [open $::env(REPORTS_DIR)/6_0_eco_split.rpt w]
+puts $split_report "# Written by eco/functional_eco.tcl: buffers added to split a net's load"
+proc eco_split {net_name buffer_name buffer_master min_distance_um} {
+  set net [$::block findNet $net_name]
+  set master [$::db findMaster $buffer_master]
+  if {$net eq "NULL" || $master eq "NULL"} {
+    utl::error FLW 1066 "eco_split: $net_name or $buffer_master not found."
+  }
+  set driver ""
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    utl::error FLW 1067 "eco_split: $net_name has no driving cell."
+  }
+  set units [$::block getDbUnitsPerMicron]
+  lassign [$driver getLocation] dx dy
+  set xs 0
+  set ys 0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {double(abs($x - $dx) + abs($y - $dy)) / $units}]
+    if {$distance >= $min_distance_um} {
+      lappend far $iterm
+      set xs [expr {$xs + $x}]
+      set ys [expr {$ys + $y}]
+    }
+  }
+  if {[llength $far] < 2} {
+    utl::error FLW 1068 "eco_split: $net_name has [llength $far] loads beyond $min_distance_um um."
+  }
+  set new_net [odb::dbNet_create $::block ${buffer_name}_y]
+  set buffer [odb::dbInst_create $::block $master $buffer_name]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  touch $net
+  touch $new_net
+  puts $::split_report "net $net_name driver [$driver getName] buffer $buffer_name $buffer_master:\
+    [llength $far] of $loads loads beyond $min_distance_um um"
+  puts $::split_report "loads moved to the buffer:"
+  foreach iterm $far {
+    set inst [$iterm getInst]
+    $iterm disconnect
+    $iterm connect $new_net
+    puts $::split_report "  [$inst getName] [[$iterm getMTerm] getName]"
+  }
+  set x [expr {$xs / [llength $far]}]
+  set y [expr {$ys / [llength $far]}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  # Room for the buffer: the fill cells around its place go, and filler_placement fills again
+  set fills [regexp -all -inline {\S+} $::env(FILL_CELLS)]
+  set window [expr {5 * $units}]
+  set cleared 0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ni $fills} {
+      continue
+    }
+    lassign [$inst getLocation] fx fy
+    if {abs($fx - $x) <= $window && abs($fy - $y) <= $window} {
+      odb::dbInst_destroy $inst
+      incr cleared
+    }
+  }
+  utl::info FLW 1069 "eco_split: $buffer_name takes [llength $far] loads of $net_name; $cleared fill cells cleared."
+}
+eco_split net7536 eco1_cell_2 BUFx4f_ASAP7_75t_R 35
+close $split_report
+
 # Nets left without pins go
 set nets_removed 0
 foreach name [dict keys $touched] {

@@ -56,6 +56,21 @@ The new cell starts at the place of the gate that it replaces, and
 ``detailed_placement`` legalizes it with every other cell locked. Fillers fill the
 sites of the removed cells. Global routing runs incrementally around the edits.
 
+The same script then makes one electrical edit. ``net7536`` (driver ``place7537``)
+has 48 OR3 loads in two groups, 25 to 31 um and 38 to 50 um from its driver. It
+was release 1.1's one net within 40 ps of the 0.32 ns slew limit at FF (0.292 ns;
+the next net read 0.275 ns), and on the first route of the ECO (commit 3c4b745) it
+reached 0.323 ns at 10 pins of the far group, so ``electrical`` failed there. Its
+slew comes from the wire: 0.02 to 0.04 ns at the driver's pin. On that route a
+``BUFx10`` in the driver's place would have read 0.309 ns, and a ``BUFx12f``
+0.307 ns. So a ``BUFx4f`` (``eco1_cell_2``) takes the 24 loads beyond 35 um, at
+their middle; the fill cells within 5 um of that place go first, and
+``filler_placement`` fills again after legalization, which moved the buffer
+0.4 um. ``build/flow/reports/asap7/island_cwb/eco1/6_0_eco_split.rpt`` lists the
+moved loads. On the final layout the net's worst pin reads 0.128 ns at FF and
+0.143 ns at SS, and setup through the buffer has 127.7 ps at SS (129.1 ps before
+the split).
+
 Routing only the changed nets failed four times with DRT-1231, a pin of an
 untouched net without an access point, each time after the router's repair
 iterations had ripped up nets far from the patch:
@@ -82,9 +97,10 @@ iterations had ripped up nets far from the patch:
 So ``eco/functional_route.tcl`` destroys the wires of every signal net and routes
 them again from the kept global routes. With the cone copy that took 52 min at 8
 threads (18,882, 2,734, 1,949 and 85 violations after the first four iterations,
-none after the eighth). With the kept patch it took 56 min (18,367, 2,585, 1,850,
-91, 14, 14 and 0 violations). ``[frozen]`` therefore holds the layers from V7 up,
-and not the signal wiring.
+none after the eighth). With the kept patch alone it took 56 min (18,367, 2,585,
+1,850, 91, 14, 14 and 0 violations), and with the split buffer 50 min (18,585,
+2,393, 1,840, 62, 4, 4 and 0; peak 21 GB). ``[frozen]`` therefore holds the layers
+from V7 up, and not the signal wiring.
 
 Timing repair
 -------------
@@ -92,25 +108,26 @@ Timing repair
 The frozen flow's threshold-voltage ECO then runs as in release 1.1 (``flow/eco.tcl``,
 six sessions).
 
-Setup at SS after the reroute was -4.9 ps on 16 endpoints, against -30.5 ps on 76
+Setup at SS after the reroute was -6.1 ps on 8 endpoints, against -30.5 ps on 76
 before release 1.1's own threshold-voltage ECO. The sessions' lines, from
-``6_1_eco_*.log``::
+``6_1_eco_*.log`` of the run of ``make eco1`` at 8 threads with this commit's
+scripts::
 
-  before the ECO fast func: setup 229.8 ps (0 endpoints failing), hold 2.7 ps (0 endpoints failing)
-  after the ECO fast func: setup 229.8 ps (0 endpoints failing), hold 5.2 ps (0 endpoints failing)
-  before the ECO fast shift: setup 913.2 ps (0 endpoints failing), hold 5.2 ps (0 endpoints failing)
-  after the ECO fast shift: setup 913.2 ps (0 endpoints failing), hold 5.2 ps (0 endpoints failing)
-  before the ECO slow shift: setup 891.7 ps (0 endpoints failing), hold 25.7 ps (0 endpoints failing)
-  after the ECO slow shift: setup 891.7 ps (0 endpoints failing), hold 25.7 ps (0 endpoints failing)
-  before the ECO slow func: setup -4.9 ps (16 endpoints failing), hold 25.7 ps (0 endpoints failing)
-  after the ECO slow func: setup 3.0 ps (0 endpoints failing), hold 25.7 ps (0 endpoints failing)
-  48 swaps applied.
+  before the ECO slow func: setup -6.1 ps (8 endpoints failing), hold 24.3 ps (0 endpoints failing)
+  before the ECO fast func: setup 231.2 ps (0 endpoints failing), hold 4.3 ps (0 endpoints failing)
+  after the ECO fast func: setup 231.2 ps (0 endpoints failing), hold 5.0 ps (0 endpoints failing)
+  before the ECO fast shift: setup 913.2 ps (0 endpoints failing), hold 5.0 ps (0 endpoints failing)
+  after the ECO fast shift: setup 913.2 ps (0 endpoints failing), hold 5.0 ps (0 endpoints failing)
+  before the ECO slow shift: setup 891.7 ps (0 endpoints failing), hold 24.7 ps (0 endpoints failing)
+  after the ECO slow shift: setup 891.7 ps (0 endpoints failing), hold 24.7 ps (0 endpoints failing)
+  before the ECO slow func: setup -6.1 ps (8 endpoints failing), hold 24.7 ps (0 endpoints failing)
+  after the ECO slow func: setup 2.4 ps (0 endpoints failing), hold 24.7 ps (0 endpoints failing)
+  33 swaps applied.
 
-One of the swaps sped up ``place7537``, a ``BUFx5`` that drives 48 loads, because
-its net was over the slew limit. It was already the fastest flavour at FF, and
-its net, rerouted longer than in release 1.1, still reaches 0.323 ns there
-against the limit of 0.32 ns. That is the one target that the ECO's layout
-misses (see below).
+The first route of the ECO, without the split buffer (commit 3c4b745), read -4.9 ps
+on 16 endpoints before the swaps and +3.0 ps after 48, with hold at FF 2.7 ps
+before and 5.2 ps after in func. One of its swaps had sped up ``place7537``, whose
+net still read 0.323 ns at FF.
 
 Results
 -------
@@ -126,37 +143,37 @@ full pass. Slack is at SS / TT / FF.
      - ECO 1
      - release 1.1
    * - setup (func)
-     - +3.0 / +156.7 / +229.0 ps
+     - +2.4 / +157.8 / +230.0 ps
      - +3.1 / +160.7 / +232.4 ps
    * - hold (func)
-     - +21.7 / +13.3 / +5.2 ps
+     - +21.7 / +12.7 / +5.0 ps
      - +24.2 / +12.2 / +5.2 ps
    * - Liberty slew, worst slack at 0.32 ns
-     - +2.8 / +6.8 / -3.0 ps (10 pins over at FF)
+     - +26.2 / +64.9 / +58.3 ps
      - +22.8 / +33.3 / +28.5 ps
    * - insertion, clk_core / clk_half / clk_nbr
-     - 287.7, 276.0, 213.8 / 225.0, 214.9, 174.1 / 193.6, 183.9, 154.2 ps
+     - 289.0, 277.5, 214.2 / 226.2, 216.4, 174.4 / 194.7, 185.5, 154.5 ps
      - 287.6, 275.1, 213.6 / 225.0, 214.3, 174.0 / 193.6, 183.5, 154.1 ps
    * - skew, clk_core / clk_half / clk_nbr
-     - 34.6, 24.8, 38.4 / 30.5, 24.7, 37.4 / 29.6, 25.4, 37.2 ps
+     - 35.2, 26.0, 38.5 / 31.2, 26.0, 37.5 / 30.3, 26.8, 37.3 ps
      - 35.6, 24.5, 38.3 / 31.1, 24.5, 37.4 / 30.1, 25.3, 37.1 ps
    * - clk_half against clk_core at the crossings
-     - -1.1 / -3.4 / -4.7 ps
+     - -1.2 / -3.5 / -4.8 ps
      - -0.6 / -3.0 / -4.3 ps
    * - cells, cell area
-     - 50,579, 7,628.1 um2
+     - 50,580, 7,628.2 um2
      - 50,583, 7,629 um2
    * - utilization (floorplan check)
      - 51.94%
      - 51.94%
    * - hold buffers, SLVT
-     - 4,302 (5.76%), 9.5%
+     - 4,302 (5.76%), 4,816 SLVT (9.5%)
      - 4,302 (5.76%), 9.5%
    * - scan flops and chains
      - 8,905 in 16 chains, 0 mismatches, both broken copies fail
      - 8,907 in 16 chains
    * - ``[frozen]``
-     - 1 cell added, 5 removed, 48 resized, 3 reconnected, 0 moved
+     - 2 cells added, 5 removed, 33 resized, 27 reconnected, 0 moved
      - 
 
 The abstract (``views/eco1/island_cwb.lef``) is the same file as release 1.1's,
@@ -166,28 +183,39 @@ Sign-off
 --------
 
 ``signoff run signoff/island_cwb_eco1.toml --record`` of the layout that
-``make eco1`` built with the scripts of commit 3c4b745 printed::
+``make eco1`` built at 8 threads with the scripts of the commit that adds the split
+buffer printed::
 
-  OPEN  electrical   11 of 13 items passed, 96 s
-  SIGNOFF OPEN island_cwb_eco1 (not signed off): 29 passed; open: electrical; not applicable: antenna, levels, faults, record
+  PASS  electrical   13 of 13 items passed, 97 s
+  PASS  frozen       12 of 12 items passed, 128 s
+          note: netlist: frozen.except allows 67 changes
+          note: placement: frozen.except allows 5 changes
+          note: clock_tree: frozen.except allows 2 changes
+  PASS  goals        8 of 8 items passed, 0 s
+  SIGNOFF PASS island_cwb_eco1: 30 passed; not applicable: antenna, levels, faults, record
 
-Every other check passed, among them ``equiv`` (the final netlist against the
-resynthesized one), ``frozen`` (12 of 12: 1 cell added, 5 removed, 48 resized, 0
-moved, 25,857 nets rerouted), ``drc``, ``lvs``, ``rebuilt`` (19 of 19 against
-``views/eco1/``), ``mutants`` and ``coverage`` on the patched RTL, and ``goals``
-(8 of 8, with ``bench_scarce_fetches`` and ``bench_scarce_stream_fetches`` at 0).
-``signoff run signoff/island_cwb.toml`` of release 1.1 printed
-``SIGNOFF PASS island_cwb: 30 passed`` in the same session.
+Every check passed, among them ``equiv`` (the final netlist against the
+resynthesized one), ``frozen`` (2 cells added, 5 removed, 33 resized, 0 moved,
+25,463 nets rerouted), ``electrical`` (worst slew 0.294 / 0.255 / 0.262 ns at
+SS / TT / FF), ``drc``, ``lvs``, ``rebuilt`` (19 of 19 against ``views/eco1/``),
+``mutants`` and ``coverage`` on the patched RTL, and ``goals`` (8 of 8, with
+``bench_scarce_fetches`` and ``bench_scarce_stream_fetches`` at 0). Sign-off's
+slack is +2.4 / +159.4 / +231.2 ps for setup and +24.7 / +12.7 / +5.0 ps for hold,
+the same in both modes. ``signoff run signoff/island_cwb.toml`` of release 1.1
+printed ``SIGNOFF PASS island_cwb: 30 passed`` in the same session.
+
+The first route of the ECO (commit 3c4b745, without the split buffer) printed
+``SIGNOFF OPEN island_cwb_eco1 (not signed off): 29 passed; open: electrical``,
+with 10 pins of ``net7536`` at 0.323 ns at FF in both modes.
 
 What failed or went unchecked
 -----------------------------
 
-- Slew at FF: ``net7536`` (``place7537``, 48 loads) reaches 0.323 ns at 10
-  pins against 0.32 ns, in func and shift. Sign-off's ``electrical`` fails on it,
-  so ``island_cwb_eco1`` is listed in ``signoff/pending`` and is not signed off.
-  The fix needs a stronger driver or a split load, and so routing again.
 - Routing only the changed nets did not work on this database (DRT-1231 on pins of
   untouched nets), so every signal wire of the ECO's layout differs from release
   1.1's. We have not found why those pins lose their access points. Without
   fillers during routing it stopped at the same pin.
-- The clean-checkout run of the ECO's target has not been made.
+- The split buffer is chosen by hand for one named net, from the slew figures of
+  both layouts; no script looks for other nets near the limit. On this layout no
+  other input pin reads over 0.27 ns at FF.
+- Setup at SS has 2.4 ps of margin, 0.7 ps less than release 1.1's.

@@ -40,16 +40,16 @@ island_cwb_eco1,bench_sequential_fetches,0
 island_cwb_eco1,bench_stall_sequential_fetches,0
 island_cwb_eco1,bench_updates_per_kcycle,1000
 island_cwb_eco1,bench_watermark_updates_per_kcycle,1000
-island_cwb_eco1,cell_area_um2,7628.07
+island_cwb_eco1,cell_area_um2,7628.18
 island_cwb_eco1,core_area_um2,18925.8
 island_cwb_eco1,die_area_um2,20117.1
 island_cwb_eco1,excepted_endpoints,8
 island_cwb_eco1,exceptions,8
-island_cwb_eco1,hold_slack_ns,0.005245
+island_cwb_eco1,hold_slack_ns,0.005006
 island_cwb_eco1,max_delays_ns,2.814
 island_cwb_eco1,period_ns,0.938
-island_cwb_eco1,power_mw,85.8314
-island_cwb_eco1,setup_slack_ns,0.003048
+island_cwb_eco1,power_mw,85.8366
+island_cwb_eco1,setup_slack_ns,0.002398
 island_cwb_eco1,synth_cells,43377
 island_cwb_eco1,timed_endpoints,40820
-island_cwb_eco1,wire_length_um,409339
+island_cwb_eco1,wire_length_um,409330

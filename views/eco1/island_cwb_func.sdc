@@ -75,29 +75,29 @@ set_false_path -hold -from [get_ports rst_nbr_n]
 
 # North
 set north_inputs [get_ports -filter "direction == input" n_*]
-set_input_delay -clock clk_core -max [dict get {slow 706.5 typical 640.8 fast 607.5} $::island_cwb_corner] $north_inputs
-set_input_delay -clock clk_core -min [dict get {slow 266.7 typical 209.5 fast 180.2} $::island_cwb_corner] $north_inputs
+set_input_delay -clock clk_core -max [dict get {slow 707.2 typical 640.9 fast 606.8} $::island_cwb_corner] $north_inputs
+set_input_delay -clock clk_core -min [dict get {slow 267.1 typical 210.3 fast 181.5} $::island_cwb_corner] $north_inputs
 set north_outputs [get_ports -filter "direction == output" n_*]
-set_output_delay -clock clk_core -max [dict get {slow 133.5 typical 199.2 fast 232.5} $::island_cwb_corner] $north_outputs
-set_output_delay -clock clk_core -min [dict get {slow -246.7 typical -189.5 fast -160.2} $::island_cwb_corner] $north_outputs
+set_output_delay -clock clk_core -max [dict get {slow 132.8 typical 199.1 fast 233.2} $::island_cwb_corner] $north_outputs
+set_output_delay -clock clk_core -min [dict get {slow -247.1 typical -190.3 fast -161.5} $::island_cwb_corner] $north_outputs
 
 # South phase
-set_output_delay -clock clk_core -max [dict get {slow 133.5 typical 199.2 fast 232.5} $::island_cwb_corner] [get_ports half_phase]
-set_output_delay -clock clk_core -min [dict get {slow -246.7 typical -189.5 fast -160.2} $::island_cwb_corner] [get_ports half_phase]
+set_output_delay -clock clk_core -max [dict get {slow 132.8 typical 199.1 fast 233.2} $::island_cwb_corner] [get_ports half_phase]
+set_output_delay -clock clk_core -min [dict get {slow -247.1 typical -190.3 fast -161.5} $::island_cwb_corner] [get_ports half_phase]
 
 # South
 set south_inputs [get_ports -filter "direction == input" s_*]
-set_input_delay -clock clk_half -max [dict get {slow 1107.7 typical 1072.4 fast 1054.7} $::island_cwb_corner] $south_inputs
-set_input_delay -clock clk_half -min [dict get {slow 142.8 typical 113.4 fast 98.6} $::island_cwb_corner] $south_inputs
+set_input_delay -clock clk_half -max [dict get {slow 1107.9 typical 1072.6 fast 1055.0} $::island_cwb_corner] $south_inputs
+set_input_delay -clock clk_half -min [dict get {slow 142.9 typical 113.6 fast 98.6} $::island_cwb_corner] $south_inputs
 set south_outputs [get_ports -filter "direction == output" s_*]
-set_output_delay -clock clk_half -max [dict get {slow 772.3 typical 807.6 fast 825.3} $::island_cwb_corner] $south_outputs
-set_output_delay -clock clk_half -min [dict get {slow -142.8 typical -113.4 fast -98.6} $::island_cwb_corner] $south_outputs
+set_output_delay -clock clk_half -max [dict get {slow 772.1 typical 807.4 fast 825.0} $::island_cwb_corner] $south_outputs
+set_output_delay -clock clk_half -min [dict get {slow -142.9 typical -113.6 fast -98.6} $::island_cwb_corner] $south_outputs
 
 # West and East
-set_input_delay -clock clk_nbr -max [dict get {slow 1234.5 typical 1192.4 fast 1171.8} $::island_cwb_corner] [get_ports {w_dfi_in* e_dfi_in*}]
-set_input_delay -clock clk_nbr -min [dict get {slow 172.7 typical 138.0 fast 120.5} $::island_cwb_corner] [get_ports {w_dfi_in* e_dfi_in*}]
-set_output_delay -clock clk_nbr -max [dict get {slow 825.5 typical 867.6 fast 888.2} $::island_cwb_corner] [get_ports {w_dfi_out* e_dfi_out*}]
-set_output_delay -clock clk_nbr -min [dict get {slow -172.7 typical -138.0 fast -120.5} $::island_cwb_corner] [get_ports {w_dfi_out* e_dfi_out*}]
+set_input_delay -clock clk_nbr -max [dict get {slow 1234.9 typical 1193.0 fast 1172.1} $::island_cwb_corner] [get_ports {w_dfi_in* e_dfi_in*}]
+set_input_delay -clock clk_nbr -min [dict get {slow 173.3 typical 138.2 fast 120.8} $::island_cwb_corner] [get_ports {w_dfi_in* e_dfi_in*}]
+set_output_delay -clock clk_nbr -max [dict get {slow 825.1 typical 867.0 fast 887.9} $::island_cwb_corner] [get_ports {w_dfi_out* e_dfi_out*}]
+set_output_delay -clock clk_nbr -min [dict get {slow -173.3 typical -138.2 fast -120.8} $::island_cwb_corner] [get_ports {w_dfi_out* e_dfi_out*}]
 
 # Scan ports
 # The chain ends stay wired in functional mode, so each is timed on the clock of its chain, with the North budget.
@@ -107,13 +107,13 @@ for {set chain 0} {$chain < 14} {incr chain} {
     lappend core_chain_inputs [get_ports "scan_in\[$chain\]"]
     lappend core_chain_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay -clock clk_core -max [dict get {slow 706.5 typical 640.8 fast 607.5} $::island_cwb_corner] $core_chain_inputs
-set_input_delay -clock clk_core -min [dict get {slow 266.7 typical 209.5 fast 180.2} $::island_cwb_corner] $core_chain_inputs
-set_output_delay -clock clk_core -max [dict get {slow 133.5 typical 199.2 fast 232.5} $::island_cwb_corner] $core_chain_outputs
-set_output_delay -clock clk_core -min [dict get {slow -246.7 typical -189.5 fast -160.2} $::island_cwb_corner] $core_chain_outputs
+set_input_delay -clock clk_core -max [dict get {slow 707.2 typical 640.9 fast 606.8} $::island_cwb_corner] $core_chain_inputs
+set_input_delay -clock clk_core -min [dict get {slow 267.1 typical 210.3 fast 181.5} $::island_cwb_corner] $core_chain_inputs
+set_output_delay -clock clk_core -max [dict get {slow 132.8 typical 199.1 fast 233.2} $::island_cwb_corner] $core_chain_outputs
+set_output_delay -clock clk_core -min [dict get {slow -247.1 typical -190.3 fast -161.5} $::island_cwb_corner] $core_chain_outputs
 set nbr_chain_inputs [get_ports {scan_in[14] scan_in[15]}]
 set nbr_chain_outputs [get_ports {scan_out[14] scan_out[15]}]
-set_input_delay -clock clk_nbr -max [dict get {slow 624.5 typical 582.4 fast 561.8} $::island_cwb_corner] $nbr_chain_inputs
-set_input_delay -clock clk_nbr -min [dict get {slow 192.7 typical 158.0 fast 140.5} $::island_cwb_corner] $nbr_chain_inputs
-set_output_delay -clock clk_nbr -max [dict get {slow 215.5 typical 257.6 fast 278.2} $::island_cwb_corner] $nbr_chain_outputs
-set_output_delay -clock clk_nbr -min [dict get {slow -172.7 typical -138.0 fast -120.5} $::island_cwb_corner] $nbr_chain_outputs
+set_input_delay -clock clk_nbr -max [dict get {slow 624.9 typical 583.0 fast 562.1} $::island_cwb_corner] $nbr_chain_inputs
+set_input_delay -clock clk_nbr -min [dict get {slow 193.3 typical 158.2 fast 140.8} $::island_cwb_corner] $nbr_chain_inputs
+set_output_delay -clock clk_nbr -max [dict get {slow 215.1 typical 257.0 fast 277.9} $::island_cwb_corner] $nbr_chain_outputs
+set_output_delay -clock clk_nbr -min [dict get {slow -173.3 typical -138.2 fast -120.8} $::island_cwb_corner] $nbr_chain_outputs

@@ -35,10 +35,10 @@ set_timing_derate -late 1.05
 
 # Margins for the block's derates on the model's setup and hold arcs
 set_clock_uncertainty -setup [dict get {slow 61.6 typical 52.6 fast 47.9} $::island_cwb_corner] [get_pins $block/clk_core]
-set_clock_uncertainty -hold [dict get {slow 28.8 typical 23.4 fast 20.9} $::island_cwb_corner] [get_pins $block/clk_core]
-set_clock_uncertainty -setup [dict get {slow 72.5 typical 68.0 fast 65.4} $::island_cwb_corner] -from [get_clocks clk_half] -to [get_clocks clk_core]
-set_clock_uncertainty -hold [dict get {slow 8.3 typical 8.6 fast 9.4} $::island_cwb_corner] -from [get_clocks clk_half] -to [get_clocks clk_core]
-set_clock_uncertainty -setup [dict get {slow 75.9 typical 70.6 fast 68.0} $::island_cwb_corner] [get_pins $block/clk_nbr]
+set_clock_uncertainty -hold [dict get {slow 28.8 typical 23.4 fast 20.6} $::island_cwb_corner] [get_pins $block/clk_core]
+set_clock_uncertainty -setup [dict get {slow 72.4 typical 68.0 fast 65.4} $::island_cwb_corner] -from [get_clocks clk_half] -to [get_clocks clk_core]
+set_clock_uncertainty -hold [dict get {slow 8.3 typical 8.7 fast 9.4} $::island_cwb_corner] -from [get_clocks clk_half] -to [get_clocks clk_core]
+set_clock_uncertainty -setup [dict get {slow 76.0 typical 70.7 fast 68.1} $::island_cwb_corner] [get_pins $block/clk_nbr]
 set_clock_uncertainty -hold [dict get {slow 26.0 typical 21.6 fast 19.6} $::island_cwb_corner] [get_pins $block/clk_nbr]
 
 # Resets
@@ -61,29 +61,29 @@ set_multicycle_path -hold -start 1 -from [get_clocks clk_core] -through $south_o
 
 # North
 set north_inputs [get_ports -filter "direction == input" n_*]
-set_input_delay -clock clk_core -max [dict get {slow 691.1 typical 631.5 fast 600.9} $::island_cwb_corner] $north_inputs
-set_input_delay -clock clk_core -min [dict get {slow 252.8 typical 201.0 fast 174.2} $::island_cwb_corner] $north_inputs
+set_input_delay -clock clk_core -max [dict get {slow 691.6 typical 631.5 fast 600.2} $::island_cwb_corner] $north_inputs
+set_input_delay -clock clk_core -min [dict get {slow 253.0 typical 201.8 fast 175.5} $::island_cwb_corner] $north_inputs
 set north_outputs [get_ports -filter "direction == output" n_*]
-set_output_delay -clock clk_core -max [dict get {slow 148.9 typical 208.5 fast 239.1} $::island_cwb_corner] $north_outputs
-set_output_delay -clock clk_core -min [dict get {slow -232.8 typical -181.0 fast -154.2} $::island_cwb_corner] $north_outputs
+set_output_delay -clock clk_core -max [dict get {slow 148.4 typical 208.5 fast 239.8} $::island_cwb_corner] $north_outputs
+set_output_delay -clock clk_core -min [dict get {slow -233.0 typical -181.8 fast -155.5} $::island_cwb_corner] $north_outputs
 
 # South phase
-set_output_delay -clock clk_core -max [dict get {slow 148.9 typical 208.5 fast 239.1} $::island_cwb_corner] [get_ports half_phase]
-set_output_delay -clock clk_core -min [dict get {slow -232.8 typical -181.0 fast -154.2} $::island_cwb_corner] [get_ports half_phase]
+set_output_delay -clock clk_core -max [dict get {slow 148.4 typical 208.5 fast 239.8} $::island_cwb_corner] [get_ports half_phase]
+set_output_delay -clock clk_core -min [dict get {slow -233.0 typical -181.8 fast -155.5} $::island_cwb_corner] [get_ports half_phase]
 
 # South
 set south_inputs [get_ports -filter "direction == input" s_*]
-set_input_delay -clock clk_half -max [dict get {slow 1206.2 typical 1145.6 fast 1114.2} $::island_cwb_corner] $south_inputs
-set_input_delay -clock clk_half -min [dict get {slow 223.8 typical 173.9 fast 147.8} $::island_cwb_corner] $south_inputs
+set_input_delay -clock clk_half -max [dict get {slow 1206.5 typical 1145.9 fast 1114.6} $::island_cwb_corner] $south_inputs
+set_input_delay -clock clk_half -min [dict get {slow 224.0 typical 174.2 fast 148.0} $::island_cwb_corner] $south_inputs
 set south_outputs [get_ports -filter "direction == output" s_*]
-set_output_delay -clock clk_half -max [dict get {slow 673.8 typical 734.4 fast 765.8} $::island_cwb_corner] $south_outputs
-set_output_delay -clock clk_half -min [dict get {slow -223.8 typical -173.9 fast -147.8} $::island_cwb_corner] $south_outputs
+set_output_delay -clock clk_half -max [dict get {slow 673.5 typical 734.1 fast 765.4} $::island_cwb_corner] $south_outputs
+set_output_delay -clock clk_half -min [dict get {slow -224.0 typical -174.2 fast -148.0} $::island_cwb_corner] $south_outputs
 
 # West and East
-set_input_delay -clock clk_nbr -max [dict get {slow 1213.3 typical 1179.6 fast 1163.4} $::island_cwb_corner] [get_ports {w_dfi_in* e_dfi_in*}]
-set_input_delay -clock clk_nbr -min [dict get {slow 153.5 typical 126.4 fast 112.9} $::island_cwb_corner] [get_ports {w_dfi_in* e_dfi_in*}]
-set_output_delay -clock clk_nbr -max [dict get {slow 846.7 typical 880.4 fast 896.6} $::island_cwb_corner] [get_ports {w_dfi_out* e_dfi_out*}]
-set_output_delay -clock clk_nbr -min [dict get {slow -153.5 typical -126.4 fast -112.9} $::island_cwb_corner] [get_ports {w_dfi_out* e_dfi_out*}]
+set_input_delay -clock clk_nbr -max [dict get {slow 1213.7 typical 1180.2 fast 1163.7} $::island_cwb_corner] [get_ports {w_dfi_in* e_dfi_in*}]
+set_input_delay -clock clk_nbr -min [dict get {slow 154.1 typical 126.5 fast 113.2} $::island_cwb_corner] [get_ports {w_dfi_in* e_dfi_in*}]
+set_output_delay -clock clk_nbr -max [dict get {slow 846.3 typical 879.8 fast 896.3} $::island_cwb_corner] [get_ports {w_dfi_out* e_dfi_out*}]
+set_output_delay -clock clk_nbr -min [dict get {slow -154.1 typical -126.5 fast -113.2} $::island_cwb_corner] [get_ports {w_dfi_out* e_dfi_out*}]
 
 # Scan ports
 # The chain ends stay wired in functional mode, so each is timed on the clock of its chain, with the North budget.
@@ -93,13 +93,13 @@ for {set chain 0} {$chain < 14} {incr chain} {
     lappend core_chain_inputs [get_ports "scan_in\[$chain\]"]
     lappend core_chain_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay -clock clk_core -max [dict get {slow 691.1 typical 631.5 fast 600.9} $::island_cwb_corner] $core_chain_inputs
-set_input_delay -clock clk_core -min [dict get {slow 252.8 typical 201.0 fast 174.2} $::island_cwb_corner] $core_chain_inputs
-set_output_delay -clock clk_core -max [dict get {slow 148.9 typical 208.5 fast 239.1} $::island_cwb_corner] $core_chain_outputs
-set_output_delay -clock clk_core -min [dict get {slow -232.8 typical -181.0 fast -154.2} $::island_cwb_corner] $core_chain_outputs
+set_input_delay -clock clk_core -max [dict get {slow 691.6 typical 631.5 fast 600.2} $::island_cwb_corner] $core_chain_inputs
+set_input_delay -clock clk_core -min [dict get {slow 253.0 typical 201.8 fast 175.5} $::island_cwb_corner] $core_chain_inputs
+set_output_delay -clock clk_core -max [dict get {slow 148.4 typical 208.5 fast 239.8} $::island_cwb_corner] $core_chain_outputs
+set_output_delay -clock clk_core -min [dict get {slow -233.0 typical -181.8 fast -155.5} $::island_cwb_corner] $core_chain_outputs
 set nbr_chain_inputs [get_ports {scan_in[14] scan_in[15]}]
 set nbr_chain_outputs [get_ports {scan_out[14] scan_out[15]}]
-set_input_delay -clock clk_nbr -max [dict get {slow 603.3 typical 569.6 fast 553.4} $::island_cwb_corner] $nbr_chain_inputs
-set_input_delay -clock clk_nbr -min [dict get {slow 173.5 typical 146.4 fast 132.9} $::island_cwb_corner] $nbr_chain_inputs
-set_output_delay -clock clk_nbr -max [dict get {slow 236.7 typical 270.4 fast 286.6} $::island_cwb_corner] $nbr_chain_outputs
-set_output_delay -clock clk_nbr -min [dict get {slow -153.5 typical -126.4 fast -112.9} $::island_cwb_corner] $nbr_chain_outputs
+set_input_delay -clock clk_nbr -max [dict get {slow 603.7 typical 570.2 fast 553.7} $::island_cwb_corner] $nbr_chain_inputs
+set_input_delay -clock clk_nbr -min [dict get {slow 174.1 typical 146.5 fast 133.2} $::island_cwb_corner] $nbr_chain_inputs
+set_output_delay -clock clk_nbr -max [dict get {slow 236.3 typical 269.8 fast 286.3} $::island_cwb_corner] $nbr_chain_outputs
+set_output_delay -clock clk_nbr -min [dict get {slow -154.1 typical -126.5 fast -113.2} $::island_cwb_corner] $nbr_chain_outputs

@@ -64,32 +64,32 @@ set_false_path -hold -from [get_ports rst_nbr_n]
 # Scan ports
 # The chip's test access reaches scan_in and scan_out through the package and across the die, and we give it 3 ns of the 10 ns
 # shift period. That leaves the chain ends far more time than they need, so the figure is a bound for the chip, not a target here.
-set_input_delay -clock scan_clk -add_delay -max [dict get {slow 3332.5 typical 3253.9 fast 3213.4} $::island_cwb_corner] [get_ports scan_in*]
-set_input_delay -clock scan_clk -add_delay -min [dict get {slow 287.7 typical 220.3 fast 185.8} $::island_cwb_corner] [get_ports scan_in*]
-set_output_delay -clock scan_clk -add_delay -max [dict get {slow 2667.5 typical 2746.1 fast 2786.6} $::island_cwb_corner] [get_ports scan_out*]
-set_output_delay -clock scan_clk -add_delay -min [dict get {slow -287.7 typical -220.3 fast -185.8} $::island_cwb_corner] [get_ports scan_out*]
+set_input_delay -clock scan_clk -add_delay -max [dict get {slow 3332.6 typical 3254.0 fast 3213.5} $::island_cwb_corner] [get_ports scan_in*]
+set_input_delay -clock scan_clk -add_delay -min [dict get {slow 287.7 typical 220.4 fast 185.9} $::island_cwb_corner] [get_ports scan_in*]
+set_output_delay -clock scan_clk -add_delay -max [dict get {slow 2667.4 typical 2746.0 fast 2786.5} $::island_cwb_corner] [get_ports scan_out*]
+set_output_delay -clock scan_clk -add_delay -min [dict get {slow -287.7 typical -220.4 fast -185.9} $::island_cwb_corner] [get_ports scan_out*]
 
 # Functional ports
 # The neighbours shift on scan_clk too, through the same flops and wires, so each interface keeps its functional budget.
 
 # North and South phase
 set north_inputs [get_ports -filter "direction == input" n_*]
-set_input_delay -clock scan_clk -add_delay -max [dict get {slow 752.5 typical 673.9 fast 633.4} $::island_cwb_corner] $north_inputs
-set_input_delay -clock scan_clk -add_delay -min [dict get {slow 307.7 typical 240.3 fast 205.8} $::island_cwb_corner] $north_inputs
+set_input_delay -clock scan_clk -add_delay -max [dict get {slow 752.6 typical 674.0 fast 633.5} $::island_cwb_corner] $north_inputs
+set_input_delay -clock scan_clk -add_delay -min [dict get {slow 307.7 typical 240.4 fast 205.9} $::island_cwb_corner] $north_inputs
 set north_outputs [get_ports -filter "direction == output" {n_* half_phase}]
-set_output_delay -clock scan_clk -add_delay -max [dict get {slow 87.5 typical 166.1 fast 206.6} $::island_cwb_corner] $north_outputs
-set_output_delay -clock scan_clk -add_delay -min [dict get {slow -287.7 typical -220.3 fast -185.8} $::island_cwb_corner] $north_outputs
+set_output_delay -clock scan_clk -add_delay -max [dict get {slow 87.4 typical 166.0 fast 206.5} $::island_cwb_corner] $north_outputs
+set_output_delay -clock scan_clk -add_delay -min [dict get {slow -287.7 typical -220.4 fast -185.9} $::island_cwb_corner] $north_outputs
 
 # South
 set south_inputs [get_ports -filter "direction == input" s_*]
-set_input_delay -clock scan_clk -add_delay -max [dict get {slow 1272.5 typical 1193.9 fast 1153.4} $::island_cwb_corner] $south_inputs
-set_input_delay -clock scan_clk -add_delay -min [dict get {slow 287.7 typical 220.3 fast 185.8} $::island_cwb_corner] $south_inputs
+set_input_delay -clock scan_clk -add_delay -max [dict get {slow 1272.6 typical 1194.0 fast 1153.5} $::island_cwb_corner] $south_inputs
+set_input_delay -clock scan_clk -add_delay -min [dict get {slow 287.7 typical 220.4 fast 185.9} $::island_cwb_corner] $south_inputs
 set south_outputs [get_ports -filter "direction == output" s_*]
-set_output_delay -clock scan_clk -add_delay -max [dict get {slow 607.5 typical 686.1 fast 726.6} $::island_cwb_corner] $south_outputs
-set_output_delay -clock scan_clk -add_delay -min [dict get {slow -287.7 typical -220.3 fast -185.8} $::island_cwb_corner] $south_outputs
+set_output_delay -clock scan_clk -add_delay -max [dict get {slow 607.4 typical 686.0 fast 726.5} $::island_cwb_corner] $south_outputs
+set_output_delay -clock scan_clk -add_delay -min [dict get {slow -287.7 typical -220.4 fast -185.9} $::island_cwb_corner] $south_outputs
 
 # West and East
-set_input_delay -clock scan_clk -add_delay -max [dict get {slow 1362.5 typical 1283.9 fast 1243.4} $::island_cwb_corner] [get_ports {w_dfi_in* e_dfi_in*}]
-set_input_delay -clock scan_clk -add_delay -min [dict get {slow 287.7 typical 220.3 fast 185.8} $::island_cwb_corner] [get_ports {w_dfi_in* e_dfi_in*}]
-set_output_delay -clock scan_clk -add_delay -max [dict get {slow 697.5 typical 776.1 fast 816.6} $::island_cwb_corner] [get_ports {w_dfi_out* e_dfi_out*}]
-set_output_delay -clock scan_clk -add_delay -min [dict get {slow -287.7 typical -220.3 fast -185.8} $::island_cwb_corner] [get_ports {w_dfi_out* e_dfi_out*}]
+set_input_delay -clock scan_clk -add_delay -max [dict get {slow 1362.6 typical 1284.0 fast 1243.5} $::island_cwb_corner] [get_ports {w_dfi_in* e_dfi_in*}]
+set_input_delay -clock scan_clk -add_delay -min [dict get {slow 287.7 typical 220.4 fast 185.9} $::island_cwb_corner] [get_ports {w_dfi_in* e_dfi_in*}]
+set_output_delay -clock scan_clk -add_delay -max [dict get {slow 697.4 typical 776.0 fast 816.5} $::island_cwb_corner] [get_ports {w_dfi_out* e_dfi_out*}]
+set_output_delay -clock scan_clk -add_delay -min [dict get {slow -287.7 typical -220.4 fast -185.9} $::island_cwb_corner] [get_ports {w_dfi_out* e_dfi_out*}]

@@ -15,16 +15,16 @@ across the block. The design is one flat level, `island_cwb`, with 64 entries.
 Fifth full pass, the layout of release 1.1: SRAM row (red), North logic
 (blue), South registers (green) and pass-through columns (orange).
 
-## Release 1.2 (ECO 1), in progress
+## Release 1.2 (ECO 1)
 
-Release 1.2 is functional ECO 1 on the routed layout of release 1.1, and it is
-not signed off yet. ECO 1 removes the free-entry term from the fetch decision
-(specification, ECO 1; design review row 37): a partial line is now fetched only
-on its timeout, on the watermark or by a flush, never because entries are short.
-Nothing changes at the ports, and the abstract is the same file. Release 1.1's
-RTL, testbench and flow stay as they are; the change is `eco/rtl.patch` and
-`eco/tb.patch` on a copy, and `make eco1` applies it to the routed database that
-the frozen flow rebuilds (runs/eco1.rst).
+Release 1.2 is functional ECO 1 on the routed layout of release 1.1. ECO 1
+removes the free-entry term from the fetch decision (specification, ECO 1;
+design review row 37): a partial line is now fetched only on its timeout, on
+the watermark or by a flush, never because entries are short. Nothing changes
+at the ports, and the abstract is the same file. Release 1.1's RTL, testbench
+and flow stay as they are; the change is `eco/rtl.patch` and `eco/tb.patch` on
+a copy, and `make eco1` applies it to the routed database that the frozen flow
+rebuilds (runs/eco1.rst).
 
 | row 37 case (testbench, `review` run) | release 1.1 | ECO 1 |
 |---|---|---|
@@ -32,32 +32,44 @@ the frozen flow rebuilds (runs/eco1.rst).
 | `case_scarce_stream`: fetches of a sequential stream's lines in that traffic | 1 | 0 |
 
 In the layout the two registers of the term leave their scan chains, one gate
-left with a smaller function becomes an `AND2x2` in its place, two more gates go,
-and the threshold-voltage ECO makes 48 swaps. Every signal net is routed again
-from the kept global routes, because routing only the changed nets stopped at
-DRT-1231 on pins of untouched nets. `signoff run signoff/island_cwb_eco1.toml
---record` of that layout is OPEN: every check passes except `electrical`, where
-10 pins of one 48-load net reach 0.323 ns of slew at FF against 0.32 ns
-(listed in `signoff/pending`). `signoff run signoff/island_cwb.toml` of release
-1.1 still prints `SIGNOFF PASS island_cwb: 30 passed`.
+left with a smaller function becomes an `AND2x2` in its place, and two more
+gates go. One electrical edit comes with it: a `BUFx4f` takes the 24 far loads
+of `net7536`, release 1.1's one net near the slew limit at FF, which the first
+route of the ECO had taken to 0.323 ns against 0.32 ns. Every signal net is
+routed again from the kept global routes, because routing only the changed
+nets stopped at DRT-1231 on pins of untouched nets, and the threshold-voltage
+ECO then makes 33 swaps. `[frozen]` keeps ports, netlist, pins, pin order,
+outline, placement, clock tree and V7 to M9, with every changed cell listed by
+name: 2 cells added, 5 removed, 33 resized, 0 moved, 25,463 nets rerouted.
 
-| target, ECO 1's layout | specification | measured, SS / TT / FF |
-|---|---|---|
-| setup (func) | 0 or better | +3.0 / +156.7 / +229.0 ps |
-| hold (func) | 0 or better | +21.7 / +13.3 / +5.2 ps |
-| slew (Liberty) | 0.32 ns | 0.317 / 0.313 / 0.323 ns (missed at FF) |
-| insertion delay, clk_core / clk_half / clk_nbr | 350 / 420 / 350 ps | 287.7, 276.0, 213.8 / 225.0, 214.9, 174.1 / 193.6, 183.9, 154.2 ps |
-| skew, clk_core / clk_half / clk_nbr | 80 ps | 34.6, 24.8, 38.4 / 30.5, 24.7, 37.4 / 29.6, 25.4, 37.2 ps |
-| clk_half against clk_core at the crossings | 80 ps | -1.1 / -3.4 / -4.7 ps |
-| hold-buffer area, SLVT share | 8%, 32% | 5.76%, 9.5% |
-| utilization | 52% | 51.94% (floorplan check) |
-| updates per 1,000 cycles, sequential fetches, lookup latency | 999, 0, 5 | 1000, 0, 4 (ECO bench) |
+`signoff run signoff/island_cwb_eco1.toml --record` of the layout that `make
+eco1` built at 8 threads with the scripts of this section's commit printed
+`SIGNOFF PASS island_cwb_eco1: 30 passed; not applicable: antenna, levels,
+faults, record`, and `signoff run signoff/island_cwb.toml` of release 1.1 still
+prints `SIGNOFF PASS island_cwb: 30 passed`.
 
-The figures come from our own scripts (`make corners`, `tests/check_floorplan.py`)
-on the layout of `make eco1` at commit 3c4b745, and the ECO's views are in
-`views/eco1/`. Open: the slew miss at FF, why the router cannot route only the
-changed nets here, and the run of `make signoff` from a clean checkout, which now
-builds and signs off both levels.
+| target, ECO 1's layout | specification | measured, SS / TT / FF | release 1.1, SS / TT / FF |
+|---|---|---|---|
+| setup (sign-off, func) | 0 or better | +2.4 / +159.4 / +231.2 ps | +3.1 / +160.7 / +232.4 ps |
+| hold (sign-off, func and shift) | 0 or better | +24.7 / +12.7 / +5.0 ps | +24.2 / +12.2 / +5.2 ps |
+| slew (sign-off, Liberty) | 0.32 ns | 0.294 / 0.255 / 0.262 ns | 0.297 / 0.287 / 0.292 ns |
+| insertion delay, clk_core / clk_half / clk_nbr | 350 / 420 / 350 ps | 289.0, 277.5, 214.2 / 226.2, 216.4, 174.4 / 194.7, 185.5, 154.5 ps | 287.6, 275.1, 213.6 / 225.0, 214.3, 174.0 / 193.6, 183.5, 154.1 ps |
+| skew, clk_core / clk_half / clk_nbr | 80 ps | 35.2, 26.0, 38.5 / 31.2, 26.0, 37.5 / 30.3, 26.8, 37.3 ps | 35.6, 24.5, 38.3 / 31.1, 24.5, 37.4 / 30.1, 25.3, 37.1 ps |
+| clk_half against clk_core at the crossings | 80 ps | -1.2 / -3.5 / -4.8 ps | -0.6 / -3.0 / -4.3 ps |
+| hold-buffer area, SLVT share | 8%, 32% | 5.76%, 9.5% | 5.76%, 9.5% |
+| cells, cell area | about 48,000 instances | 50,580, 7,628.2 um2 | 50,583, 7,629 um2 |
+| utilization | 52% | 51.94% (floorplan check, 15 of 15) | 51.94% |
+| updates per 1,000 cycles, sequential fetches, lookup latency | 999, 0, 5 | 1000, 0, 4 (ECO bench) | 1000, 0, 4 |
+
+Setup, hold and slew are sign-off's figures from that run; insertion, skew,
+the crossing figure and the shares come from our own scripts (`make corners`,
+`tests/check_floorplan.py`) on the same layout, and release 1.1's from the
+fifth full pass. Scan shift passes through all 16 chains (8,905 flops) and
+both broken copies fail. The ECO's views are in `views/eco1/`.
+
+Open: why the router cannot route only the changed nets on this database (so
+none of release 1.1's signal wiring is kept), and setup at SS, whose margin is
+2.4 ps against release 1.1's 3.1 ps.
 
 ## Release 1.1
 
@@ -250,7 +262,7 @@ The project needs these installed tools, used where they lie:
 | `picture STAGE=3_place` | the layout picture of a stage in `runs/` |
 | `congestion CONGESTION_STAGE=5_1_grt` | the routing-demand map of a globally routed stage in `runs/` |
 | `eco-src` | release 1.1's RTL and testbench with `eco/`'s patches, in `build/eco/src` |
-| `eco1-synth`, `eco1` | ECO 1's synthesis with release 1.1's settings, and its patch, placement, routing, threshold-voltage ECO, final report and GDS on release 1.1's routed database (flow variant `eco1`) |
-| `eco1-frozen` | the generated `[frozen]` exceptions (`signoff/island_cwb_eco1_frozen.toml`) from ECO 1's patch and swaps |
+| `eco1-synth`, `eco1` | ECO 1's synthesis with release 1.1's settings, and its patch, split buffer, placement, routing, threshold-voltage ECO, final report and GDS on release 1.1's routed database (flow variant `eco1`) |
+| `eco1-frozen` | the generated `[frozen]` exceptions (`signoff/island_cwb_eco1_frozen.toml`) from ECO 1's patch, its split buffer and its swaps |
 | `signoff` | the whole build of both levels, our own checks and the full sign-off runs |
 | `ci` | the landing checks |
