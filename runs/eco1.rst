@@ -5,6 +5,7 @@ ECO 1 removes the free-entry term from the fetch decision (specification, ECO 1;
 design review row 37). Release 1.1's RTL, testbench and flow stay as they are, and
 ``make eco1`` applies the change to the routed database that the frozen flow rebuilds
 (``6_final.odb`` of flow variant ``base``). The result is flow variant ``eco1``.
+Its layout, built by the scripts of commit 24f6623, is release 1.2.
 
 The patch
 ---------
@@ -183,8 +184,8 @@ Sign-off
 --------
 
 ``signoff run signoff/island_cwb_eco1.toml --record`` of the layout that
-``make eco1`` built at 8 threads with the scripts of the commit that adds the split
-buffer printed::
+``make eco1`` built at 8 threads with the scripts of commit 24f6623 (release 1.2)
+printed::
 
   PASS  electrical   13 of 13 items passed, 97 s
   PASS  frozen       12 of 12 items passed, 128 s
@@ -203,6 +204,10 @@ SS / TT / FF), ``drc``, ``lvs``, ``rebuilt`` (19 of 19 against ``views/eco1/``),
 slack is +2.4 / +159.4 / +231.2 ps for setup and +24.7 / +12.7 / +5.0 ps for hold,
 the same in both modes. ``signoff run signoff/island_cwb.toml`` of release 1.1
 printed ``SIGNOFF PASS island_cwb: 30 passed`` in the same session.
+
+``signoff run signoff/island_cwb_eco1.toml --release`` of commit 24f6623 then
+printed ``SIGNOFF PASS island_cwb_eco1: 31 passed; not applicable: antenna, levels,
+faults``, with ``record`` 30 of 30 against ``runs/signoff.csv``.
 
 The first route of the ECO (commit 3c4b745, without the split buffer) printed
 ``SIGNOFF OPEN island_cwb_eco1 (not signed off): 29 passed; open: electrical``,

@@ -99,12 +99,21 @@ in ps. Area is standard-cell area without taps, fill and the SRAMs.
      - 0
      - 0 (router)
      - not read
-   * - `ECO 1 <eco1.rst>`_ (release 1.2, not signed off)
+   * - `ECO 1, first route <eco1.rst>`_
      - 3c4b745
      - GDS, views, full sign-off, OPEN on slew at FF
      - +3.0
      - 0
      - +5.2 (FF, func); +5.2 (FF, shift)
+     - 0
+     - 0 (sign-off)
+     - 7,628
+   * - `ECO 1 <eco1.rst>`_ (release 1.2)
+     - 24f6623
+     - GDS, views, full sign-off, SIGNOFF PASS; ``--release`` SIGNOFF PASS
+     - +2.4
+     - 0
+     - +5.0 (FF, func); +5.0 (FF, shift)
      - 0
      - 0 (sign-off)
      - 7,628

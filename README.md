@@ -17,7 +17,15 @@ Fifth full pass, the layout of release 1.1: SRAM row (red), North logic
 
 ## Release 1.2 (ECO 1)
 
-Release 1.2 is functional ECO 1 on the routed layout of release 1.1. ECO 1
+Release 1.2 is commit 24f6623: functional ECO 1 on the routed layout of
+release 1.1, with the hand-off views and the sign-off record of the layout
+that it builds. `signoff run signoff/island_cwb_eco1.toml --release` of that
+commit printed `SIGNOFF PASS island_cwb_eco1: 31 passed` with nothing open
+(`lock` 3 of 3, `rebuilt` 19 of 19, `frozen` 12 of 12, `record` 30 of 30,
+`goals` 8 of 8). The run of `make signoff` from a clean clone of 24f6623 is
+not recorded yet.
+
+ECO 1
 removes the free-entry term from the fetch decision (specification, ECO 1;
 design review row 37): a partial line is now fetched only on its timeout, on
 the watermark or by a flush, never because entries are short. Nothing changes
@@ -43,7 +51,7 @@ outline, placement, clock tree and V7 to M9, with every changed cell listed by
 name: 2 cells added, 5 removed, 33 resized, 0 moved, 25,463 nets rerouted.
 
 `signoff run signoff/island_cwb_eco1.toml --record` of the layout that `make
-eco1` built at 8 threads with the scripts of this section's commit printed
+eco1` built at 8 threads with the scripts of commit 24f6623 printed
 `SIGNOFF PASS island_cwb_eco1: 30 passed; not applicable: antenna, levels,
 faults, record`, and `signoff run signoff/island_cwb.toml` of release 1.1 still
 prints `SIGNOFF PASS island_cwb: 30 passed`.
