@@ -47,8 +47,9 @@ puts $file "-----"
 puts $file ""
 puts $file "The layout, the netlist and the parasitics are build outputs and are given by checksum. The"
 puts $file "abstract, the timing models and the constraints are also kept under ``views/``. The checksum"
-puts $file "of the GDS is taken with its library and structure dates zeroed, and that of the SPEF without"
-puts $file "its DATE line (flow/views_checksum.py)."
+puts $file "of the GDS is taken with its library and structure dates zeroed, and the checksum and byte"
+puts $file "count of the SPEF without its DATE line, whose length varies with the day"
+puts $file "(flow/views_checksum.py)."
 puts $file ""
 set rows {}
 set listed [list \
@@ -69,8 +70,8 @@ foreach {name content} $listed {
   if {![file exists $path]} {
     error "$path is missing"
   }
-  set checksum [exec python3 [file join $project flow views_checksum.py] $path]
-  lappend rows [list ``$name`` $content [file size $path] ``$checksum``]
+  lassign [exec python3 [file join $project flow views_checksum.py] $path] checksum bytes
+  lappend rows [list ``$name`` $content $bytes ``$checksum``]
 }
 table $file {file content bytes SHA-256} $rows
 
