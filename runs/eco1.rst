@@ -5,7 +5,8 @@ ECO 1 removes the free-entry term from the fetch decision (specification, ECO 1;
 design review row 37). Release 1.1's RTL, testbench and flow stay as they are, and
 ``make eco1`` applies the change to the routed database that the frozen flow rebuilds
 (``6_final.odb`` of flow variant ``base``). The result is flow variant ``eco1``.
-Its layout, built by the scripts of commit 24f6623, is release 1.2.
+Its layout, built by the scripts of commit 24f6623, is release 1.2 (commit dee129a,
+which changes only the views' manifest).
 
 The patch
 ---------
@@ -207,7 +208,36 @@ printed ``SIGNOFF PASS island_cwb: 30 passed`` in the same session.
 
 ``signoff run signoff/island_cwb_eco1.toml --release`` of commit 24f6623 then
 printed ``SIGNOFF PASS island_cwb_eco1: 31 passed; not applicable: antenna, levels,
-faults``, with ``record`` 30 of 30 against ``runs/signoff.csv``.
+faults``, with ``record`` 30 of 30 against ``runs/signoff.csv``, and so did that of
+commit dee129a, beside ``SIGNOFF PASS island_cwb: 30 passed`` for release 1.1.
+
+Clean clone
+-----------
+
+``make signoff NUM_CORES=8`` from a clean clone of 24f6623, with the lock beside it
+as ``../shared``, ran 10,052 s (2 h 48 min) and ended ``17 passed, 1 failed``::
+
+  === flow passed in 5033 s
+  === signoff passed in 730 s
+  === eco1 passed in 2798 s
+  === eco1_views passed in 257 s
+  === eco1_signoff FAILED in 656 s
+  FAIL  rebuilt      18 of 19 items passed, 33 s
+          fail views/eco1/manifest.rst: differs from build/handoff_eco1/manifest.rst
+  SIGNOFF FAIL island_cwb_eco1 (not signed off): 30 passed; failed: rebuilt; not applicable: antenna, levels, faults
+
+The ECO's route repeated its violation counts (18,585 to 0 in seven iterations),
+the threshold-voltage ECO its 33 swaps and +2.4 ps, and every view but the
+manifest matched ``views/eco1/``. The manifest differed in one figure: the SPEF's
+byte count, 85,992,641 against 85,992,639, since the SPEF's ``*DATE`` line
+(``"00:45:33 Saturday December 26, 2026"`` against ``"21:43:14 Friday December 25,
+2026"``) was counted, while the checksum left it out. Commit dee129a counts the
+SPEF's bytes without that line (``flow/views_checksum.py`` prints both figures),
+and both manifests were written again; no other line changed. In the same clone,
+after the run, with dee129a checked out, the manifests written again from the
+clone's own hand-off folders passed ``signoff run --only rebuilt``: 19 of 19 for
+``island_cwb_eco1`` and 18 of 18 for ``island_cwb``. A clean-clone run of dee129a
+has not been made.
 
 The first route of the ECO (commit 3c4b745, without the split buffer) printed
 ``SIGNOFF OPEN island_cwb_eco1 (not signed off): 29 passed; open: electrical``,
@@ -224,3 +254,5 @@ What failed or went unchecked
   both layouts; no script looks for other nets near the limit. On this layout no
   other input pin reads over 0.27 ns at FF.
 - Setup at SS has 2.4 ps of margin, 0.7 ps less than release 1.1's.
+- No clean-clone run of the release commit dee129a has been made; that of 24f6623
+  failed ``rebuilt`` on the manifest's SPEF byte count, as above.

@@ -109,8 +109,10 @@ in ps. Area is standard-cell area without taps, fill and the SRAMs.
      - 0 (sign-off)
      - 7,628
    * - `ECO 1 <eco1.rst>`_ (release 1.2)
-     - 24f6623
-     - GDS, views, full sign-off, SIGNOFF PASS; ``--release`` SIGNOFF PASS
+     - 24f6623, release commit dee129a
+     - GDS, views, full sign-off, SIGNOFF PASS; ``--release`` SIGNOFF PASS;
+       ``make signoff`` from a clean clone of 24f6623 failed ``rebuilt`` on the
+       manifest's SPEF byte count only
      - +2.4
      - 0
      - +5.0 (FF, func); +5.0 (FF, shift)

@@ -17,18 +17,32 @@ Fifth full pass, the layout of release 1.1: SRAM row (red), North logic
 
 ## Release 1.2 (ECO 1)
 
-Release 1.2 is commit 24f6623: functional ECO 1 on the routed layout of
+Release 1.2 is commit dee129a: functional ECO 1 on the routed layout of
 release 1.1, with the hand-off views and the sign-off record of the layout
 that it builds. `signoff run signoff/island_cwb_eco1.toml --release` of that
 commit printed `SIGNOFF PASS island_cwb_eco1: 31 passed` with nothing open
 (`lock` 3 of 3, `rebuilt` 19 of 19, `frozen` 12 of 12, `record` 30 of 30,
-`goals` 8 of 8). The run of `make signoff` from a clean clone of 24f6623 is
-not recorded yet.
+`goals` 8 of 8), and `signoff run signoff/island_cwb.toml --release` printed
+`SIGNOFF PASS island_cwb: 30 passed` (`rebuilt` 18 of 18, `record` 28 of 28).
 
-ECO 1
-removes the free-entry term from the fetch decision (specification, ECO 1;
-design review row 37): a partial line is now fetched only on its timeout, on
-the watermark or by a flush, never because entries are short. Nothing changes
+`make signoff NUM_CORES=8` from a clean clone of the first candidate,
+24f6623, with the lock beside it as `../shared` and nothing moved into the
+clone while it ran, took 2 h 48 min and passed 17 of its 18 steps. Both
+flows rebuilt the layouts exactly (release 1.1's with the same 162 swaps,
+ECO 1's with the same 33 and +2.4 ps at SS), and `island_cwb` printed
+`SIGNOFF PASS island_cwb: 30 passed`. `island_cwb_eco1` printed `SIGNOFF FAIL
+... failed: rebuilt`: `views/eco1/manifest.rst` gave the SPEF's byte count with
+its `*DATE` line, which read Saturday in the clone and Friday in the run that
+wrote the manifest (2 bytes). Commit dee129a counts the SPEF's bytes without
+that line, as its checksum already was; no other view file changed. With dee129a checked
+out in that clone after the run, the manifests written again from its own
+hand-off folders passed `signoff run --only rebuilt` at both levels (19 of 19
+and 18 of 18). A clean-clone run of dee129a itself has not been made, so the
+release is not yet shown to pass from a clean clone.
+
+ECO 1 removes the free-entry term from the fetch decision (specification,
+ECO 1; design review row 37): a partial line is now fetched only on its
+timeout, on the watermark or by a flush, never because entries are short. Nothing changes
 at the ports, and the abstract is the same file. Release 1.1's RTL, testbench
 and flow stay as they are; the change is `eco/rtl.patch` and `eco/tb.patch` on
 a copy, and `make eco1` applies it to the routed database that the frozen flow
@@ -51,7 +65,7 @@ outline, placement, clock tree and V7 to M9, with every changed cell listed by
 name: 2 cells added, 5 removed, 33 resized, 0 moved, 25,463 nets rerouted.
 
 `signoff run signoff/island_cwb_eco1.toml --record` of the layout that `make
-eco1` built at 8 threads with the scripts of commit 24f6623 printed
+eco1` built at 8 threads with the scripts of commit 24f6623 (the same in dee129a) printed
 `SIGNOFF PASS island_cwb_eco1: 30 passed; not applicable: antenna, levels,
 faults, record`, and `signoff run signoff/island_cwb.toml` of release 1.1 still
 prints `SIGNOFF PASS island_cwb: 30 passed`.
@@ -75,9 +89,12 @@ the crossing figure and the shares come from our own scripts (`make corners`,
 fifth full pass. Scan shift passes through all 16 chains (8,905 flops) and
 both broken copies fail. The ECO's views are in `views/eco1/`.
 
-Open: why the router cannot route only the changed nets on this database (so
-none of release 1.1's signal wiring is kept), and setup at SS, whose margin is
-2.4 ps against release 1.1's 3.1 ps.
+Open: the clean-clone run of dee129a; why the router cannot route only the
+changed nets on this database (so none of release 1.1's signal wiring is
+kept); and setup at SS, whose margin is 2.4 ps against release 1.1's 3.1 ps.
+Release 1.1's own commit (1ca6cd6) keeps the old byte count in
+`views/manifest.rst`, so by the same reasoning its `rebuilt` fails on a day
+whose SPEF date line has another length than that of the run that wrote it.
 
 ## Release 1.1
 
