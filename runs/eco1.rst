@@ -236,8 +236,30 @@ SPEF's bytes without that line (``flow/views_checksum.py`` prints both figures),
 and both manifests were written again; no other line changed. In the same clone,
 after the run, with dee129a checked out, the manifests written again from the
 clone's own hand-off folders passed ``signoff run --only rebuilt``: 19 of 19 for
-``island_cwb_eco1`` and 18 of 18 for ``island_cwb``. A clean-clone run of dee129a
-has not been made.
+``island_cwb_eco1`` and 18 of 18 for ``island_cwb``.
+
+``make signoff NUM_CORES=8`` from a clean clone of the release commit dee129a, with
+the lock beside it as ``../shared`` and nothing moved into the clone while it ran,
+took 10,088 s (2 h 48 min) and ended ``18 passed, 0 failed``::
+
+  === flow passed in 4889 s
+  PASS  rebuilt      18 of 18 items passed, 36 s
+  SIGNOFF PASS island_cwb: 30 passed; not applicable: frozen, antenna, levels, faults
+  === signoff passed in 777 s
+  === eco1 passed in 2895 s
+  === eco1_views passed in 277 s
+  PASS  rebuilt      19 of 19 items passed, 43 s
+  PASS  frozen       12 of 12 items passed, 133 s
+  PASS  goals        8 of 8 items passed, 0 s
+  PASS  record       30 of 30 items passed, 0 s
+  SIGNOFF PASS island_cwb_eco1: 31 passed; not applicable: antenna, levels, faults
+  === eco1_signoff passed in 660 s
+  18 passed, 0 failed
+
+The ECO's route repeated its violation counts (18,585, 2,393, 1,840, 62, 4, 4, 0),
+and the threshold-voltage ECO wrote a swap list identical to that of the recorded
+run (33 swaps, +2.4 ps at SS). The clone's
+work tree was unchanged afterwards (``git status`` empty).
 
 The first route of the ECO (commit 3c4b745, without the split buffer) printed
 ``SIGNOFF OPEN island_cwb_eco1 (not signed off): 29 passed; open: electrical``,
@@ -254,5 +276,5 @@ What failed or went unchecked
   both layouts; no script looks for other nets near the limit. On this layout no
   other input pin reads over 0.27 ns at FF.
 - Setup at SS has 2.4 ps of margin, 0.7 ps less than release 1.1's.
-- No clean-clone run of the release commit dee129a has been made; that of 24f6623
-  failed ``rebuilt`` on the manifest's SPEF byte count, as above.
+- The clean-clone run of the first candidate, 24f6623, failed ``rebuilt`` on the
+  manifest's SPEF byte count, as above; that of the release commit dee129a passed.

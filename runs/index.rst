@@ -112,7 +112,8 @@ in ps. Area is standard-cell area without taps, fill and the SRAMs.
      - 24f6623, release commit dee129a
      - GDS, views, full sign-off, SIGNOFF PASS; ``--release`` SIGNOFF PASS;
        ``make signoff`` from a clean clone of 24f6623 failed ``rebuilt`` on the
-       manifest's SPEF byte count only
+       manifest's SPEF byte count only; from a clean clone of dee129a, 18 of 18,
+       SIGNOFF PASS at both levels
      - +2.4
      - 0
      - +5.0 (FF, func); +5.0 (FF, shift)

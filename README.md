@@ -37,8 +37,17 @@ wrote the manifest (2 bytes). Commit dee129a counts the SPEF's bytes without
 that line, as its checksum already was; no other view file changed. With dee129a checked
 out in that clone after the run, the manifests written again from its own
 hand-off folders passed `signoff run --only rebuilt` at both levels (19 of 19
-and 18 of 18). A clean-clone run of dee129a itself has not been made, so the
-release is not yet shown to pass from a clean clone.
+and 18 of 18).
+
+`make signoff NUM_CORES=8` from a clean clone of the release commit dee129a,
+with the lock beside it as `../shared` and nothing moved into the clone while
+it ran, took 10,088 s (2 h 48 min) and passed all 18 steps. `island_cwb`
+printed `SIGNOFF PASS island_cwb: 30 passed` (`rebuilt` 18 of 18), and
+`island_cwb_eco1` printed `SIGNOFF PASS island_cwb_eco1: 31 passed; not
+applicable: antenna, levels, faults` (`rebuilt` 19 of 19, `frozen` 12 of 12,
+`record` 30 of 30, `goals` 8 of 8). The ECO's route repeated its violation
+counts (18,585 to 0 in seven iterations), and the threshold-voltage ECO the
+same 33 swaps (an identical swap list) with +2.4 ps at SS (runs/eco1.rst, Clean clone).
 
 ECO 1 removes the free-entry term from the fetch decision (specification,
 ECO 1; design review row 37): a partial line is now fetched only on its
@@ -89,7 +98,7 @@ the crossing figure and the shares come from our own scripts (`make corners`,
 fifth full pass. Scan shift passes through all 16 chains (8,905 flops) and
 both broken copies fail. The ECO's views are in `views/eco1/`.
 
-Open: the clean-clone run of dee129a; why the router cannot route only the
+Open: why the router cannot route only the
 changed nets on this database (so none of release 1.1's signal wiring is
 kept); and setup at SS, whose margin is 2.4 ps against release 1.1's 3.1 ps.
 Release 1.1's own commit (1ca6cd6) keeps the old byte count in
