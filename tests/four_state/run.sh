@@ -10,7 +10,9 @@ if [ "$rtl" != rtl ]; then
     out=build/four_state/$(basename "$(dirname "$rtl")")
 fi
 mkdir -p "$out"
-cells=$(ls "$FLOW_HOME"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+# The flow's own default when FLOW_HOME is not set, as in the Makefile
+flow_home=${FLOW_HOME:-/opt/orfs/flow}
+cells=$(ls "$flow_home"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
 
 iverilog -g2012 -DFUNCTIONAL -o "$out/four_state.vvp" -s island_cwb_four_state \
     "$rtl"/*.sv sim/fakeregfile_64x64.sv $cells tests/four_state/island_cwb_four_state.sv > "$out/build.log" 2>&1
