@@ -278,3 +278,7 @@ What failed or went unchecked
 - Setup at SS has 2.4 ps of margin, 0.7 ps less than release 1.1's.
 - The clean-clone run of the first candidate, 24f6623, failed ``rebuilt`` on the
   manifest's SPEF byte count, as above; that of the release commit dee129a passed.
+- The four-state step of the release commit reads ``FLOW_HOME`` without a default.
+  A CI run of 0d5f9d6 with ``env -i`` and no ``FLOW_HOME`` failed ``four_state`` and
+  ``eco1_four_state`` (the standard cells' models were not found); commit cd17e6d
+  gives the variable the Makefile's default. The clean-clone runs above had it set.

@@ -104,6 +104,10 @@ kept); and setup at SS, whose margin is 2.4 ps against release 1.1's 3.1 ps.
 Release 1.1's own commit (1ca6cd6) keeps the old byte count in
 `views/manifest.rst`, so by the same reasoning its `rebuilt` fails on a day
 whose SPEF date line has another length than that of the run that wrote it.
+The four-state step of the release commit reads `FLOW_HOME` without a
+default, so `make signoff` and CI need it set there (a CI run with `env -i`
+and no `FLOW_HOME` failed `four_state` and `eco1_four_state`); commit cd17e6d
+gives it the Makefile's default.
 
 ## Release 1.1
 
