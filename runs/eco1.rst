@@ -272,6 +272,23 @@ What failed or went unchecked
   untouched nets), so every signal wire of the ECO's layout differs from release
   1.1's. We have not found why those pins lose their access points. Without
   fillers during routing it stopped at the same pin.
+- A probe after release 1.2, ``eco/probe_changed_route.sh`` (not part of ``make eco1``
+  or ``make signoff``), routed only the changed nets of ``make eco1``'s placed
+  database and, after each attempt that stopped at DRT-1231, destroyed the wires of
+  the failing pin's net too. Four attempts at 4 threads each stopped at one new pin
+  (a fifth was ended by the kernel for memory while a sign-off ran beside it): the
+  SE pins of ``tag_array.entry[55].tag[9]``, ``tag_array.entry[12].tag[4]`` and
+  ``south.s_write_data[402]`` and the D pin of ``merge.slot_data[279]``, all
+  ``SDFHx1`` scan flops. One lies inside the bounding box of a changed net
+  (``net7536``); the others lie 37 to 87 um from the nearest changed net. Each
+  attempt took 21 to 65 min, beside the clean-clone run, and ran from a copy of the
+  probe's scripts outside the repository with the same Tcl and make call. With those four nets' wires destroyed as well (19 nets
+  without wires), an attempt at 8 threads routed the design in 36 min, with 877,
+  717, 711, 26, 3, 3 and 0 violations, against 50 min for the full reroute. That
+  database was not taken further: neither its timing, nor the number of nets that
+  the router changed beyond those 19, nor ``[frozen]`` was read, and the pins that
+  an attempt at 8 threads alone would name were not found. The flow keeps the full
+  reroute.
 - The split buffer is chosen by hand for one named net, from the slew figures of
   both layouts; no script looks for other nets near the limit. On this layout no
   other input pin reads over 0.27 ns at FF.

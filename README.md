@@ -100,7 +100,10 @@ both broken copies fail. The ECO's views are in `views/eco1/`.
 
 Open: why the router cannot route only the
 changed nets on this database (so none of release 1.1's signal wiring is
-kept); and setup at SS, whose margin is 2.4 ps against release 1.1's 3.1 ps.
+kept). A later probe, `eco/probe_changed_route.sh`, routed only the changed
+nets once the wires of four more nets were destroyed too, each named by an
+earlier attempt's DRT-1231 (36 min at 8 threads, 0 violations); that layout
+was not timed or signed off (runs/eco1.rst). Also open: setup at SS, whose margin is 2.4 ps against release 1.1's 3.1 ps.
 Release 1.1's own commit (1ca6cd6) keeps the old byte count in
 `views/manifest.rst`, so by the same reasoning its `rebuilt` fails on a day
 whose SPEF date line has another length than that of the run that wrote it.
