@@ -24,7 +24,6 @@ module cwb_tag_array #(
   input  logic allocate,
   input  logic [23:0] allocate_line,
   output logic [ID_BITS-1:0] free_index,
-  output logic [ID_BITS:0] free_count,
   output logic [ID_BITS:0] free_count_next,
   output logic [ID_BITS:0] open_count,
   output logic [ID_BITS:0] full_count,
@@ -279,6 +278,7 @@ module cwb_tag_array #(
   // Entry counts
   // Allocations and fetch starts are counted one edge late, from registered copies, and a close
   // when the entry turns CLOSED.
+  logic [ID_BITS:0] free_count;
   logic allocated;
   logic fetch_started;
   logic open_closing;

@@ -107,7 +107,6 @@ module island_cwb #(
   logic [7:0] packet_mask;
   logic [6:0] watermark_threshold;
   logic [7:0] timeout;
-  logic [ID_BITS:0] free_count;
   logic [ID_BITS:0] free_count_next;
   logic [ID_BITS:0] open_count;
   logic [ID_BITS:0] full_count;
@@ -193,7 +192,6 @@ module island_cwb #(
     .allocate          (allocate),
     .allocate_line     (resolve_line),
     .free_index        (free_index),
-    .free_count        (free_count),
     .free_count_next   (free_count_next),
     .open_count        (open_count),
     .full_count        (full_count),
@@ -400,7 +398,6 @@ module island_cwb #(
     .check_flags         (check_flags),
     .check_request_valid (check_request_valid),
     .check_request_index (check_request_index),
-    .free_count          (free_count),
     .open_count          (open_count),
     .full_count          (full_count),
     .write_valid         (write_valid),
