@@ -23,7 +23,7 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/island_cwb
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/island_cwb/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/island_cwb/$(FLOW_VARIANT)
 
-.PHONY: synth units floorplan place cts grt route eco final corners views model signoff ci picture congestion clean-flow eco-src eco1-synth eco1 eco1-frozen
+.PHONY: synth units floorplan place cts grt route eco final corners views model signoff ci picture congestion clean-flow
 
 # Flow stages
 synth floorplan place: | $(FLOW_WORK)
@@ -86,12 +86,6 @@ corners: | $(FLOW_WORK)
 units: | $(FLOW_WORK)
 	$(ORFS) FLOW_VARIANT=units SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0 $(FLOW_WORK)/results/asap7/island_cwb/units/1_2_yosys.v
 	tclsh flow/unit_cells.tcl $(FLOW_REPORTS)/units/synth_stat.txt
-
-# The [frozen] exceptions of ECO 1 from its patch, split buffer and swaps, to be committed with them
-eco1-frozen:
-	$(PYTHON_EXE) eco/frozen_table.py $(ECO_REPORTS)/6_0_eco_patch.rpt $(ECO_REPORTS)/6_0_eco_split.rpt \
-	  $(ECO_RESULTS)/6_1_fill_eco_swaps.txt \
-	  signoff/island_cwb_eco1_frozen.toml
 
 # Hand-off and sign-off
 # Views for the chip: the block's flat timing, then the models, constraints and
@@ -158,68 +152,6 @@ views: | $(FLOW_WORK)
 
 model:
 	$(MAKE) -C model
-
-# Functional ECO 1
-# The frozen RTL and testbench, with eco/'s patches applied, in a copy under build/eco/src.
-# Only files whose content changed are rewritten, so the ECO's synthesis is redone only for
-# a new patch.
-ECO_SRC = $(CURDIR)/build/eco/src
-eco-src:
-	rm -rf build/eco/patched
-	mkdir -p build/eco/patched $(ECO_SRC)
-	cp -r rtl tb build/eco/patched/
-	for patch in eco/*.patch; do \
-	  patch -d build/eco/patched -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	rsync -rc --delete build/eco/patched/ $(ECO_SRC)/
-
-# The ECO's own variant of the frozen flow: synthesis of the patched RTL with release
-# 1.1's settings, and the routed database of release 1.1 as its start.
-ECO_VARIANT = eco1
-ECO_ORFS = $(subst FLOW_VARIANT=$(FLOW_VARIANT),FLOW_VARIANT=$(ECO_VARIANT),$(ORFS))
-ECO_RESULTS = $(FLOW_WORK)/results/asap7/island_cwb/$(ECO_VARIANT)
-ECO_REPORTS = $(FLOW_REPORTS)/$(ECO_VARIANT)
-ECO_LOGS = $(FLOW_WORK)/logs/asap7/island_cwb/$(ECO_VARIANT)
-ECO_START = $(FLOW_WORK)/results/asap7/island_cwb/base
-ECO_LIBERTY = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-
-eco1-synth: eco-src | $(FLOW_WORK)
-	$(ECO_ORFS) VERILOG_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | tr '\n' ' ')" $(ECO_RESULTS)/1_2_yosys.v
-
-# The patch, placement and routing, then the frozen flow's threshold-voltage ECO and its
-# final report and GDS. All of it is redone when the start database, the new netlist or
-# a script of the ECO changes content.
-ECO_INPUTS = $(ECO_START)/6_final.odb $(ECO_RESULTS)/1_2_yosys.v eco/netlist_dump.tcl eco/netlist_patch.py \
-	eco/functional_eco.tcl eco/functional_route.tcl flow/eco.tcl flow/config.mk
-ECO_REPAIR = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_STAGE=6_1_fill
-eco1: eco1-synth
-	@test -f $(ECO_START)/6_final.odb || { echo "eco1: $(ECO_START)/6_final.odb is missing, run make final first"; exit 1; }
-	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_LOGS)
-	stamp="$$(cat $(ECO_INPUTS) | sha1sum | cut -c1-40) NUM_CORES=$(NUM_CORES)"; \
-	if [ -f $(ECO_RESULTS)/6_final.gds ] && [ "$$(cat $(ECO_RESULTS)/eco1.stamp 2>/dev/null)" = "$$stamp" ]; then \
-	  echo "eco1: the layout is up to date"; exit 0; \
-	fi; \
-	rm -f $(ECO_RESULTS)/eco1.stamp $(ECO_RESULTS)/6_* && \
-	DUMP_ODB=$(ECO_START)/6_final.odb DUMP_FILE=$(ECO_RESULTS)/6_0_old_netlist.txt \
-	  openroad -no_init -no_splash -exit eco/netlist_dump.tcl > $(ECO_LOGS)/6_0_dump_old.log 2>&1 && \
-	($(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/netlist_dump.tcl DUMP_VERILOG=$(ECO_RESULTS)/1_2_yosys.v \
-	  DUMP_FILE=$(ECO_RESULTS)/6_0_new_netlist.txt RUN_LOG_NAME_STEM=6_0_dump_new > /dev/null) && \
-	$(PYTHON_EXE) eco/netlist_patch.py $(ECO_RESULTS)/6_0_old_netlist.txt $(ECO_RESULTS)/6_0_new_netlist.txt \
-	  $(ECO_RESULTS)/6_0_eco_patch.tcl $(ECO_REPORTS)/6_0_eco_patch.rpt \
-	  $(ECO_LIBERTY)/*_TT_*.lib.gz $(ECO_LIBERTY)/asap7sc7p5t_SEQ_*VT_TT_nldm_220123.lib $(ECO_LIBERTY)/fakeregfile_64x64.lib && \
-	($(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/functional_eco.tcl ECO_START_ODB=$(ECO_START)/6_final.odb \
-	  ECO_PATCH=$(ECO_RESULTS)/6_0_eco_patch.tcl RUN_LOG_NAME_STEM=6_0_functional_eco > /dev/null) && \
-	($(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/functional_route.tcl RUN_LOG_NAME_STEM=6_0_functional_route > /dev/null) && \
-	cp $(ECO_START)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc && \
-	cp $(ECO_START)/6_final.sdc $(ECO_RESULTS)/6_final.sdc && \
-	($(ECO_REPAIR) ECO_CORNER=slow ECO_MODE=func ECO_ACTION=record RUN_LOG_NAME_STEM=6_1_eco_1_record > /dev/null) && \
-	($(ECO_REPAIR) ECO_CORNER=fast ECO_MODE=func ECO_ACTION=hold RUN_LOG_NAME_STEM=6_1_eco_2_hold > /dev/null) && \
-	($(ECO_REPAIR) ECO_CORNER=fast ECO_MODE=shift ECO_ACTION=hold RUN_LOG_NAME_STEM=6_1_eco_3_hold > /dev/null) && \
-	($(ECO_REPAIR) ECO_CORNER=slow ECO_MODE=shift ECO_ACTION=hold RUN_LOG_NAME_STEM=6_1_eco_4_hold > /dev/null) && \
-	($(ECO_REPAIR) ECO_CORNER=slow ECO_MODE=func ECO_ACTION=setup RUN_LOG_NAME_STEM=6_1_eco_5_setup > /dev/null) && \
-	($(ECO_REPAIR) ECO_CORNER=slow ECO_MODE=func ECO_ACTION=apply RUN_LOG_NAME_STEM=6_1_eco_6_apply > /dev/null) && \
-	($(ECO_ORFS) do-6_report do-gds > $(ECO_LOGS)/6_final_make.log) && \
-	echo "$$stamp" > $(ECO_RESULTS)/eco1.stamp
 
 # Everything from a clean checkout to GDS, the sign-off command and our own checks
 signoff:

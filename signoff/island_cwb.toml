@@ -106,3 +106,13 @@ built = "build/handoff/island_cwb_*.sdc"
 [[rebuilt]]
 committed = "views/manifest.rst"
 built = "build/handoff/manifest.rst"
+
+# Partial lines are fetched only on their timeout, the watermark or a flush, never because entries
+# are short (specification, "Eviction and merge"; design review row 37)
+[[goal]]
+figure = "bench_scarce_fetches"
+max = 0
+
+[[goal]]
+figure = "bench_scarce_stream_fetches"
+max = 0

@@ -44,14 +44,6 @@ step function signoff_step signoff/island_cwb.toml build/signoff/ci_function --o
 # No control output unknown after the resets, in four states
 step four_state tests/four_state/run.sh
 
-# Functional ECO 1: its patches applied to a copy of the frozen RTL and testbench, and the
-# testbench's runs on that copy, whose two cases of review row 37 fail on any fetch
-eco_function() {
-    make eco-src && signoff_step signoff/island_cwb_eco1.toml build/signoff/ci_eco1_function --only lock,design,bench
-}
-step eco1_function eco_function
-step eco1_four_state tests/four_state/run.sh build/eco/src/rtl
-
 # Synthesis, floorplan and placement; the placement checks stop the flow on an
 # unconstrained endpoint, an SDC name that matches nothing, an illegal macro or
 # an unconnected supply.

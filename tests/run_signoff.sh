@@ -45,24 +45,11 @@ signoff_step() {
     [ "${PIPESTATUS[0]}" -eq 0 ] && tail -n 1 "$out.log" | grep -q '^SIGNOFF PASS'
 }
 
-# The ECO's build reads only release 1.1's routed database, so it runs beside that
-# layout's own checks, and its steps are counted once it ends.
-eco_build() {
-    make eco1 NUM_CORES="$cores" > build/eco/eco1.log 2>&1
-}
-
-# Stages in order, each once for new inputs. The ECO's synthesis needs only its patched
-# RTL, so it runs beside them.
-mkdir -p build/eco
-make eco1-synth NUM_CORES="$cores" > build/eco/eco1_synth.log 2>&1 &
-eco_synth_pid=$!
+# Stages in order, each once for new inputs
 step flow make place cts grt route eco final NUM_CORES="$cores" FLOW_VARIANT="$variant"
-wait "$eco_synth_pid"
 if [ "$failed" -ne 0 ]; then
     finish
 fi
-eco_build &
-eco_pid=$!
 
 # Clock, hold-buffer and SLVT figures at SS, TT and FF, and a bad copy that must fail
 step figures make corners REPORT_STAGE=6_final NUM_CORES="$cores" FLOW_VARIANT="$variant"
@@ -88,27 +75,5 @@ step views make views NUM_CORES="$cores" FLOW_VARIANT="$variant"
 
 # The sign-off command
 step signoff signoff_step island_cwb -D variant="$variant"
-
-# Functional ECO 1 on release 1.1's routed layout, and the same checks of its result
-eco_wait() {
-    wait "$eco_pid"
-    local status=$?
-    tail -n 40 build/eco/eco1.log
-    return $status
-}
-step eco1 eco_wait
-if [ "$failed" -ne 0 ]; then
-    finish
-fi
-eco_results=build/flow/results/asap7/island_cwb/eco1
-eco_reports=build/flow/reports/asap7/island_cwb/eco1
-step eco1_figures make corners REPORT_STAGE=6_final NUM_CORES="$cores" FLOW_VARIANT=eco1
-step eco1_block_figures python3 tests/check_block_figures.py \
-    "$eco_reports"/6_final_{slow,typical,fast}_figures.rpt
-step eco1_floorplan openroad -no_init -no_splash -python -exit tests/check_floorplan.py "$eco_results/6_final.odb" --final ENTRIES=64
-step eco1_scan_shift tests/scan_shift/run.sh --variant eco1
-step eco1_four_state tests/four_state/run.sh build/eco/src/rtl
-step eco1_views make views NUM_CORES="$cores" FLOW_VARIANT=eco1 HANDOFF=build/handoff_eco1
-step eco1_signoff signoff_step island_cwb_eco1
 
 finish
