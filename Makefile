@@ -23,7 +23,7 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/island_cwb
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/island_cwb/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/island_cwb/$(FLOW_VARIANT)
 
-.PHONY: synth units floorplan place cts grt route eco final corners views model signoff ci picture congestion clean-flow
+.PHONY: synth units floorplan place cts grt route eco final corners views model power-quick power-breakdown signoff ci picture congestion clean-flow
 
 # Flow stages
 synth floorplan place: | $(FLOW_WORK)
@@ -81,6 +81,22 @@ corners: | $(FLOW_WORK)
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	for corner in slow typical fast; do cat $(FLOW_LOGS)/$(REPORT_STAGE)_report_$$corner.log; done; \
 	exit $$status
+
+# Quick power estimate of a stage at the typical corner, with a sign-off run's
+# workload activity, e.g. make power-quick QUICK_STAGE=4_cts
+QUICK_STAGE ?= 4_cts
+QUICK_ACTIVITY ?= build/signoff/island_cwb/activity/activity.tcl
+power-quick: | $(FLOW_WORK)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/power_quick.tcl QUICK_STAGE=$(QUICK_STAGE) \
+	  QUICK_ACTIVITY=$(abspath $(QUICK_ACTIVITY)) RUN_LOG_NAME_STEM=$(QUICK_STAGE)_power_quick
+
+# Power of a sign-off run by group, clock gate and SRAM port, e.g.
+# make power-breakdown SIGNOFF_RUN=build/signoff/island_cwb POWER_OUT=build/power/island_cwb
+SIGNOFF_RUN ?= build/signoff/island_cwb
+POWER_OUT ?= build/power/$(notdir $(SIGNOFF_RUN))
+power-breakdown:
+	mkdir -p $(dir $(POWER_OUT))
+	openroad -no_init -no_splash -python -exit flow/power_breakdown.py $(SIGNOFF_RUN) $(POWER_OUT)
 
 # Cells by unit, from a hierarchical synthesis of its own
 units: | $(FLOW_WORK)
