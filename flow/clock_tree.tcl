@@ -83,32 +83,35 @@ if {[dict size $leaf_nets] == 0} {
   utl::error FLW 1012 "No ungated clk_core leaf net was found."
 }
 
-# SRAM clock buffers
-# Each SRAM's two clock pins take 25 fF each. Hung straight on a leaf net, they
-# slowed that leaf's edge to 80 ps at the far registers. Each SRAM gets a buffer of
-# its own beside its pins, fed from the net that feeds the nearest leaf buffer, so
-# it is clocked at the depth of the registers.
-set sram_buffer [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+# SRAM clock gates
+# Each SRAM's two clock pins take 25 fF each, and each is driven by the clock gate
+# of its port. Release 1.2 gave each SRAM an ungated BUFx24 beside its pins, fed from
+# the net that feeds the nearest leaf buffer, so that it was clocked at the depth of
+# the registers. The gates now take that place: both are fed from that net and sit
+# beside their pins, outside the SRAM and its halo. An ICGx2 drove its pin 34 ps
+# later than the buffer at SS, which cost the SRAM reads and the macro inputs' hold
+# at FF, so the SRAM gates are ICGx4.
+set sram_gate_master [[ord::get_db] findMaster $::env(SRAM_GATE_CELL)]
+if {$sram_gate_master eq "NULL"} {
+  utl::error FLW 1016 "SRAM gate cell $::env(SRAM_GATE_CELL) is not in the loaded libraries."
+}
 set srams [dict create]
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name
-  dict lappend srams $inst_name $pin_name
+foreach entry $::sram_clock_gates {
+  lassign $entry inst_name pin_name gate_name
+  dict lappend srams $inst_name [list $pin_name $gate_name]
 }
 set count 0
-dict for {inst_name pin_names} $srams {
+dict for {inst_name gates} $srams {
   set inst [$block findInst $inst_name]
-  set iterms {}
   set x 0
   set y 0
-  foreach pin_name $pin_names {
-    set iterm [$inst findITerm $pin_name]
-    lappend iterms $iterm
-    lassign [$iterm getAvgXY] found pin_x pin_y
+  foreach entry $gates {
+    lassign [[$inst findITerm [lindex $entry 0]] getAvgXY] found pin_x pin_y
     incr x $pin_x
     incr y $pin_y
   }
-  set x [expr {$x / [llength $iterms]}]
-  set y [expr {$y / [llength $iterms]}]
+  set x [expr {$x / [llength $gates]}]
+  set y [expr {$y / [llength $gates]}]
   set best {}
   set best_distance {}
   dict for {name location} $leaf_nets {
@@ -119,31 +122,24 @@ dict for {inst_name pin_names} $srams {
     }
   }
   set feed [input_net [[net_driver [$block findNet $best]] getInst]]
-  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$count]
-  set output [odb::dbNet_create $block clknet_sram_$count]
-  $output setSigType CLOCK
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect $feed
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $output
-    }
-  }
-  foreach iterm $iterms {
-    $iterm connect $output
-  }
-  # Beside the pins, outside the SRAM and its halo
   set box [$inst getBBox]
   set halo [ord::microns_to_dbu 1.5]
-  if {abs($x - [$box xMin]) < abs($x - [$box xMax])} {
-    set place_x [expr {[$box xMin] - $halo - [$sram_buffer getWidth]}]
-  } else {
-    set place_x [expr {[$box xMax] + $halo}]
+  foreach entry $gates {
+    lassign $entry pin_name gate_name
+    set gate [$block findInst $gate_name]
+    $gate swapMaster $sram_gate_master
+    [$gate findITerm CLK] connect $feed
+    lassign [[$inst findITerm $pin_name] getAvgXY] found pin_x pin_y
+    if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+      set place_x [expr {[$box xMin] - $halo - [[$gate getMaster] getWidth]}]
+    } else {
+      set place_x [expr {[$box xMax] + $halo}]
+    }
+    $gate setLocation $place_x $pin_y
+    $gate setPlacementStatus PLACED
+    utl::info FLW 1013 "$inst_name/$pin_name gated by $gate_name, fed from [$feed getName] beside $best."
+    incr count
   }
-  $buffer setLocation $place_x $y
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 1013 "$inst_name clocked by clkbuf_sram_$count, fed from [$feed getName] beside $best."
-  incr count
 }
 global_connect
 
@@ -151,6 +147,65 @@ global_connect
 # The port budgets now count from the mean arrival at the port registers.
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC_FILE)
+estimate_parasitics -placement
+
+# Leaf buffers sized by load
+# The tree builder uses BUFx24 at every level. A leaf drives about 20 register clock
+# pins within 25 um, and most leaves meet the slew with a smaller buffer, which
+# takes a third to a half less internal power at every edge. Each leaf takes the
+# smallest size whose worst register clock pin stays within CTS_LEAF_SLEW at the
+# slow corner with placement parasitics.
+set leaf_sizes {}
+foreach name $::env(CTS_LEAF_BUFFERS) {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    utl::error FLW 1014 "Leaf buffer $name is not in the loaded libraries."
+  }
+  lappend leaf_sizes $master
+}
+set leaf_counts [dict create]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || ![is_buffer $inst]} {
+    continue
+  }
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$output eq "NULL"} {
+    continue
+  }
+  set leaf 1
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal] && ![string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 0
+    }
+  }
+  set sinks [get_pins -of_objects [get_nets [$output getName]] -filter "direction == input"]
+  if {!$leaf || [llength $sinks] == 0} {
+    continue
+  }
+  set original [$inst getMaster]
+  foreach master $leaf_sizes {
+    replace_cell [get_cells [$inst getName]] [$master getName]
+    set worst 0.0
+    foreach pin $sinks {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    if {$worst <= $::env(CTS_LEAF_SLEW)} {
+      break
+    }
+  }
+  if {$worst > $::env(CTS_LEAF_SLEW)} {
+    replace_cell [get_cells [$inst getName]] [$original getName]
+  }
+  dict incr leaf_counts [[$inst getMaster] getName]
+}
+dict for {name count} $leaf_counts {
+  utl::info FLW 1015 "$count leaf buffers of $name."
+}
 estimate_parasitics -placement
 
 # Setup repair

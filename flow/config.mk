@@ -94,6 +94,13 @@ export CTS_BUF_LIST = BUFx24_ASAP7_75t_SL
 # typical corner (up to 72 ps at global route).
 export CTS_CLUSTER_SIZE = 20
 export CTS_CLUSTER_DIAMETER = 25
+export SRAM_GATE_CELL = ICGx4_ASAP7_75t_SL
+# Leaves are sized by load after the tree (clock_tree.tcl). At the tree, release 1.2's
+# worst register clock pin read 49.7 ps at the slow corner and 53.9 ps at the typical
+# corner on the routed layout, against sign-off's 60 ps there, so a leaf may shrink
+# while its pins stay within 42 ps.
+export CTS_LEAF_BUFFERS = BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CTS_LEAF_SLEW = 42
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 # SDC_FILE is unset after synthesis, and the tree step reads the SDC again.
 export PROJECT_SDC_FILE = $(SDC_FILE)

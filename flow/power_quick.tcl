@@ -9,7 +9,12 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(QUICK_STAGE)
 set ::env(TYPICAL_LIB_FILES) "$::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)"
 set ::env(CORNERS) typical
-load_design $stage.odb $stage.sdc
+# A sub-stage such as 4_1_cts has no constraints file of its own.
+set sdc $stage.sdc
+if {![file exists [file join $::env(RESULTS_DIR) $sdc]]} {
+  set sdc [lindex [split $stage _] 0]_[lindex [split $stage _] end].sdc
+}
+load_design $stage.odb $sdc
 
 if {[string match 6_* $stage]} {
   read_spef [file join $::env(RESULTS_DIR) 6_final.spef]

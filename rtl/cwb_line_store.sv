@@ -6,6 +6,7 @@ module cwb_line_store #(
   parameter int ID_BITS = $clog2(ENTRIES)
 ) (
   input  logic clock,
+  input  logic test_enable,
 
   input  logic write_valid,
   input  logic write_allocate,
@@ -36,6 +37,7 @@ module cwb_line_store #(
       .DEPTH (DEPTH)
     ) data_sram (
       .clock         (clock),
+      .test_enable   (test_enable),
       .write_enable  (write_valid & (write_word == 3'(w))),
       .write_address (write_index),
       .write_data    (write_data),
@@ -57,6 +59,7 @@ module cwb_line_store #(
     .DEPTH (DEPTH)
   ) mask_sram (
     .clock         (clock),
+    .test_enable   (test_enable),
     .write_enable  (write_valid),
     .write_address (write_index),
     .write_data    (mask_row),

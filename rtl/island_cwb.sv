@@ -269,6 +269,7 @@ module island_cwb #(
     .ENTRIES (ENTRIES)
   ) line_store (
     .clock            (core_clock),
+    .test_enable      (scan_en),
     .write_valid      (write_valid),
     .write_allocate   (write_allocate),
     .write_index      (write_index),
