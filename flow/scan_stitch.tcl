@@ -341,3 +341,6 @@ foreach first $first_stages {
   lappend ::scan_first_stages [$first getName]
 }
 check_chains $core_chains $nbr_chains
+
+# Spare cells
+source [file join [file dirname [info script]] spare_cells.tcl]

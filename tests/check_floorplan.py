@@ -293,8 +293,13 @@ def check_layers(report, block, settings, pin_layers):
                 + " (mesh on M8 and M9, pins there)")
 
 
+def is_spare(inst):
+    return inst.getName().startswith("spare_")
+
+
+# Spare flops are scan cells kept off the chains for metal-only changes.
 def is_scan_flop(inst):
-    return inst.getMaster().getName().startswith("SDFH")
+    return inst.getMaster().getName().startswith("SDFH") and not is_spare(inst)
 
 
 def is_register(master):
@@ -374,7 +379,8 @@ class ClockTrees:
 def check_scan(report, block):
     flops = [inst for inst in block.getInsts() if is_scan_flop(inst)]
     others = [inst.getName() for inst in block.getInsts() if is_register(inst.getMaster()) and not is_scan_flop(inst)
-              and not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith("ICG")]
+              and not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith("ICG")
+              and not is_spare(inst)]
     trees = ClockTrees()
     on_chain, broken, mixed, counts = {}, [], [], []
     for chain in range(CHAINS):
