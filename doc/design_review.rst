@@ -14,7 +14,10 @@ specification, made by working concrete cases through the requirements and
 the changed specification. Each was then checked against the patched RTL,
 and all eight are faults of the text. The RTL already behaved in a way that
 the corrected text states, so the specification and interface were corrected
-and the RTL of ECO 1 is unchanged. Every row is a fault that was shown with a
+and the RTL of ECO 1 is unchanged. Rows 46 to 48 were found by a review of
+the power plan of release 1.3, made with the requirements, the plan and the
+power breakdown of release 1.2 against the clock, hold and crossing budgets.
+Every row is a fault that was shown with a
 failing case. The fixes are part of the specification, and each row names the model,
 testbench run or flow run that covers it. Testbench runs are named by their
 ``+test`` plusarg, models by their file under ``model/``, and flow runs by
@@ -510,3 +513,59 @@ their record under ``runs/``.
        not yet fetched, flush victims included.
      - ``review`` (``case_fetch_queue``: both cases, which fail with the
        old bounds)
+   * - 46
+     - In release 1.2 each SRAM was clocked by a ``BUFx24_ASAP7_75t_SL``
+       driving both clock pins (51 fF) in 36.5, 28.7 and 23.9 ps at SS, TT
+       and FF (rising edge, 30 ps input slew). The ``ICGx2_ASAP7_75t_SL``
+       that takes its place (every ``ICGx1_ASAP7_75t_R`` is swapped to it)
+       drives one 25 fF pin in 70.6, 49.0 and 36.5 ps, with a 133 ps edge at
+       SS. The macro pins are then 34.1, 20.3 and 12.6 ps later than the
+       register depth that the plan claims. At FF the 5% late derate makes it
+       13.2 ps of hold at the macro inputs. Release 1.2's worst were
+       ``wdata_in[35]`` of word 3 at 10.5 ps and ``wen_in`` of word 0 at
+       11.0 ps, the same in ``func`` and ``shift``, so 9 pins go negative
+       (7 ``wdata_in``, 1 ``wmask_in``, 1 ``wen_in``) and 89 fall inside the
+       10 ps repair margin. At SS every read launches 35.8 ps later, so the
+       worst read path (mask ``rdata_out[50]`` to
+       ``lookup_pipe.response_data[20]``) drops from 78.0 to 42.2 ps. The
+       SRAM read row of Timing budgets (635 ps) leaves this out, and Known
+       risks still says that the macro clock pins are early.
+     - moderate
+     - The SRAM port gates are swapped to ``ICGx4_ASAP7_75t_SL`` (47.7,
+       34.4 and 26.5 ps, which is 11.2, 5.7 and 2.6 ps after the old buffer,
+       0.31 um\ :sup:`2` each) and the register-bank gates stay ``ICGx2``.
+       The read row becomes 938 - 240 - 28 - 35 - 12 = 623 ps, and Known
+       risks says that the macro pins are clocked a few ps late and that
+       hold at the macro inputs is repaired after the tree.
+     - sign-off slack (hold at FF in ``func`` and ``shift`` at the macro
+       input pins, setup at SS), with the tree's arrival report at the 18
+       macro clock pins
+   * - 47
+     - The plan puts the enable's setup at the port gate about 20 ps ahead
+       of the macro's own. At SS the macro's ``ren_in`` needs 50 ps before a
+       pin that the old buffer reached 34.7 ps after the feed net (early
+       derate), while the gate's ``ENA`` needs 43 ps (42.6 to 43.9 ps for ``ICGx2`` or ``ICGx4`` and
+       30 to 60 ps edges) before the feed net itself. That is 27.3 to 28.6 ps
+       earlier, not 20. Release 1.2's worst ``ren_in`` setup was 27.9 ps
+       at SS (word 4, from ``lookup_pipe.found_match[62]``), so the read
+       gate's enable starts at +0.6 to -0.7 ps, below the 3 ps margin that
+       the flow mends setup to.
+     - moderate
+     - The plan states 28 ps. The enable paths are left to the setup repair
+       after the tree and the threshold-voltage ECO, which treat a gate's
+       ``ENA`` like any other endpoint. A read gate fed from registers one
+       cycle ahead, as a superset of the read, is the fallback if a miss
+       remains.
+     - sign-off gating setup at SS on the 9 read gates, and the worst
+       ``ENA`` slack that the flow reports after setup repair
+   * - 48
+     - The plan expects about 1 mW from the South fill enables in a workload
+       without fills. In release 1.2's workload the 16 fill hold and skid
+       gates had their enables high in every cycle and no fill arrived. The
+       1,036 flops behind them took 0.695 mW and the 253 cells of their
+       subtrees (144 ``BUFx24`` and 109 load inverters) 1.656 mW, so the
+       saving is about 2.3 mW.
+     - minor
+     - The plan says about 2.3 mW, with the subtree buffers included.
+     - the sign-off power figure and the power breakdown of release 1.3's
+       sign-off run (fill gates at enable duty 0)

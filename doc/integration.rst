@@ -6,9 +6,10 @@ side and the DRAM-side South partner, and the neighbouring controller's DFI
 buses cross it from West to East and back. Port behaviour is specified in
 *Island-CWB interface*, and the design in *Island-CWB specification*. These
 notes cover what a chip team needs beyond those two: clocks, resets, the South
-partner, scan, pins and supply, and the views that we hand over with the
-checks that they pass. Figures that depend on the layout are collected in the
-last section, and every other figure holds for any layout of the block.
+partner, scan, pins and supply, the views that we hand over with the checks
+that they pass, and the spare cells for metal-only changes. Figures that
+depend on the layout are collected in the last section, and every other figure
+holds for any layout of the block.
 
 Clocks
 ------
@@ -212,19 +213,14 @@ stay build outputs, the check outcomes and the layout figures.
    * - ``manifest.rst``
      - checksums, check outcomes and layout figures
 
-Views of ECO 1
-~~~~~~~~~~~~~~
+Views of release 1.2
+~~~~~~~~~~~~~~~~~~~~
 
-ECO 1 changes no port, pin, budget or outline, so a chip built around release
-1.1 needs no change at the boundary. Its views are the same set, written by
-``make views FLOW_VARIANT=eco1 HANDOFF=build/handoff_eco1`` and kept under
-``views/eco1/``, where the routed netlist is kept too. Use them for a chip that
-takes the ECO's layout, and ``views/`` for release 1.1's. The abstract is the
-same file in both. The timing models differ by the ECO's swaps and rerouted
-wires, and the scan chains by the two registers that the ECO removes: 8,905
-flops, one fewer in each of two of chains 0 to 13, so that chain 6 holds 557. The netlist
-also has one buffer more, ``eco1_cell_2``, which drives 24 of the loads that
-``place7537`` drove. The ECO's layout is release 1.2 (README, Release 1.2).
+Release 1.2 is ECO 1 applied to the routed layout of release 1.1, with the
+same ports, pins, budgets and outline. Its views are built from its own
+commit, dee129a, where ``make eco1`` makes the ECO's layout from that of
+``make final`` and ``make views FLOW_VARIANT=eco1 HANDOFF=build/handoff_eco1``
+writes them. ``views/`` holds the views of the current layout.
 
 Constraints of the routed block
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -428,6 +424,79 @@ Limits
   An input far from the worst can need a larger share, but it has more slack.
 * The abstract is taken from the final database, so every view has to be
   made again after any change to the layout.
+
+Spare cells
+-----------
+
+The flow places 25 sets of spare cells for metal-only changes.
+``flow/spare_cells.tcl`` creates them right after global placement, on a grid
+of five columns 28.3 um apart between the two 8 um pass-through columns, with
+three rows of sets in the North band and two in the South band. None is
+placed in the SRAM row, its halo or the pass-through columns. Each set spans
+two placement rows and holds ten spare cells and one tie cell, all RVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - cell
+     - per set
+     - instances
+   * - ``INVx2``
+     - 2
+     - ``spare_inv_0`` to ``spare_inv_49``
+   * - ``BUFx2``
+     - 1
+     - ``spare_buf_0`` to ``spare_buf_24``
+   * - ``NAND2x1``
+     - 1
+     - ``spare_nand2_0`` to ``spare_nand2_24``
+   * - ``NOR2x1``
+     - 1
+     - ``spare_nor2_0`` to ``spare_nor2_24``
+   * - ``AOI21x1``
+     - 1
+     - ``spare_aoi21_0`` to ``spare_aoi21_24``
+   * - ``OAI21x1``
+     - 1
+     - ``spare_oai21_0`` to ``spare_oai21_24``
+   * - ``AO22x1``
+     - 1
+     - ``spare_ao22_0`` to ``spare_ao22_24``
+   * - ``XOR2x1``
+     - 1
+     - ``spare_xor2_0`` to ``spare_xor2_24``
+   * - ``SDFHx1``
+     - 1
+     - ``spare_sdfh_0`` to ``spare_sdfh_24``
+   * - ``TIELOx1``
+     - 1
+     - ``spare_tielo_0`` to ``spare_tielo_24``, each driving the net of the
+       same name
+
+The 250 spare cells and 25 ties take 32.8 um\ :sup:`2`, which counts in the
+utilization. Every input of a gate is tied low to its set's ``spare_tielo``
+net, and every output is left open. The kit has no 2:1 mux, so an ``AO22x1``
+with one of the inverters stands in for one.
+
+The spare flops have D, SI and SE tied low as well, but their CLK pins are on
+``clk_core``, so they are sinks of the ``clk_core`` tree. A flop with a tied
+clock is an unclocked register to the timer's ``check_setup``, which both the
+flow and sign-off fail. The spare flops are on no scan chain. The gates and
+ties are dont_touch, so repair and the threshold-voltage ECO leave them
+alone. The flops are not, because the tree builder stops at a dont_touch
+flop.
+
+A metal-only change takes the nearest set that has the gates the fix needs.
+It first clears dont_touch on the spares that it uses, because the database
+refuses to reconnect a pin of a dont_touch cell (ODB-0370). Each input that
+the fix uses is disconnected from the ``spare_tielo`` net and connected to its
+new net, and the output is connected to its loads. Unused inputs stay tied. A
+spare flop keeps its ``clk_core`` leaf, or is moved to the leaf net of
+neighbours on another clock, with SE still tied low. Only the changed nets
+are rerouted, on metal and vias alone, so every cell keeps its place and
+master and the base layers stay those of the release. The spares stay RVT in
+such a change, because a threshold-voltage swap changes the implant.
 
 Layout figures
 --------------

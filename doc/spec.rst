@@ -207,13 +207,13 @@ becomes full at its check, a few cycles after its last update, and leaves as
 a full line (review row 21).
 
 Full lines (all eight flags set) are closed without a fetch. A partial line
-goes to FETCH only when its idle stamp passes the timeout, on a flush, or when
-the number of partial OPEN entries reaches the watermark. The number of free
-entries never starts a fetch (see ECO 1). The victim is the partial OPEN entry
-with the oldest idle stamp, one at a time. A victim with a check request (and
-nine updates or more) stays chosen through its check and goes to FETCH at the
-edge after the result if it is still a partial OPEN entry. If the check found
-it full, or a close cancelled the check, the next victim is chosen if a
+goes to FETCH only on a flush mark, when its idle stamp passes the timeout, or
+when the number of partial OPEN entries reaches the watermark, and never
+because entries are short (review row 37). The victim is the partial OPEN
+entry with the oldest idle stamp, one at a time. A victim with a check request
+(and nine updates or more) stays chosen through its check and goes to FETCH at
+the edge after the result if it is still a partial OPEN entry. If the check
+found it full, or a close cancelled the check, the next victim is chosen if a
 timeout, the watermark or a flush still calls for one. The watermark counts
 neither FETCH entries waiting for their fills nor full lines waiting to close,
 and it is clamped to ``ENTRIES - 4`` (the interface's *W*). A fetch start
@@ -225,8 +225,8 @@ packet, flushes and other configuration writes included, until lines leave.
 A FETCH entry can close once its fill has arrived and a full line at any time,
 but each close needs a free write-buffer slot, and only ``s_write`` transfers
 free the slots. Partial OPEN entries at the watermark are fetched as usual and
-then leave the same way. The clamp keeps the buffer from stalling with partial
-lines alone (see ECO 1).
+then leave the same way. The clamp keeps the buffer from stalling with
+partial lines alone (review row 13).
 
 A sequential stream's newest line is rarely the oldest partial line, and an
 entry written in the last three cycles is never chosen. When the South write
@@ -295,9 +295,10 @@ cycle as messages between the core, ``cwb_south`` and the South partner
 (``model/entry_lifecycle.m``), the other the update and lookup pipelines cycle
 by cycle (``model/update_lookup_pipeline.m``). Each has broken variants that
 must fail. The model-checking document gives what they check, what they leave
-out and what had to be decided to write them. A third model, added for ECO 1,
-counts entries at the full size to check that admission can always resume
-(``model/eviction_progress.m``).
+out and what had to be decided to write them. A third model counts entries at
+the full size of 64 to check that, with the fetch rule above, a stalled update
+port can always open again (``model/eviction_progress.m``). It was written in
+release 1.2, when a shortage of entries stopped starting fetches.
 
 Clocks and modes
 ----------------
@@ -459,7 +460,8 @@ Memories
 
 Nine ``fakeregfile_64x64`` macros (8.36 x 28 um, pins on the left edge on M4,
 blockage on M1 to M4) hold the eight data words and the masks. Both ports of
-every macro are clocked by ``clk_core``. Above 64 entries they become
+every macro are clocked by ``clk_core``, each through a clock gate that its
+own enable opens. Above 64 entries they become
 ``fakeregfile_128x64`` (8.36 x 33.6 um). The kit gives one typical Liberty
 view for them, so their delays carry a 10% derate and every figure that
 depends on them is an estimate.
@@ -721,12 +723,107 @@ The six line registers of 512 bits or more (the fill buffer, both slot data
 registers, the South write, fill and fill skid registers) have one gate for
 each 64-bit word. On the first full pass each of them had a single gate,
 which needed four buffer levels below it and set the insertion delay at
-431 ps at SS. The flow builds the muxes and gates in SLVT. Each SRAM gets its
-own clock buffer after the tree is built, fed from the net above the nearest
-leaf buffer, so it is clocked at the depth of the registers, and its 50 fF of
-clock pins stay off the leaf nets.
+431 ps at SS. The flow builds the muxes and gates in SLVT. Each SRAM port
+has a clock gate of its own (see Power), placed beside the macro pins once the
+tree is built and fed from the net above the nearest leaf buffer, so the
+macro is clocked close to the depth of the registers and its 50 fF of clock
+pins stay off the leaf nets. After the tree, each leaf buffer is sized by its
+load (see Power).
 The ``clk_nbr`` tree is a balanced trunk from the middle of the North edge to
 the two edge columns. Clock wires are estimated at M5 resistance.
+
+Power
+-----
+
+Release 1.2 reads 85.84 mW at TT in functional mode on the testbench's
+workload run, the sign-off figure. Three quarters of it is the SRAMs, and
+almost all of that is their clock pins. The kit's Liberty charges 1.345 pJ at
+each edge of ``wclk`` and ``rclk`` whether or not the port is enabled, and
+the specification's limits add a fixed 1.2 mW for each macro. The breakdown
+by unit and cell class is in the run record of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - part, release 1.2 at TT
+     - mW
+     - what sets it
+   * - SRAMs, Liberty
+     - 53.5
+     - 51.7 of it at the clock pins, both ports of all nine macros clocked
+       in every cycle
+   * - SRAMs, fixed part
+     - 10.8
+     - 1.2 mW a macro, the specification's figure
+   * - clock network
+     - 9.7
+     - 929 tree buffers, all ``BUFx24``, 9.2 of it
+   * - flops (8,905)
+     - 7.0
+     - their clock pins; 4,764 flops sit behind a clock gate
+   * - combinational, repair, hold and port cells
+     - 4.8
+     - data switching; the 4,302 hold buffers take 0.24
+   * - total
+     - 85.8
+     - leakage 1.35, of which the SRAMs take 1.16
+
+The data SRAMs are written in 12% of the cycles and read in 14%, and the
+mask SRAM is read in 27%. Each port now gets its own clock gate in
+``cwb_sram``, whose enable is the port's enable, so a port is clocked only in
+the cycles that use it. A port with its enable low leaves the array as it was
+and makes the next read data unknown, so nothing that the design uses
+changes. This should remove about 42 mW. The mask SRAM's write port is
+enabled in 99% of the cycles and gains nothing, but keeps the same wrapper.
+The gates take the place of the SRAM clock buffers of release 1.2, beside the
+macro pins and fed from the net above the nearest leaf buffer. They are
+``ICGx4``, because an ``ICGx2`` drove its pin 34 ps later than the old
+buffer at SS (review row 46).
+
+The South fill hold and fill skid registers (1,036 flops on ``clk_half``)
+were loaded whenever they had room, so their gates never closed. They now
+load only a fill that they will keep. In a workload without fills that saves
+the 0.7 mW of their flops and the 1.7 mW of the tree below their 16 gates
+(review row 48).
+
+The tree builder uses one buffer for every level. After the tree is built,
+each leaf buffer takes the smallest of ``BUFx12f``, ``BUFx16f`` and
+``BUFx24`` whose register clock pins stay within 42 ps at SS with placement
+parasitics (release 1.2's worst pin read 49.7 ps there and 53.9 ps at TT on
+the routed layout, against the 60 ps limit). ``BUFx16f`` and ``BUFx12f``
+take about 35% and 55% less internal power than ``BUFx24``, which should save
+1 to 2 mW, and about 0.1 to 0.2 um\ :sup:`2` a leaf.
+
+After the last timing ECO, a leakage recovery stage moves cells with setup
+slack at SS to a higher threshold voltage. Leakage is small at TT, so this
+matters mostly at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - change
+     - risk and where it is checked
+   * - SRAM port gates
+     - The enables now meet the gate's setup one tree level above the macro
+       pins, about 28 ps earlier than the macro's own setup, and release
+       1.2's worst ``ren_in`` had 27.9 ps at SS (review row 47). The gate
+       clocks the macro pins about 11 ps later than the old buffer at SS and
+       3 ps at FF, which the SRAM read paths and the hold of the macro inputs
+       at FF (50 ps needed) lose. Setup at SS and hold at FF in both modes,
+       at sign-off.
+   * - South fill enables
+     - The enables now depend on ``s_fill_valid``, a South input with an
+       880 ps budget inside the block. Gating setup at SS.
+   * - leaf sizing
+     - Slower leaves add delay below some leaves and not others, which moves
+       skew, insertion, the ``clk_half`` crossing figure and the port skew of
+       the port registers. Clock slew at TT must stay within 60 ps. The
+       crossing balance and hold repair run after it. The cell area drops,
+       which lowers utilization toward the 51.5% floor of the floorplan check.
+   * - leakage recovery
+     - Setup at SS loses the margin that the stage keeps. Hold only gains.
 
 Timing budgets
 --------------
@@ -757,26 +854,30 @@ registers.
    * - ``clk_half`` to ``clk_core``
      - 938 - 28 - crossing skew, register to register
    * - SRAM read to register
-     - 938 - 240 - 28 - 35 = 635 ps, less OCV
+     - 938 - 240 - 28 - 35 - 12 = 623 ps, less OCV
 
 A ``clk_core`` launch can be one ``clk_core`` period before the next
 ``clk_half`` edge, and a ``clk_half`` launch one period before the next
 ``clk_core`` edge, so both crossings get 938 ps. The core-to-half row carries
 ``clk_half``'s 56 ps uncertainty, not 28 ps (review row 14). The SRAM row takes
 the macro's 218 ps clock-to-output with the 10% derate (240 ps) and the
-capture scan flop's setup of about 35 ps at SS, which leaves about 640 ps for
-wire, mux and merge before their own 5% derate. The trial placement aims at a
+capture scan flop's setup of about 35 ps at SS, and the port gate in front of
+each macro clock pin clocks it about 12 ps after the registers' depth (review
+row 46). That leaves about 620 ps for wire, mux and merge before their own 5%
+derate. The trial placement aims at a
 worst setup slack at SS no worse than 5% of the period, with scan flops, clock
 gates, OCV and uncertainty in.
 
-ECO 1
------
+ECO 1 (release 1.2)
+-------------------
 
-Release 1.1's RTL stays as it is. ECO 1 changes the eviction rule as a patch
-on a copy of that RTL, and the patched netlist is applied as a functional ECO
-to the routed layout of release 1.1. It adds no port and changes no timing
-window of the interface. The only change seen at the ports is that a partial
-line is no longer fetched because entries are short.
+ECO 1 removed the free-entry term from the fetch decision. It was first
+applied in release 1.2, as a functional ECO on the routed layout of release
+1.1, whose RTL it left unchanged, and from release 1.3 on it is part of the
+RTL. It adds
+no port and changes no timing window of the interface. The only change seen at
+the ports is that a partial line is no longer fetched because entries are
+short.
 
 In release 1.1 a partial line was also fetched when fewer than four entries
 were free and no full OPEN line waited to close. That free-entry term counted
@@ -787,9 +888,9 @@ entries. A sequential stream held in mid-line by ``n_update_ready`` in that
 traffic then had its own line fetched, which the requirement that a sequential
 stream issues no check-line reads forbids (review row 37). Counting FETCH
 entries as free would leave the term nothing to do below the clamped
-watermark, so ECO 1 removes it. ``cwb_evict`` now starts a fetch only on a
-flush mark, the timeout or the watermark, and the free count no longer leaves
-the tag array.
+watermark, so ECO 1 removed it. Since then ``cwb_evict`` starts a fetch only
+on a flush mark, the timeout or the watermark, and the free count no longer
+leaves the tag array.
 
 The term was first added for review row 13. There the watermark is set above
 ``ENTRIES``, the timeout is long and the buffer fills with partial lines, so
@@ -826,8 +927,9 @@ Known risks
   hold eats the 8% hold-buffer budget. The root-delay matching is what keeps
   both in range, so the crossing difference is measured at all three corners
   after the first tree.
-* Hold at FF also binds at the macro inputs (50 ps), which the early offset of
-  the macro clock pins is meant to ease.
+* Hold at FF also binds at the macro inputs (50 ps). The port gates clock the
+  macro pins a few ps after the registers' depth, so hold there is repaired
+  after the tree like any other.
 * In ``shift``, ``scan_clk`` runs through all three trees, so every chain link
   between registers on different trees is a hold check at FF against the full
   difference between the trees. The ``clk_nbr`` chains are kept apart for
