@@ -76,4 +76,9 @@ step views make views NUM_CORES="$cores" FLOW_VARIANT="$variant"
 # The sign-off command
 step signoff signoff_step island_cwb -D variant="$variant"
 
+# Power by mode and corner on the final layout, and a run without the workload's activity, which must fail
+step power_corners tests/power_corners.sh --variant "$variant" --signoff build/signoff/island_cwb --out build/power
+mkdir -p build/power_cases
+step power_corners_bad bash -c "tests/power_corners.sh --variant $variant --func-activity build/power_cases/missing_activity.tcl --out build/power_cases > build/power_cases/missing_activity.log 2>&1; status=\$?; cat build/power_cases/missing_activity.log; [ \$status -ne 0 ] && grep -q 'missing_activity.tcl is missing' build/power_cases/missing_activity.log"
+
 finish

@@ -264,7 +264,9 @@ def trace_chains(netlist, outputs):
             if flop in owner:
                 errors.append(f"{flop} is on chains {owner[flop]} and {index}")
             owner[flop] = index
-    scan_flops = [name for name, (master, _) in netlist.instances.items() if SCAN_FLOP.match(master)]
+    # Spare flops stay off the chains for metal-only changes.
+    scan_flops = [name for name, (master, _) in netlist.instances.items()
+                  if SCAN_FLOP.match(master) and not name.startswith("spare_")]
     orphans = [name for name in scan_flops if name not in owner]
     if orphans and len(chains) == CHAIN_COUNT:
         errors.append(f"{len(orphans)} scan flops are on no chain, the first is {orphans[0]}")
@@ -342,6 +344,8 @@ def main():
                         help=f"break chain {BROKEN_CHAIN} in a copy of the netlist first")
     parser.add_argument("--out", help="folder for models, logs and the broken netlist")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--vcd", help="write the activity of the last shifts to this VCD file")
+    parser.add_argument("--vcd-cycles", type=int, default=500, help="shifts that the VCD file covers")
     arguments = parser.parse_args()
 
     netlist_path = Path(arguments.netlist or
@@ -402,7 +406,13 @@ def main():
         print(build_log.read_text()[-2000:])
         return fail("the simulation does not build")
     simulation_started = time.time()
-    status = run(["vvp", "-n", str(image), f"+seed={arguments.seed}"], simulation_log, SIMULATION_TIMEOUT)
+    plusargs = [f"+seed={arguments.seed}"]
+    if arguments.vcd:
+        vcd = Path(arguments.vcd).resolve()
+        vcd.parent.mkdir(parents=True, exist_ok=True)
+        vcd.unlink(missing_ok=True)
+        plusargs += [f"+vcd={vcd}", f"+vcd_cycles={arguments.vcd_cycles}"]
+    status = run(["vvp", "-n", str(image), *plusargs], simulation_log, SIMULATION_TIMEOUT)
     finished = time.time()
     print(f"build {simulation_started - build_started:.0f} s, simulation {finished - simulation_started:.0f} s")
 
@@ -434,8 +444,13 @@ def main():
         if mismatches or unknown or compared < len(flops) + 64:
             errors.append(f"chain {index}: {mismatches} mismatches and {unknown} unknown in {compared} bits")
 
+    if arguments.vcd and (not vcd.exists() or vcd.stat().st_size == 0):
+        errors.append(f"the simulation wrote no activity to {vcd}")
     if errors or verdict != "SCAN-SHIFT PASS":
         return fail("\n".join(errors) or verdict)
+    if arguments.vcd:
+        print(f"activity of the last {arguments.vcd_cycles} of {shift_count} shifts in {vcd} "
+              f"({vcd.stat().st_size / 1e6:.0f} MB)")
     print(f"SCAN-SHIFT PASS ({case}, {netlist_path}, {shift_count} shifts, {finished - started:.0f} s)")
     return 0
 

@@ -18,6 +18,10 @@ module scan_shift_bench;
   int                compared [CHAIN_COUNT];
   int                mismatches [CHAIN_COUNT];
   int                unknown [CHAIN_COUNT];
+  string             vcd_file;
+  int                vcd_cycles;
+  int                vcd_start;
+  int                longest;
 
   // Functional inputs are held low and the functional clocks stopped.
   island_cwb dut (
@@ -80,10 +84,38 @@ module scan_shift_bench;
       $finish;
     end
 
+    // Activity window
+    // The dump covers the last vcd_cycles shifts, which must all come after every chain holds
+    // random data, so that no flop still shows its unknown start.
+    vcd_file = "";
+    vcd_cycles = 0;
+    vcd_start = shift_count;
+    void'($value$plusargs("vcd=%s", vcd_file));
+    void'($value$plusargs("vcd_cycles=%d", vcd_cycles));
+    if (vcd_file != "") begin
+      longest = 0;
+      for (int chain = 0; chain < CHAIN_COUNT; chain++)
+        if (chain_length[chain] > longest)
+          longest = chain_length[chain];
+      vcd_start = shift_count - vcd_cycles;
+      if (vcd_cycles < 1 || vcd_start < longest) begin
+        $display("SCAN-SHIFT FAIL: %0d activity cycles do not fit after the %0d shifts that fill the chains",
+                 vcd_cycles, longest);
+        $finish;
+      end
+    end
+
     // Shift loop
     // scan_out is read half a period after edge n - 1 and must then show the bit applied
     // before edge n - L, inverted when the chain inverts.
     for (int n = 0; n < shift_count; n++) begin
+      // Cell pins are ports of the cell models one level down, where the power tool finds them.
+      if (n == vcd_start) begin
+        $dumpfile(vcd_file);
+        $dumpvars(2, dut);
+        $display("activity of shifts %0d to %0d at %0t", vcd_start, shift_count - 1, $time);
+      end
+
       for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
         if (chain_length[chain] < 1 || n < chain_length[chain])
           continue;
@@ -101,6 +133,9 @@ module scan_shift_bench;
       #(SCAN_PERIOD / 2) scan_clk = 1'b1;
       #(SCAN_PERIOD / 2) scan_clk = 1'b0;
     end
+
+    if (vcd_file != "")
+      $dumpflush;
 
     // Results
     failed = 1'b0;
