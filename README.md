@@ -17,6 +17,11 @@ Fifth full pass, the layout of release 1.1: SRAM row (red), North logic
 
 ## Release 1.2 (ECO 1)
 
+Release 1.2 builds from its own commit, dee129a: its patches (`eco/`), ECO
+scripts, `make eco1` and its sign-off configuration `signoff/island_cwb_eco1.toml`
+are in that commit and left main when ECO 1 was merged into the RTL for
+release 1.3.
+
 Release 1.2 is commit dee129a: functional ECO 1 on the routed layout of
 release 1.1, with the hand-off views and the sign-off record of the layout
 that it builds. `signoff run signoff/island_cwb_eco1.toml --release` of that
@@ -96,11 +101,11 @@ Setup, hold and slew are sign-off's figures from that run; insertion, skew,
 the crossing figure and the shares come from our own scripts (`make corners`,
 `tests/check_floorplan.py`) on the same layout, and release 1.1's from the
 fifth full pass. Scan shift passes through all 16 chains (8,905 flops) and
-both broken copies fail. The ECO's views are in `views/eco1/`.
+both broken copies fail. The ECO's views are in `views/eco1/` of that commit.
 
 Open: why the router cannot route only the
 changed nets on this database (so none of release 1.1's signal wiring is
-kept). A later probe, `eco/probe_changed_route.sh`, routed only the changed
+kept). A later probe, `eco/probe_changed_route.sh` (commit f8a0c34), routed only the changed
 nets once the wires of four more nets were destroyed too, each named by an
 earlier attempt's DRT-1231 (36 min at 8 threads, 0 violations); that layout
 was not timed or signed off (runs/eco1.rst). Also open: setup at SS, whose margin is 2.4 ps against release 1.1's 3.1 ps.
@@ -206,7 +211,8 @@ one corner a session, since the specification names no corner.
   leaf short.
 - The free-entry term counts FETCH entries as taken, so with slow fills and
   random partial traffic it fetches partial lines early (design review
-  row 37). Release 1.1 keeps it; ECO 1 removes it.
+  row 37). Release 1.1 keeps it; ECO 1 removes it, and from release 1.3 on
+  the RTL has no such term.
 - The SRAM has a typical view only, so every corner's timing of it is a
   typical figure with a 10% derate, and the models carry no OCV derate.
 - The kit has one set of extraction rules, so one SPEF serves every corner.
@@ -237,9 +243,7 @@ the bench, coverage and mutants; a four-state Icarus run in which no control
 output may be unknown after the resets; the flow through placement, whose own
 checks stop on an unconstrained endpoint, an SDC name that matches nothing, an
 illegal macro or an unconnected supply; the early sign-off on the placed
-database; the floorplan check with its three bad inputs; and ECO 1's patches
-applied to a copy of the RTL and testbench, with the bench's runs and the
-four-state run on that copy. The locked goals
+database; and the floorplan check with its three bad inputs. The locked goals
 include the die area, which only a whole run measures, so `make signoff`
 judges them, and the bench itself fails below the specified update rate,
 above the lookup latency or on a fetch of a sequential line. It took 17
@@ -251,13 +255,10 @@ every corner (`tests/check_block_figures.py`, with a doctored copy that must
 fail), checks utilization and the floorplan targets on the final layout
 (with a copy that fills release 1.0's share of the core, which must fail),
 runs the scan shift simulation and the four-state run, writes and checks the
-hand-off views (`make views`), and runs `signoff` in full, which compares the
-views with `views/`. Then it builds ECO 1 on the routed database
-(`make eco1`, which starts once the frozen flow has finished and runs beside
-release 1.1's checks), repeats the same checks on the ECO's layout, and runs
-`signoff` on `signoff/island_cwb_eco1.toml`, which compares its views with
-`views/eco1/`. It fails unless all of them pass and both verdicts are SIGNOFF
-PASS.
+hand-off views (`make views`), runs `signoff` in full, which compares the
+views with `views/`, and reads power by mode and corner on the final layout
+(`tests/power_corners.sh`, with a run without the workload's activity that
+must fail). It fails unless all of them pass and the verdict is SIGNOFF PASS.
 
 ## Tools
 
@@ -283,9 +284,7 @@ The project needs these installed tools, used where they lie:
 | `constraints/` | SDC by mode (`func.sdc`, `shift.sdc`) and the flow's SDC |
 | `flow/` | ORFS settings and the project's Tcl hooks |
 | `signoff/` | sign-off configuration and the locked limits |
-| `views/` | hand-off abstract, timing models, constraints and manifest of release 1.1's layout, written by `make views` |
-| `views/eco1/` | the same for ECO 1's layout (release 1.2), with its routed netlist, written by `make views FLOW_VARIANT=eco1 HANDOFF=build/handoff_eco1` |
-| `eco/` | ECO 1: the RTL and testbench patches, its design.json, and the scripts that patch, place and route release 1.1's routed database |
+| `views/` | hand-off abstract, timing models, constraints and manifest of the current layout, written by `make views` |
 | `doc/` | specification, interface, integration notes, design review, model checking |
 | `runs/` | run table and records |
 | `tests/` | CI and sign-off scripts, the floorplan, block-figure and scan shift checks with their bad inputs |
@@ -302,8 +301,7 @@ The project needs these installed tools, used where they lie:
 | `model` | both Murphi models |
 | `picture STAGE=3_place` | the layout picture of a stage in `runs/` |
 | `congestion CONGESTION_STAGE=5_1_grt` | the routing-demand map of a globally routed stage in `runs/` |
-| `eco-src` | release 1.1's RTL and testbench with `eco/`'s patches, in `build/eco/src` |
-| `eco1-synth`, `eco1` | ECO 1's synthesis with release 1.1's settings, and its patch, split buffer, placement, routing, threshold-voltage ECO, final report and GDS on release 1.1's routed database (flow variant `eco1`) |
-| `eco1-frozen` | the generated `[frozen]` exceptions (`signoff/island_cwb_eco1_frozen.toml`) from ECO 1's patch, its split buffer and its swaps |
-| `signoff` | the whole build of both levels, our own checks and the full sign-off runs |
+| `power-quick QUICK_STAGE=4_1_cts` | a quick power estimate of a stage at TT with a sign-off run's workload activity |
+| `power-breakdown SIGNOFF_RUN=build/signoff/island_cwb` | a sign-off run's power by unit, cell class, clock gate and SRAM port |
+| `signoff` | the whole build, our own checks and the full sign-off run |
 | `ci` | the landing checks |
