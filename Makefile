@@ -23,7 +23,7 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/island_cwb
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/island_cwb/$(FLOW_VARIANT)
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/island_cwb/$(FLOW_VARIANT)
 
-.PHONY: synth units floorplan place cts grt route eco final corners views model power-quick power-breakdown signoff ci picture congestion clean-flow
+.PHONY: synth units floorplan place cts grt route eco final corners views model power-quick power-breakdown signoff ci picture clock-picture congestion clean-flow
 
 # Flow stages
 synth floorplan place: | $(FLOW_WORK)
@@ -189,6 +189,12 @@ picture:
 	mkdir -p build/picture
 	PICTURE_ODB=$(FLOW_WORK)/results/asap7/island_cwb/$(FLOW_VARIANT)/$(STAGE).odb PICTURE_BOXES=build/picture/$(STAGE).boxes openroad -no_init -no_splash -exit flow/picture.tcl
 	$(PYTHON_EXE) flow/picture.py build/picture/$(STAGE).boxes build/picture/$(STAGE).gds runs/$(STAGE).png
+
+# Clock network of a stage's database, e.g. make clock-picture STAGE=6_final
+clock-picture:
+	mkdir -p build/picture
+	PICTURE_ODB=$(FLOW_WORK)/results/asap7/island_cwb/$(FLOW_VARIANT)/$(STAGE).odb PICTURE_BOXES=build/picture/$(STAGE)_clock.boxes openroad -no_init -no_splash -exit flow/clock_picture.tcl
+	$(PYTHON_EXE) flow/picture.py build/picture/$(STAGE)_clock.boxes build/picture/$(STAGE)_clock.gds runs/$(STAGE)_clock.png
 
 # Routing-demand map of a globally routed stage from its guides, e.g. make congestion
 CONGESTION_STAGE ?= 5_1_grt

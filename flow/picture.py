@@ -24,6 +24,12 @@ kinds = {
     "macro_frame": 0x000000,
     # Cells of a functional ECO
     "eco": 0x111111,
+    # Clock network (flow/clock_picture.tcl)
+    "clock_wire": 0x8fb3d9,
+    "clock_buffer_large": 0xdd2222,
+    "clock_buffer_leaf": 0x119911,
+    "clock_gate": 0xff8800,
+    "clock_other": 0x7a1fa2,
 }
 
 layout = db.Layout()
