@@ -471,11 +471,11 @@ two placement rows and holds ten spare cells and one tie cell, all RVT.
      - ``spare_sdfh_0`` to ``spare_sdfh_24``
    * - ``TIELOx1``
      - 1
-     - ``spare_tielo_0`` to ``spare_tielo_24``, each driving the net of the
-       same name
+     - ``spare_tielo_0`` to ``spare_tielo_24``, driving the nets
+       ``spare_low_0`` to ``spare_low_24``
 
 The 250 spare cells and 25 ties take 32.8 um\ :sup:`2`, which counts in the
-utilization. Every input of a gate is tied low to its set's ``spare_tielo``
+utilization. Every input of a gate is tied low to its set's ``spare_low``
 net, and every output is left open. The kit has no 2:1 mux, so an ``AO22x1``
 with one of the inverters stands in for one.
 
@@ -490,7 +490,7 @@ flop.
 A metal-only change takes the nearest set that has the gates the fix needs.
 It first clears dont_touch on the spares that it uses, because the database
 refuses to reconnect a pin of a dont_touch cell (ODB-0370). Each input that
-the fix uses is disconnected from the ``spare_tielo`` net and connected to its
+the fix uses is disconnected from the ``spare_low`` net and connected to its
 new net, and the output is connected to its loads. Unused inputs stay tied. A
 spare flop keeps its ``clk_core`` leaf, or is moved to the leaf net of
 neighbours on another clock, with SE still tied low. Only the changed nets

@@ -190,7 +190,9 @@ foreach {band bottom top band_rows} $bands {
       }
       lassign $place start row_y orients
 
-      set tie_net [odb::dbNet_create $block "spare_tielo_$set_index"]
+      # The net must not share its tie cell's name, which the Verilog netlist and the
+      # SPEF can't tell apart.
+      set tie_net [odb::dbNet_create $block "spare_low_$set_index"]
       set tie_net_used 0
       for {set index 0} {$index < [llength $set_rows]} {incr index} {
         set cell_x $start
