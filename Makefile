@@ -56,15 +56,26 @@ route: grt
 # up at FF and SS. Its cells keep their place and wires, so the final report and
 # the GDS follow from its result.
 ECO = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl ECO_STAGE=6_1_fill
+# Leakage recovery after the ECO: cells with setup slack move up one threshold
+# voltage at SS in func, the later sessions undo any swap that takes a path under
+# its margin (hold at FF in both modes, setup at SS in shift and func), and the
+# last writes the database at TT.
+LEAKAGE = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/leakage_recovery.tcl ECO_STAGE=6_1_fill
 eco: | $(FLOW_WORK)
 	$(ORFS) $(FLOW_RESULTS)/6_1_fill.odb $(FLOW_RESULTS)/6_1_fill.sdc
-	if [ ! $(FLOW_LOGS)/6_1_eco_6_apply.log -nt $(FLOW_RESULTS)/5_route.odb ]; then \
+	if [ ! $(FLOW_LOGS)/6_1_eco_7_leakage_6_apply.log -nt $(FLOW_RESULTS)/5_route.odb ]; then \
 	  $(ECO) ECO_CORNER=slow ECO_MODE=func ECO_ACTION=record RUN_LOG_NAME_STEM=6_1_eco_1_record && \
 	  $(ECO) ECO_CORNER=fast ECO_MODE=func ECO_ACTION=hold RUN_LOG_NAME_STEM=6_1_eco_2_hold && \
 	  $(ECO) ECO_CORNER=fast ECO_MODE=shift ECO_ACTION=hold RUN_LOG_NAME_STEM=6_1_eco_3_hold && \
 	  $(ECO) ECO_CORNER=slow ECO_MODE=shift ECO_ACTION=hold RUN_LOG_NAME_STEM=6_1_eco_4_hold && \
 	  $(ECO) ECO_CORNER=slow ECO_MODE=func ECO_ACTION=setup RUN_LOG_NAME_STEM=6_1_eco_5_setup && \
-	  $(ECO) ECO_CORNER=slow ECO_MODE=func ECO_ACTION=apply RUN_LOG_NAME_STEM=6_1_eco_6_apply; \
+	  $(ECO) ECO_CORNER=slow ECO_MODE=func ECO_ACTION=apply RUN_LOG_NAME_STEM=6_1_eco_6_apply && \
+	  $(LEAKAGE) LEAKAGE_CORNER=slow LEAKAGE_MODE=func LEAKAGE_ACTION=swap RUN_LOG_NAME_STEM=6_1_eco_7_leakage_1_swap && \
+	  $(LEAKAGE) LEAKAGE_CORNER=fast LEAKAGE_MODE=func LEAKAGE_ACTION=hold RUN_LOG_NAME_STEM=6_1_eco_7_leakage_2_hold && \
+	  $(LEAKAGE) LEAKAGE_CORNER=fast LEAKAGE_MODE=shift LEAKAGE_ACTION=hold RUN_LOG_NAME_STEM=6_1_eco_7_leakage_3_hold && \
+	  $(LEAKAGE) LEAKAGE_CORNER=slow LEAKAGE_MODE=shift LEAKAGE_ACTION=setup RUN_LOG_NAME_STEM=6_1_eco_7_leakage_4_setup && \
+	  $(LEAKAGE) LEAKAGE_CORNER=slow LEAKAGE_MODE=func LEAKAGE_ACTION=setup RUN_LOG_NAME_STEM=6_1_eco_7_leakage_5_setup && \
+	  $(LEAKAGE) LEAKAGE_CORNER=typical LEAKAGE_MODE=func LEAKAGE_ACTION=apply RUN_LOG_NAME_STEM=6_1_eco_7_leakage_6_apply; \
 	fi
 
 final: | $(FLOW_WORK)

@@ -120,6 +120,12 @@ export ECO_SETUP_ROOM = 60
 # Setup is mended to this margin at SS, in rounds until no endpoint is under it,
 # because a swap for one endpoint changes the loads on the paths of others
 export ECO_SETUP_MARGIN = 3
+# Setup slack that leakage recovery (leakage_recovery.tcl) keeps at SS, in func
+# and in shift, on every path through a cell that it moves to a slower threshold
+# voltage. Thousands of paths end near it, where the ECO left a few near zero, so
+# it stays well above the 6.5 ps by which the ECO's extraction and sign-off's
+# differed on the second full pass.
+export LEAKAGE_MARGIN = 30
 
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_parasitics.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_figures.tcl
