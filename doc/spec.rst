@@ -796,8 +796,15 @@ take about 35% and 55% less internal power than ``BUFx24``, which should save
 1 to 2 mW, and about 0.1 to 0.2 um\ :sup:`2` a leaf.
 
 After the last timing ECO, a leakage recovery stage moves cells with setup
-slack at SS to a higher threshold voltage. Leakage is small at TT, so this
-matters mostly at SS and FF.
+slack at SS one threshold voltage up (SLVT to LVT, LVT to RVT). Every path
+through a moved cell and through the drivers of its inputs keeps 30 ps of
+setup slack at SS, well above the few ps by which the flow's extraction and
+sign-off's have differed. Clock cells and registers stay as they are, because
+a register's clock pin load changes by about 3% a step and would move the
+clock arrival of its whole leaf. Later sessions undo any swap that takes a
+path below its margin at FF (hold, both modes) or at SS (setup, both modes).
+Leakage is small at TT, so this matters mostly at SS, where the standard
+cells' leakage outside the clock network falls by about a fifth.
 
 .. list-table::
    :header-rows: 1
