@@ -116,3 +116,8 @@ max = 0
 [[goal]]
 figure = "bench_scarce_stream_fetches"
 max = 0
+
+# Release 1.3: 10% below release 1.2's 85.84 mW on the same workload run at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 77.0
