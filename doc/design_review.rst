@@ -537,9 +537,9 @@ their record under ``runs/``.
        The read row becomes 938 - 240 - 28 - 35 - 12 = 623 ps, and Known
        risks says that the macro pins are clocked a few ps late and that
        hold at the macro inputs is repaired after the tree.
-     - sign-off slack (hold at FF in ``func`` and ``shift`` at the macro
-       input pins, setup at SS), with the tree's arrival report at the 18
-       macro clock pins
+     - release 1.3's sign-off run (runs/release_1_3.rst): hold at FF in both
+       modes +5.0 ps, the worst macro input +9.6 ps, the worst path through an
+       SRAM output +30.3 ps at SS
    * - 47
      - The plan puts the enable's setup at the port gate about 20 ps ahead
        of the macro's own. At SS the macro's ``ren_in`` needs 50 ps before a
@@ -556,8 +556,9 @@ their record under ``runs/``.
        ``ENA`` like any other endpoint. A read gate fed from registers one
        cycle ahead, as a superset of the read, is the fallback if a miss
        remains.
-     - sign-off gating setup at SS on the 9 read gates, and the worst
-       ``ENA`` slack that the flow reports after setup repair
+     - release 1.3's sign-off run (runs/release_1_3.rst): setup at SS
+       +3.0 ps, the worst read gate ``ENA`` +57.8 ps, so the fallback was not
+       needed
    * - 48
      - The plan expects about 1 mW from the South fill enables in a workload
        without fills. In release 1.2's workload the 16 fill hold and skid
@@ -567,5 +568,6 @@ their record under ``runs/``.
        saving is about 2.3 mW.
      - minor
      - The plan says about 2.3 mW, with the subtree buffers included.
-     - the sign-off power figure and the power breakdown of release 1.3's
-       sign-off run (fill gates at enable duty 0)
+     - release 1.3's sign-off run and its power breakdown
+       (runs/power_breakdown_release_1_3.rst): fill gates at enable duty 0,
+       South flops from 0.92 to 0.23 mW

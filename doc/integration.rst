@@ -501,9 +501,10 @@ such a change, because a threshold-voltage swap changes the implant.
 Layout figures
 --------------
 
-These figures come from the fifth full pass, the layout of release 1.1 that
-the README names. The pin and stripe positions are printed by
-``flow/pin_figures.py`` from its final database. The clock arrivals at the reference registers are in the manifest
+These figures come from the layout of release 1.3 that the README names. The
+pin and stripe positions were printed by ``flow/pin_figures.py`` from release
+1.1's final database; release 1.3 places them with the same scripts on the
+same outline. The clock arrivals at the reference registers are in the manifest
 (``views/manifest.rst``), and the clock uncertainties that carry our derate
 share are in the top-level constraints (``views/island_cwb_func_top.sdc`` and
 ``views/island_cwb_shift_top.sdc``), so that they always match the views.
@@ -521,8 +522,8 @@ netlist and is the same at every corner.
      - 161.622 x 124.470 um (20,117 um\ :sup:`2`), around a 157.518 x
        120.150 um core
    * - scan chain lengths
-     - 558 or 559 flops in each of chains 0 to 13, 546 in chain 14 and 545 in
-       chain 15, 8,907 in all
+     - 545 to 559 flops in each of the 16 chains, 8,905 in all (the 25 spare
+       flops are on no chain)
    * - North pins, M5 and M7, centres from the West edge
      - update port 51.76 to 75.98 um, ``clk_core`` 76.24, ``clk_nbr`` 76.50,
        ``scan_clk`` 76.72, ``rst_core_n`` 76.94, ``rst_nbr_n`` 77.20,
@@ -539,12 +540,12 @@ netlist and is the same at every corner.
      - 15 ``VSS`` stripes 3.05 to 154.25 um and 14 ``VDD`` stripes 8.45 to
        148.85 um, 10.8 um apart
    * - static IR drop at sign-off, limit 3%
-     - 2.08% on ``VDD``, 1.46% on ``VSS``
+     - 1.37% on ``VDD``, 1.53% on ``VSS``
    * - insertion delay max and skew, SS / TT / FF
-     - ``clk_core`` 287.6, 35.6 / 225.0, 31.1 / 193.6, 30.1 ps;
-       ``clk_half`` 275.1, 24.5 / 214.3, 24.5 / 183.5, 25.3 ps;
-       ``clk_nbr`` 213.6, 38.3 / 174.0, 37.4 / 154.1, 37.1 ps
+     - ``clk_core`` 304.4, 54.4 / 235.9, 47.4 / 201.8, 44.9 ps;
+       ``clk_half`` 287.8, 24.0 / 222.1, 23.2 / 189.3, 23.6 ps;
+       ``clk_nbr`` 194.6, 28.7 / 154.8, 26.6 / 135.4, 26.4 ps
    * - ``clk_half`` minus ``clk_core`` at the crossing registers, SS / TT / FF
-     - -0.6 / -3.0 / -4.3 ps
+     - -2.2 / -4.1 / -5.1 ps
    * - hold buffers, SS / TT / FF
-     - 439.1 um\ :sup:`2`, 5.76% of cell area, at every corner
+     - 438.9 um\ :sup:`2`, 5.73% of cell area, at every corner

@@ -373,6 +373,16 @@ and chains 14 and 15 the ``clk_nbr`` registers, so no lockup latch is needed
 between the core and neighbour trees. Scan flops are ASAP7 SDFH cells, which
 have no reset, so every register that needs a reset uses a synchronous one.
 
+Two groups of clock gates exist for power alone (see Power). Each SRAM port's
+clock passes a gate that the port's enable opens (``cwb_sram``), so a port is
+clocked only in the cycles that use it. In the workload this took the SRAMs'
+Liberty power from 53.5 to 11.0 mW at TT, and the sign-off power from 85.8 to
+38.8 mW together with the other changes. The South fill hold and skid gates
+(``cwb_south``) open only for a fill that the register will keep, which in the
+workload, which has no fills, leaves their 1,036 flops and the tree below
+their 16 gates unclocked (South flops 0.92 to 0.23 mW). Both take ``scan_en``
+as their test enable, like every other gate, so in shift they are open.
+
 Resets
 ------
 

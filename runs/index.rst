@@ -120,3 +120,21 @@ in ps. Area is standard-cell area without taps, fill and the SRAMs.
      - 0
      - 0 (sign-off)
      - 7,628
+   * - `release 1.3, first full pass <release_1_3.rst>`_
+     - 63cfe64
+     - GDS, ECO, views, full sign-off, FAIL on the spare tie nets' names
+     - +3.0
+     - 0
+     - +5.1 (FF, func); +5.1 (FF, shift)
+     - 0
+     - 0 (sign-off)
+     - 7,656
+   * - `release 1.3, second full pass <release_1_3.rst>`_
+     - 584bf3c
+     - GDS, ECO, leakage recovery, views, full sign-off, SIGNOFF PASS
+     - +3.0
+     - 0
+     - +5.0 (FF, func); +5.0 (FF, shift)
+     - 0
+     - 0 (sign-off)
+     - 7,656

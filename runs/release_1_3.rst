@@ -125,3 +125,113 @@ register clock pins are the tag registers behind the entries' tag gates
 broad, 50 ps between the first and the 99th percentile. The leaf sizing is
 not the cause, since both trials at the tree had 46 ps. The tree builder
 balances gated branches only coarsely, and nothing here corrects that.
+
+Second full pass: the release layout
+------------------------------------
+
+The flow of commit 584bf3c, with the tie nets renamed and the leakage
+recovery at the end of ``make eco``, built the layout again from synthesis in
+a clean build folder. Up to the ECO it repeated the first pass exactly
+(-50.9 ps at global route, 12,619 violations after the router's first
+iteration, -66.9 ps and 263 setup swaps in the ECO). The leakage recovery
+then made the same 6,687 swaps as on the first pass. ``signoff run
+--record`` printed::
+
+  SIGNOFF PASS island_cwb: 29 passed; not applicable: frozen, antenna, levels, faults, record
+  PASS  power        5 of 5 items passed, 458 s
+  PASS  goals        9 of 9 items passed, 0 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - release 1.2
+     - release 1.3
+   * - ``power_mw`` (TT, workload)
+     - 85.84 mW
+     - 38.80 mW
+   * - macro, clock, sequential, combinational
+     - 64.33, 9.67, 7.04, 4.79 mW
+     - 21.85, 6.43, 6.22, 4.31 mW
+   * - internal, switching, leakage
+     - 66.60, 7.09, 1.35 mW
+     - 20.85, 5.84, 1.31 mW
+   * - workload energy
+     - 338.8 nJ
+     - 153.2 nJ
+   * - setup at SS, hold at FF
+     - +2.4, +5.0 ps
+     - +3.0, +5.0 ps
+   * - clock slew at register pins (TT)
+     - 53.0 ps
+     - 35.2 ps
+   * - static drop, VDD and VSS
+     - 2.08%, 1.46%
+     - 1.37%, 1.53%
+   * - cell area, utilization
+     - 7,628.2 um\ :sup:`2`, 51.94%
+     - 7,656.0 um\ :sup:`2`, 52.08%
+
+``make power-breakdown`` on this run (``runs/power_breakdown_release_1_3.rst``)
+shows where it went. The 18 SRAM port clocks now toggle at the rate of their
+enables (0.26 to 0.31 Gtoggle/s on the data SRAMs, against 2.13), and only the
+mask SRAM's write port, enabled in 99% of the cycles, still runs at the full
+rate. The South fill hold and skid gates are closed through the whole run, so
+the South flops fell from 0.92 to 0.23 mW, and the tree buffers below them
+and the smaller leaves took the tree from 9.18 to 6.26 mW. The SRAMs' Liberty
+power (11.05 mW, 28.5%) and their fixed part (10.80 mW, 27.8%) are now the
+largest parts, followed by the tree (6.26 mW, 16.1%) and the tag array's
+ungated registers (2.61 mW).
+
+Power by mode and corner (``tests/power_corners.sh``,
+``runs/power_corners_release_1_3.rst`` and ``runs/power_corners_release_1_2.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - release 1.2
+     - release 1.3
+   * - func, SS
+     - 84.41 mW
+     - 37.16 mW
+   * - func, TT
+     - 85.84 mW
+     - 38.80 mW
+   * - func, FF
+     - 93.11 mW
+     - 44.36 mW
+   * - shift, TT (100 MHz)
+     - 22.93 mW
+     - 22.58 mW
+
+The review's three rows were checked on this layout with the flow's own
+parasitics in a session a corner: the worst SRAM read gate enable has
++57.8 ps of setup at SS (row 47 had predicted about zero before repair), the
+worst macro input +9.6 ps of hold at FF (release 1.2: +10.5 ps, row 46), and
+the worst path through an SRAM output +30.3 ps of setup at SS. The fill gates'
+enable duty is 0 in the workload (row 48).
+
+The worst paths of the sign-off run are in ``runs/release_1_3_paths.txt``.
+Setup at SS ends at much the same places as in releases 1.1 and 1.2 (the tag
+array's check and state registers, the eviction tree and the full count, from
+``update_pipe.write_index[0]`` and the entries' full bits), and hold at FF on
+the South crossings. The layout is ``runs/release_1_3.png`` and its clock
+network ``runs/release_1_3_clock.png`` (``make clock-picture``; large tree
+buffers red, sized leaves green, clock gates orange), beside release 1.2's in
+``runs/release_1_2_clock.png``.
+
+What failed or went unchecked
+-----------------------------
+
+* The first full pass failed sign-off on the spare tie nets' names (above).
+* ``make signoff`` from a clean clone of the release commit has not been run.
+* One mutant survives (29 of 30, against 30 of 30 before): the macro's
+  ``wen_in`` stuck at 1 behind its write gate, which is equivalent, since the
+  macro sees no edge while the gate is closed.
+* The clk_core skew rose to 54.4 ps at SS and its cause in the tree builder
+  was not pursued.
+* Power with fill traffic was not measured, since the locked workload has no
+  fills.
+* Our leaf sizing, quick estimates and trial figures rest on placement
+  parasitics; only the sign-off figures rest on extraction.

@@ -10,10 +10,127 @@ them. It answers the scheduler's lookups for buffered check bytes four cycles
 after each request, and it carries the neighbouring controller's DFI buses
 across the block. The design is one flat level, `island_cwb`, with 64 entries.
 
-![Fifth full pass](runs/fifth_full_pass.png)
+![Release 1.3](runs/release_1_3.png)
 
-Fifth full pass, the layout of release 1.1: SRAM row (red), North logic
-(blue), South registers (green) and pass-through columns (orange).
+The layout of release 1.3: SRAM row (red), North logic (blue), South
+registers (green), pass-through columns (orange) and M6 straps (purple).
+
+## Release 1.3 (power)
+
+Release 1.3 re-implements the block from synthesis on release 1.2's function,
+with ECO 1 now part of the RTL, and takes the power of the sign-off run down
+at its causes. It also carries spare cells for the next functional change.
+Its layout is the second full pass of runs/release_1_3.rst, built by the flow
+of commit 584bf3c from a clean build folder at 8 threads. `signoff run
+signoff/island_cwb.toml --record` of that layout printed `SIGNOFF PASS
+island_cwb: 29 passed`, with `goals` 9 of 9 (the power goal, both row 37
+figures and the die window among them). `make signoff` from a clean clone of
+the release commit has not been run yet.
+
+Sign-off's power on the testbench's workload run at TT fell from 85.84 mW to
+38.80 mW, against the goal of 77.0 mW. The kit's SRAM Liberty charges every
+edge of `wclk` and `rclk`, enabled or not, and release 1.2 clocked all 18
+ports in every cycle while the data SRAMs were written in 12% of the cycles
+and read in 14%. Each port now has a clock gate that its enable opens. The
+breakdown of both releases is in runs/power_breakdown_release_1_2.rst and
+runs/power_breakdown_release_1_3.rst (`make power-breakdown`).
+
+| change | files | effect at TT in sign-off's run |
+|---|---|---|
+| a clock gate on each SRAM port, `ICGx4` beside the macro pin in place of release 1.2's `BUFx24` | `rtl/cwb_sram.sv`, `flow/clock_tree.tcl` | SRAMs from 53.53 to 11.05 mW (Liberty part) |
+| South fill hold and skid registers load only a fill that they keep | `rtl/cwb_south.sv` | their 1,036 flops and the tree below their 16 gates no longer clocked in a workload without fills |
+| leaf buffers sized by load (335 of them `BUFx12f`) | `flow/clock_tree.tcl` | clock network from 9.67 to 6.43 mW, with the fill gates' subtrees |
+| leakage recovery after the last timing ECO (6,687 cells one threshold voltage up) | `flow/leakage_recovery.tcl` | leakage of the cells outside the SRAMs at SS from 1.20 to 1.06 mW |
+
+| sign-off power at TT, func | release 1.2 | release 1.3 |
+|---|---|---|
+| total (`power_mw`) | 85.84 mW | 38.80 mW |
+| SRAMs, Liberty and the specification's fixed 1.2 mW each | 64.33 mW | 21.85 mW |
+| clock | 9.67 mW | 6.43 mW |
+| sequential | 7.04 mW | 6.22 mW |
+| combinational | 4.79 mW | 4.31 mW |
+| leakage (in the parts above) | 1.35 mW | 1.31 mW |
+
+Power by mode and corner, from `tests/power_corners.sh` on each release's
+layout with sign-off's parasitics (the functional activity is sign-off's
+workload run, the shift activity 500 shifts of a scan shift simulation at
+100 MHz). Its groups follow OpenSTA's clock network with `func.sdc`, so its
+clock and combinational columns group about 0.7 mW differently from sign-off's
+figures above; the totals agree. Every SRAM figure is an estimate, since the
+macro has a typical view only and its fixed part is the specification's.
+
+| mode, corner | release | total | clock | sequential | combinational | leakage | SRAMs (Liberty + fixed) |
+|---|---|---|---|---|---|---|---|
+| func, SS | 1.2 | 84.41 | 10.54 | 5.97 | 3.59 | 2.52 | 53.51 + 10.80 |
+| func, SS | 1.3 | 37.16 | 6.68 | 5.30 | 3.34 | 2.26 | 11.05 + 10.80 |
+| func, TT | 1.2 | 85.84 | 10.39 | 7.04 | 4.08 | 1.35 | 53.53 + 10.80 |
+| func, TT | 1.3 | 38.80 | 6.74 | 6.22 | 4.00 | 1.31 | 11.05 + 10.80 |
+| func, FF | 1.2 | 93.11 | 14.49 | 9.10 | 5.18 | 1.28 | 53.55 + 10.80 |
+| func, FF | 1.3 | 44.36 | 9.42 | 8.01 | 5.08 | 1.25 | 11.05 + 10.80 |
+| shift, TT | 1.2 | 22.93 | 2.37 | 2.04 | 1.62 | 1.29 | 6.09 + 10.80 |
+| shift, TT | 1.3 | 22.58 | 2.06 | 2.04 | 1.60 | 1.26 | 6.08 + 10.80 |
+
+All figures are in mW, and leakage is part of the other columns. In shift,
+`scan_en` opens every clock gate, the SRAM port gates too, so shift power
+hardly changes.
+
+| target | specification | release 1.3, SS / TT / FF | release 1.2, SS / TT / FF |
+|---|---|---|---|
+| setup (sign-off, func) | 0 or better | +3.0 / +177.7 / +256.1 ps | +2.4 / +159.4 / +231.2 ps |
+| hold (sign-off, func and shift) | 0 or better | +16.1 / +9.0 / +5.0 ps | +24.7 / +12.7 / +5.0 ps |
+| slew (sign-off, Liberty) | 0.32 ns | 0.303 / 0.267 / 0.267 ns | 0.294 / 0.255 / 0.262 ns |
+| clock slew at register pins (sign-off, TT) | 60 ps | 35.2 ps | 53.0 ps |
+| static IR drop (sign-off) | at most 3% per rail | 1.37% on VDD, 1.53% on VSS | 2.08% on VDD, 1.46% on VSS |
+| insertion delay, clk_core / clk_half / clk_nbr | 350 / 420 / 350 ps | 304.4, 287.8, 194.6 / 235.9, 222.1, 154.8 / 201.8, 189.3, 135.4 ps | 289.0, 277.5, 214.2 / 226.2, 216.4, 174.4 / 194.7, 185.5, 154.5 ps |
+| skew, clk_core / clk_half / clk_nbr | 80 ps | 54.4, 24.0, 28.7 / 47.4, 23.2, 26.6 / 44.9, 23.6, 26.4 ps | 35.2, 26.0, 38.5 / 31.2, 26.0, 37.5 / 30.3, 26.8, 37.3 ps |
+| clk_half against clk_core at the crossings | 80 ps | -2.2 / -4.1 / -5.1 ps | -1.2 / -3.5 / -4.8 ps |
+| hold-buffer area, SLVT share | 8%, 32% | 5.73%, 4.7% | 5.76%, 9.5% |
+| cells, cell area | about 48,000 instances | 51,415 placed (275 of them spares), 7,656.0 um2 | 50,580, 7,628.2 um2 |
+| utilization, die | 52%, 19,950 to 20,300 um2 | 52.08% (floorplan check, 15 of 15), 20,117 um2 | 51.94%, 20,117 um2 |
+| updates per 1,000 cycles, also with a lookup at every edge | 999 | 1000, 1000 | 1000, 1000 |
+| sequential fetches, lookup latency | 0, 5 cycles | 0, 4 | 0, 4 |
+| row 37: fetches in `case_scarce_traffic`, `case_scarce_stream` | 0, 0 | 0, 0 | 0, 0 (ECO bench) |
+| line and branch coverage | 90% | 99.5%, 99.4% | 99.5%, 99.4% |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 30 of 30, 20 of 20 |
+| scan shift through every chain | no mismatch | 16 chains, both broken copies fail | 16 chains, both broken copies fail |
+
+Setup, hold, slew, the clock slew and the drop are sign-off's figures from
+the `--record` run; insertion, skew, the crossing figure and the shares come
+from `make corners` and `tests/check_block_figures.py`, utilization from
+`tests/check_floorplan.py`, all on the same layout. Release 1.2's are from its
+own section below.
+
+The spare cells are 25 sets placed right after global placement by
+`flow/spare_cells.tcl`, on a grid of five columns over the North logic (three
+rows) and the South registers (two rows), none in the SRAM row or the
+pass-through columns. Each set has two `INVx2`, a `BUFx2`, `NAND2x1`,
+`NOR2x1`, `AOI21x1`, `OAI21x1`, `AO22x1`, `XOR2x1` and `SDFHx1`, all RVT, and a
+`TIELOx1` whose net `spare_low_N` ties every input low. That is 250 spares and
+25 ties, 32.8 um2, counted in the utilization. The gates are dont_touch, and
+the flops hang on clk_core, off the scan chains. A metal-only change clears
+dont_touch on the spares it uses, moves their inputs from the tie net to the
+new nets and connects their outputs, and reroutes only those nets
+(integration notes, Spare cells).
+
+Open and known weaknesses of this release:
+
+- `make signoff` from a clean clone of the release commit has not been run.
+- Setup at SS has 3.0 ps of margin, and hold at FF 5.0 ps in both modes.
+- The clk_core skew rose from 35.2 to 54.4 ps at SS, within the 80 ps
+  target. The earliest register clock pins are the tag registers behind the
+  entries' tag gates and the latest the eviction tree's keys, with 50 ps
+  between the first and the 99th percentile; both trials at the tree had it
+  before the leaves were sized, and nothing in the flow corrects it.
+- One mutant survives: the SRAM's `wen_in` stuck at 1 behind its write gate,
+  which changes nothing, since the macro then sees no edge. The testbench is
+  locked, and no test can see it.
+- Only leaves that drive registers alone are sized, so about 600 tree buffers
+  stay `BUFx24`. Leakage recovery leaves registers and clock cells as they
+  are, and the SRAMs keep 1.16 mW of the 1.31 mW of leakage at TT.
+- The workload has no fills. With fill traffic the South fill gates open and
+  add back part of their 2.3 mW.
+- The SRAM's power is Liberty's clock-pin energy and the specification's
+  fixed figure, so every power figure that contains it is an estimate.
 
 ## Release 1.2 (ECO 1)
 
@@ -246,11 +363,12 @@ illegal macro or an unconnected supply; the early sign-off on the placed
 database; and the floorplan check with its three bad inputs. The locked goals
 include the die area, which only a whole run measures, so `make signoff`
 judges them, and the bench itself fails below the specified update rate,
-above the lookup latency or on a fetch of a sequential line. It took 17
-minutes at commit a8c9a6e on 6 cores, beside a flow run.
+above the lookup latency or on a fetch of a sequential line. Its steps took
+12 minutes at commit b03ca0f on a clean clone with an empty HOME (8 of 8
+passed), beside a flow run.
 
 `make signoff` rebuilds the block from a clean checkout to GDS (`place cts
-grt route eco final`), reads the clock, hold-buffer and SLVT figures at
+grt route eco final`, where `eco` ends with the leakage recovery), reads the clock, hold-buffer and SLVT figures at
 every corner (`tests/check_block_figures.py`, with a doctored copy that must
 fail), checks utilization and the floorplan targets on the final layout
 (with a copy that fills release 1.0's share of the core, which must fail),
@@ -301,6 +419,7 @@ The project needs these installed tools, used where they lie:
 | `model` | both Murphi models |
 | `picture STAGE=3_place` | the layout picture of a stage in `runs/` |
 | `congestion CONGESTION_STAGE=5_1_grt` | the routing-demand map of a globally routed stage in `runs/` |
+| `clock-picture STAGE=6_final` | the clock network of a stage in `runs/` |
 | `power-quick QUICK_STAGE=4_1_cts` | a quick power estimate of a stage at TT with a sign-off run's workload activity |
 | `power-breakdown SIGNOFF_RUN=build/signoff/island_cwb` | a sign-off run's power by unit, cell class, clock gate and SRAM port |
 | `signoff` | the whole build, our own checks and the full sign-off run |
