@@ -24,8 +24,12 @@ Its layout is the second full pass of runs/release_1_3.rst, built by the flow
 of commit 584bf3c from a clean build folder at 8 threads. `signoff run
 signoff/island_cwb.toml --record` of that layout printed `SIGNOFF PASS
 island_cwb: 29 passed`, with `goals` 9 of 9 (the power goal, both row 37
-figures and the die window among them). `make signoff` from a clean clone of
-the release commit has not been run yet.
+figures and the die window among them). `signoff run signoff/island_cwb.toml
+--release` of the tree of commit 38ec0c7, whose sign-off inputs commit 7a49af3
+keeps unchanged (it adds only documents), printed `SIGNOFF PASS island_cwb: 30
+passed` with nothing open (`lock` 3 of 3, `rebuilt` 18 of 18, `record` 30 of
+30, `goals` 9 of 9). `make signoff` from a clean clone of commit 7a49af3 was
+started but had not ended when this was written.
 
 Sign-off's power on the testbench's workload run at TT fell from 85.84 mW to
 38.80 mW, against the goal of 77.0 mW. The kit's SRAM Liberty charges every
@@ -363,9 +367,9 @@ illegal macro or an unconnected supply; the early sign-off on the placed
 database; and the floorplan check with its three bad inputs. The locked goals
 include the die area, which only a whole run measures, so `make signoff`
 judges them, and the bench itself fails below the specified update rate,
-above the lookup latency or on a fetch of a sequential line. Its steps took
-12 minutes at commit b03ca0f on a clean clone with an empty HOME (8 of 8
-passed), beside a flow run.
+above the lookup latency or on a fetch of a sequential line. On a clean clone
+of commit 7a49af3 with an empty HOME and no `FLOW_HOME`, `.ci/run` passed 8 of
+8 in 860 s, beside a flow run.
 
 `make signoff` rebuilds the block from a clean checkout to GDS (`place cts
 grt route eco final`, where `eco` ends with the leakage recovery), reads the clock, hold-buffer and SLVT figures at
