@@ -131,7 +131,8 @@ in ps. Area is standard-cell area without taps, fill and the SRAMs.
      - 7,656
    * - `release 1.3, second full pass <release_1_3.rst>`_
      - 584bf3c
-     - GDS, ECO, leakage recovery, views, full sign-off, SIGNOFF PASS
+     - GDS, ECO, leakage recovery, views, full sign-off, SIGNOFF PASS;
+       ``--release`` SIGNOFF PASS
      - +3.0
      - 0
      - +5.0 (FF, func); +5.0 (FF, shift)

@@ -141,6 +141,10 @@ then made the same 6,687 swaps as on the first pass. ``signoff run
   PASS  power        5 of 5 items passed, 458 s
   PASS  goals        9 of 9 items passed, 0 s
 
+``signoff run --release`` of the same tree then printed ``SIGNOFF PASS
+island_cwb: 30 passed`` with nothing open (``record`` 30 of 30, ``rebuilt``
+18 of 18).
+
 .. list-table::
    :header-rows: 1
 
