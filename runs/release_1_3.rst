@@ -229,7 +229,13 @@ What failed or went unchecked
 -----------------------------
 
 * The first full pass failed sign-off on the spare tie nets' names (above).
-* ``make signoff`` from a clean clone of the release commit has not been run.
+* ``make signoff NUM_CORES=8`` from a clean clone of commit 7a49af3, with the
+  lock beside it as ``../shared`` and an empty HOME, rebuilt the layout in
+  5,977 s (beside a CI run) with the same ECO swap list (283 swaps), the same
+  leakage swap list (6,687 swaps) and a final netlist byte for byte equal to
+  this layout's, and passed its figures, block-figure, floorplan, scan shift
+  and four-state steps. It was stopped in its views step when the session
+  ended, so its views, sign-off and power steps did not finish.
 * One mutant survives (29 of 30, against 30 of 30 before): the macro's
   ``wen_in`` stuck at 1 behind its write gate, which is equivalent, since the
   macro sees no edge while the gate is closed.

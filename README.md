@@ -28,8 +28,13 @@ figures and the die window among them). `signoff run signoff/island_cwb.toml
 --release` of the tree of commit 38ec0c7, whose sign-off inputs commit 7a49af3
 keeps unchanged (it adds only documents), printed `SIGNOFF PASS island_cwb: 30
 passed` with nothing open (`lock` 3 of 3, `rebuilt` 18 of 18, `record` 30 of
-30, `goals` 9 of 9). `make signoff` from a clean clone of commit 7a49af3 was
-started but had not ended when this was written.
+30, `goals` 9 of 9). `make signoff NUM_CORES=8` from a clean clone of commit 7a49af3, with the
+lock beside it as `../shared`, rebuilt the layout in 5,977 s with the same ECO
+and leakage swap lists and a final netlist equal to the release layout's, and
+passed its block-figure, floorplan, scan shift and four-state steps, but it
+was stopped in its views step when the session ended, so its views, sign-off
+and power steps did not finish. Until that run passes, release 1.3 is a candidate, commit
+7a49af3.
 
 Sign-off's power on the testbench's workload run at TT fell from 85.84 mW to
 38.80 mW, against the goal of 77.0 mW. The kit's SRAM Liberty charges every
@@ -118,7 +123,9 @@ new nets and connects their outputs, and reroutes only those nets
 
 Open and known weaknesses of this release:
 
-- `make signoff` from a clean clone of the release commit has not been run.
+- `make signoff` from a clean clone of commit 7a49af3 has not run to its
+  end (it was stopped in its views step, after the flow, figure, floorplan,
+  scan shift and four-state steps had passed).
 - Setup at SS has 3.0 ps of margin, and hold at FF 5.0 ps in both modes.
 - The clk_core skew rose from 35.2 to 54.4 ps at SS, within the 80 ps
   target. The earliest register clock pins are the tag registers behind the
