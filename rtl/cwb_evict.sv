@@ -34,6 +34,10 @@ module cwb_evict #(
   output logic [ID_BITS-1:0] fetch_victim_index,
   output logic fetch_follow,
   output logic [ID_BITS-1:0] fetch_follow_index,
+  output logic fetch_cancel,
+  output logic [ID_BITS-1:0] fetch_cancel_index,
+  input  logic skid_cancel,
+  input  logic [ENTRIES-1:0] fetch_stale,
   output logic close_valid,
   output logic close_fill,
   output logic [ID_BITS-1:0] close_index,
@@ -228,9 +232,10 @@ module cwb_evict #(
   logic victim_check;
   logic follow_valid;
   logic [ID_BITS-1:0] follow_index;
+  logic [2:0] cancel_recent;
 
   assign victim_flag = level[STAGES].flag[0];
-  assign victim_chosen = victim_live & pressure & ~fetch_pending & ~follow_valid;
+  assign victim_chosen = victim_live & pressure & ~fetch_pending & ~follow_valid & ~(|cancel_recent);
   assign victim_check = victim_chosen & victim_flag;
 
   assign fetch_victim = victim_chosen & ~victim_flag;
@@ -242,14 +247,32 @@ module cwb_evict #(
   // Fetch register
   // Its line comes from the shared tag read port, which a close takes first.
   logic line_conflict;
+  logic fetch_stale_now;
+  logic [SIZE-1:0] stale_index;
 
   always_ff @(posedge clock) begin
     if (reset)
       fetch_pending <= 1'b0;
     else if (fetch_start)
       fetch_pending <= 1'b1;
-    else if (fetch_valid & fetch_ready)
+    else if ((fetch_valid & fetch_ready) | fetch_cancel)
       fetch_pending <= 1'b0;
+  end
+
+  // Fetch cancel
+  // A choice stands only until the fetch is presented on s_fetch. An update written to the entry
+  // before then, which may have made it full, sends it back to OPEN, here or in the South skid
+  // register. The watermark term lags the counts, so the next choice waits three edges.
+  assign stale_index = SIZE'(fetch_stale);
+  assign fetch_stale_now = stale_index[fetch_id];
+  assign fetch_cancel = fetch_pending & fetch_stale_now;
+  assign fetch_cancel_index = fetch_id;
+
+  always_ff @(posedge clock) begin
+    if (reset)
+      cancel_recent <= '0;
+    else
+      cancel_recent <= {cancel_recent[1:0], fetch_cancel | skid_cancel};
   end
 
   always_ff @(posedge clock) begin
@@ -280,7 +303,7 @@ module cwb_evict #(
       fetch_guard <= fetch_guard - 9'd1;
   end
 
-  assign fetch_valid = fetch_pending & fetch_line_checked & ~line_conflict & (fetch_guard == 9'd0);
+  assign fetch_valid = fetch_pending & fetch_line_checked & ~line_conflict & (fetch_guard == 9'd0) & ~fetch_stale_now;
 
   // Close candidate
   logic candidate_valid;

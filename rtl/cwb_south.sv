@@ -6,7 +6,8 @@
 // only in cycles ending on a clk_half edge, and a fetch is not presented while a taken write of
 // its line waits on s_write.
 module cwb_south #(
-  parameter int ID_BITS = 6
+  parameter int ENTRIES = 64,
+  parameter int ID_BITS = $clog2(ENTRIES)
 ) (
   input  logic               core_clock,
   input  logic               half_clock,
@@ -19,6 +20,9 @@ module cwb_south #(
   output logic               fetch_ready,
   input  logic [23:0]        fetch_line,
   input  logic [ID_BITS-1:0] fetch_id,
+  input  logic [ENTRIES-1:0] fetch_stale,
+  output logic               skid_cancel,
+  output logic [ID_BITS-1:0] skid_cancel_index,
 
   output logic               fill_valid,
   input  logic               fill_ready,
@@ -87,6 +91,7 @@ module cwb_south #(
   logic               fetch_skid_valid;
   logic [23:0]        fetch_skid_line;
   logic [ID_BITS-1:0] fetch_skid_id;
+  logic               fetch_skid_live;
   logic               fetch_offered;
   logic [23:0]        fetch_offered_line;
   logic [ID_BITS-1:0] fetch_offered_id;
@@ -94,7 +99,17 @@ module cwb_south #(
   logic               fetch_behind_take;
   logic               fetch_held;
 
-  assign fetch_offered = fetch_skid_valid | fetch_take;
+  // A skid fetch whose entry was written since its choice is dropped at the next clk_half edge,
+  // and the tag array sends the entry back to OPEN at the same edge. half_phase marks the clk_core
+  // cycle that ends on that edge.
+  logic [(1 << ID_BITS)-1:0] stale_index;
+
+  assign stale_index = (1 << ID_BITS)'(fetch_stale);
+  assign fetch_skid_live = fetch_skid_valid & ~stale_index[fetch_skid_id];
+  assign skid_cancel = half_phase & fetch_skid_valid & stale_index[fetch_skid_id];
+  assign skid_cancel_index = fetch_skid_id;
+
+  assign fetch_offered = fetch_skid_live | fetch_take;
   assign fetch_offered_line = fetch_skid_valid ? fetch_skid_line : fetch_line;
   assign fetch_offered_id = fetch_skid_valid ? fetch_skid_id : fetch_id;
 
@@ -143,17 +158,18 @@ module cwb_south #(
   assign fill_hold_free = ~fill_hold_valid | fill_given;
   assign fill_skid_next = fill_hold_free ? fill_skid_valid & fill_arrival : fill_skid_valid | fill_arrival;
 
-  // s_fill_ready promises room at the next clk_half edge, which an empty skid always has.
+  // s_fill_ready promises room at the next clk_half edge, which an empty skid always has. It was
+  // loaded before the synchronized reset was known, so it can still be high at the first clk_half
+  // edge in reset. The hold and skid then take that fill normally and drop it at the next edge.
   always_ff @(posedge half_clock) begin
-    if (core_reset_soon) begin
+    if (core_reset_soon & ~s_fill_ready) begin
       fill_hold_valid <= 1'b0;
       fill_skid_valid <= 1'b0;
-      s_fill_ready <= 1'b0;
     end else begin
       fill_hold_valid <= ~fill_hold_free | fill_skid_valid | fill_arrival;
       fill_skid_valid <= fill_skid_next;
-      s_fill_ready <= ~fill_skid_next;
     end
+    s_fill_ready <= ~core_reset_soon & ~fill_skid_next;
   end
 
   logic [7:0] fill_hold_clocks;

@@ -51,6 +51,10 @@ module cwb_tag_array #(
   input  logic [ID_BITS-1:0] fetch_victim_index,
   input  logic fetch_follow,
   input  logic [ID_BITS-1:0] fetch_follow_index,
+  input  logic fetch_cancel,
+  input  logic [ID_BITS-1:0] fetch_cancel_index,
+  input  logic skid_cancel,
+  input  logic [ID_BITS-1:0] skid_cancel_index,
   input  logic close_valid,
   input  logic [ID_BITS-1:0] close_index,
   output logic [ENTRIES-1:0] closing,
@@ -63,6 +67,7 @@ module cwb_tag_array #(
   output logic full_close_valid,
   output logic [ID_BITS-1:0] full_close_index,
   output logic [ENTRIES-1:0] fetching,
+  output logic [ENTRIES-1:0] fetch_stale,
   input  logic [ID_BITS-1:0] read_index,
   output logic [23:0] read_tag
 );
@@ -172,6 +177,8 @@ module cwb_tag_array #(
     logic line_full;
     logic releasing;
     logic fetch_starting;
+    logic cancelling;
+    logic stale;
     logic written;
 
     assign is_free = state == FREE;
@@ -182,6 +189,8 @@ module cwb_tag_array #(
     assign releasing = release_valid & (release_index == ID_BITS'(k));
     assign fetch_starting = (fetch_victim & (fetch_victim_index == ID_BITS'(k)))
                           | (fetch_follow & (fetch_follow_index == ID_BITS'(k)));
+    assign cancelling = (fetch_cancel & (fetch_cancel_index == ID_BITS'(k)))
+                      | (skid_cancel & (skid_cancel_index == ID_BITS'(k)));
     assign written = write_valid & (write_index == ID_BITS'(k));
     assign check_ending = check_done & (check_done_index == ID_BITS'(k));
 
@@ -207,8 +216,19 @@ module cwb_tag_array #(
         state <= CLOSED;
       else if (fetch_starting)
         state <= FETCH;
+      else if (cancelling)
+        state <= OPEN;
       else if (allocate & free_onehot[k])
         state <= OPEN;
+    end
+
+    // A write to a FETCH entry whose fetch has not yet been presented makes the choice stale, and
+    // the eviction unit then takes the fetch back.
+    always_ff @(posedge clock) begin
+      if (fetch_starting)
+        stale <= 1'b0;
+      else
+        stale <= (state == FETCH) & (stale | written);
     end
 
     // Full flags, check request, update count, idle count and flush mark, cleared while the
@@ -251,6 +271,7 @@ module cwb_tag_array #(
     assign check_flags[k] = check & enough_writes;
     assign checkable[k] = is_open & check_flags[k] & ~line_full & (idle >= IDLE_BITS'(4));
     assign fetching[k] = state == FETCH;
+    assign fetch_stale[k] = stale | line_full;
     assign open_vector[k] = is_open;
     assign tags[k] = tag;
   end
@@ -276,11 +297,12 @@ module cwb_tag_array #(
   assign read_tag = tags[read_index];
 
   // Entry counts
-  // Allocations and fetch starts are counted one edge late, from registered copies, and a close
+  // Allocations, fetch starts and fetch cancels are counted one edge late, from registered copies, and a close
   // when the entry turns CLOSED.
   logic [ID_BITS:0] free_count;
   logic allocated;
   logic fetch_started;
+  logic [1:0] fetch_cancelled;
   logic open_closing;
 
   assign open_closing = close_valid & open_vector[close_index];
@@ -288,6 +310,7 @@ module cwb_tag_array #(
   always_ff @(posedge clock) begin
     allocated <= allocate;
     fetch_started <= fetch_victim | fetch_follow;
+    fetch_cancelled <= 2'(fetch_cancel) + 2'(skid_cancel);
   end
 
   assign free_count_next = free_count + (ID_BITS+1)'(release_valid) - (ID_BITS+1)'(allocated);
@@ -298,7 +321,8 @@ module cwb_tag_array #(
       open_count <= '0;
     end else begin
       free_count <= free_count_next;
-      open_count <= open_count + (ID_BITS+1)'(allocated) - (ID_BITS+1)'(fetch_started) - (ID_BITS+1)'(open_closing);
+      open_count <= open_count + (ID_BITS+1)'(allocated) + (ID_BITS+1)'(fetch_cancelled)
+                    - (ID_BITS+1)'(fetch_started) - (ID_BITS+1)'(open_closing);
     end
   end
 

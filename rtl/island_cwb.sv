@@ -175,6 +175,11 @@ module island_cwb #(
   logic [ID_BITS-1:0] check_index;
   logic [7:0] check_words_full;
   logic [ENTRIES-1:0] fetching;
+  logic [ENTRIES-1:0] fetch_stale;
+  logic fetch_cancel;
+  logic [ID_BITS-1:0] fetch_cancel_index;
+  logic skid_cancel;
+  logic [ID_BITS-1:0] skid_cancel_index;
   logic [ID_BITS-1:0] tag_read_index;
   logic [23:0] tag_read;
 
@@ -212,6 +217,10 @@ module island_cwb #(
     .fetch_victim_index (fetch_victim_index),
     .fetch_follow       (fetch_follow),
     .fetch_follow_index (fetch_follow_index),
+    .fetch_cancel       (fetch_cancel),
+    .fetch_cancel_index (fetch_cancel_index),
+    .skid_cancel        (skid_cancel),
+    .skid_cancel_index  (skid_cancel_index),
     .close_valid       (close_valid),
     .close_index       (close_index),
     .closing           (closing),
@@ -222,6 +231,7 @@ module island_cwb #(
     .full_close_valid  (full_close_valid),
     .full_close_index  (full_close_index),
     .fetching          (fetching),
+    .fetch_stale       (fetch_stale),
     .read_index        (tag_read_index),
     .read_tag          (tag_read)
   );
@@ -409,6 +419,10 @@ module island_cwb #(
     .fetch_victim_index  (fetch_victim_index),
     .fetch_follow        (fetch_follow),
     .fetch_follow_index  (fetch_follow_index),
+    .fetch_cancel        (fetch_cancel),
+    .fetch_cancel_index  (fetch_cancel_index),
+    .skid_cancel         (skid_cancel),
+    .fetch_stale         (fetch_stale),
     .close_valid         (close_valid),
     .close_fill          (close_fill),
     .close_index         (close_index),
@@ -449,7 +463,7 @@ module island_cwb #(
 
   // South ports
   cwb_south #(
-    .ID_BITS (ID_BITS)
+    .ENTRIES (ENTRIES)
   ) south (
     .core_clock      (core_clock),
     .half_clock      (half_clock),
@@ -461,6 +475,9 @@ module island_cwb #(
     .fetch_ready     (fetch_ready),
     .fetch_line      (fetch_line),
     .fetch_id        (fetch_id),
+    .fetch_stale     (fetch_stale),
+    .skid_cancel     (skid_cancel),
+    .skid_cancel_index (skid_cancel_index),
     .fill_valid      (fill_valid),
     .fill_ready      (fill_ready),
     .fill_id         (fill_id),

@@ -155,6 +155,23 @@ class cwb_reference;
     return NEVER;
   endfunction
 
+  // Edge of the update that completed the line in whole words, among its unwritten updates accepted
+  // by the last edge given, or NEVER
+  function int whole_words_edge(int line, int last_edge);
+    bit [7:0] whole = 0;
+    if (!unwritten.exists(line))
+      return NEVER;
+    for (int index = written[line]; index < updates[line].size(); index++) begin
+      if (updates[line][index].edge_number > last_edge)
+        break;
+      if (updates[line][index].mask == 8'hFF)
+        whole[updates[line][index].word] = 1;
+      if (&whole)
+        return updates[line][index].edge_number;
+    end
+    return NEVER;
+  endfunction
+
   function int written_count(int line);
     if (!written.exists(line))
       return 0;

@@ -105,6 +105,7 @@ module island_cwb_tb;
   bit [511:0] write_waiting_data;
   bit sequential[int];
   int sequential_fetches;
+  int full_fetches;
 
   // Pass-through monitor state
   int nbr_edge;
@@ -191,6 +192,7 @@ module island_cwb_tb;
     bit after_reset;
     bit [SOUTH_BITS-1:0] south_now;
     int fills_before;
+    int full_edge;
     edge_number++;
     half_edge = half_phase;
 
@@ -310,6 +312,16 @@ module island_cwb_tb;
       end
       if (s_fetch_valid && s_fetch_ready && sequential.exists(s_fetch_line))
         sequential_fetches++;
+
+      // A line made full by whole words before the race window leaves without a fetch.
+      if (!in_half_window && s_fetch_valid && !fetch_waiting) begin
+        full_edge = reference.whole_words_edge(s_fetch_line, edge_number - RACE_EDGES - 1);
+        if (full_edge != NEVER) begin
+          full_fetches++;
+          error($sformatf("fetch of line %06h first presented %0d edges after the update that made it full at edge %0d",
+                          s_fetch_line, edge_number - full_edge, full_edge));
+        end
+      end
       fetch_waiting = !in_half_window && s_fetch_valid && !s_fetch_ready;
       fetch_waiting_line = s_fetch_line;
       fetch_waiting_id = s_fetch_id;
@@ -699,6 +711,7 @@ module island_cwb_tb;
              test_name, edge_number, updates_accepted, reference.lookups_checked, dram.fetches, dram.fills, dram.stale_fills,
              dram.writes, compared);
     $display("run %s: a fill waited up to %0d clk_half cycles for s_fill_ready", test_name, dram.longest_fill_block);
+    $display("FIGURE full_line_fetches %0d", full_fetches);
     if (reference.lookups_checked > 0) begin
       $display("FIGURE lookup_cycles %0d", reference.longest_latency);
       $display("FIGURE lookup_wait_cycles %0d", longest_lookup_wait);
@@ -2715,6 +2728,116 @@ module island_cwb_tb;
     case_two_copies();
   endtask
 
+  // Lines made full after their eviction choice
+  // Each line is chosen while partial and completed by whole words while its fetch waits, so it
+  // must leave without a fetch. The monitor also flags a presentation more than RACE_EDGES after
+  // the completing update.
+  function automatic void expect_no_fetch(string name, int line, int after_edge, int writes);
+    if (reference.fetch_count(line, after_edge) != 0)
+      error($sformatf("%s: line %06h fetched %0d times after it was made full", name, line, reference.fetch_count(line, after_edge)));
+    if (write_count(line) != writes)
+      error($sformatf("%s: line %06h written %0d times, expected %0d", name, line, write_count(line), writes));
+  endfunction
+
+  task automatic case_full_behind_stalled_fetch();
+    int first;
+    int late;
+    int start;
+    drain();
+    start = edge_number;
+    configure(0, 127);
+    configure(1, 0);
+    first = next_fresh_line();
+    late = next_fresh_line();
+    update(first, 0, random.next(), 8'h87);
+    for (int word = 0; word < 7; word++)
+      update(late, word, random.next(), 8'hFF);
+    wait_cycles(10);
+    dram.fetch_hold_until = edge_number + 100;
+    configure(2, 0);
+    wait_cycles(30);
+    update(late, 7, random.next(), 8'hFF);
+    wait_quiet(600);
+    expect_no_fetch("full behind a stalled fetch", late, start, 1);
+    if (reference.fetch_count(first, start) != 1)
+      error($sformatf("full behind a stalled fetch: partial line %06h fetched %0d times", first, reference.fetch_count(first, start)));
+    configure(0, 48);
+    configure(1, 64);
+  endtask
+
+  task automatic case_full_in_fetch_guard();
+    int line;
+    int start;
+    drain();
+    start = edge_number;
+    core_reset(8);
+    wait_after_reset(6);
+    configure(1, 1);
+    line = next_fresh_line();
+    for (int word = 0; word < 7; word++)
+      update(line, word, random.next(), 8'hFF);
+    wait_cycles(100);
+    update(line, 7, random.next(), 8'hFF);
+    wait_after_reset(NO_FETCH_AFTER_RESET + 20);
+    wait_quiet(400);
+    expect_no_fetch("full in the fetch guard", line, start, 1);
+    configure(1, 64);
+  endtask
+
+  task automatic case_full_behind_write();
+    int line;
+    int start;
+    drain();
+    start = edge_number;
+    configure(0, 127);
+    configure(1, 0);
+    dram.write_hold_until = edge_number + 200;
+    line = next_fresh_line();
+    full_line(line);
+    wait_cycles(20);
+    update(line, 2, random.next(), 8'h71);
+    configure(2, 0);
+    wait_cycles(36);
+    full_line(line);
+    wait_quiet(600);
+    expect_no_fetch("full behind a waiting write", line, start, 2);
+    configure(0, 48);
+    configure(1, 64);
+  endtask
+
+  // The line's timeout falls on the edges around its last word, while another line closes and
+  // takes the tag read port. Each gap and phase moves the race by an edge.
+  task automatic case_full_at_timeout();
+    int line;
+    int other;
+    int start;
+    drain();
+    configure(0, 127);
+    configure(1, 1);
+    for (int phase = 0; phase < 2; phase++)
+      for (int gap = 0; gap < 6; gap++) begin
+        wait_quiet(400);
+        while (half_phase != phase[0])
+          next_cycle();
+        start = edge_number;
+        line = next_fresh_line();
+        other = next_fresh_line();
+        for (int word = 0; word < 8; word++)
+          if (word != 5)
+            update(line, word, random.next(), 8'hFF);
+        wait_cycles(11);
+        full_line(other);
+        wait_cycles(gap);
+        update(line, 5, random.next(), 8'hFF);
+        wait_quiet(400);
+        if (reference.fetch_count(line, start) != 0 && reference.first_fetch_edge(line, start) - reference.updates[line][$].edge_number > RACE_EDGES)
+          error($sformatf("full at timeout, gap %0d: line %06h fetched %0d edges after its last word", gap, line,
+                          reference.first_fetch_edge(line, start) - reference.updates[line][$].edge_number));
+      end
+    configure(0, 48);
+    configure(1, 64);
+  endtask
+
   task automatic test_review();
     start();
     dram.latency_low = 2;
@@ -2745,6 +2868,10 @@ module island_cwb_tb;
     case_full_victim();
     case_fetch_queue();
     case_run_after_reuse();
+    case_full_behind_stalled_fetch();
+    case_full_in_fetch_guard();
+    case_full_behind_write();
+    case_full_at_timeout();
     model_cases();
     finish_run();
   endtask
@@ -2789,6 +2916,7 @@ module island_cwb_tb;
     write_waiting_line = 0;
     write_waiting_data = 0;
     sequential_fetches = 0;
+    full_fetches = 0;
     nbr_edge = 0;
     nbr_k = NEVER;
     nbr_j = NEVER;

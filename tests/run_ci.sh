@@ -44,6 +44,9 @@ step function signoff_step signoff/island_cwb.toml build/signoff/ci_function --o
 # No control output unknown after the resets, in four states
 step four_state tests/four_state/run.sh
 
+# Fills offered through core resets in both clk_half phases, each transfer held by the block
+step reset_fill tests/reset_fill/run.sh
+
 # Synthesis, floorplan and placement; the placement checks stop the flow on an
 # unconstrained endpoint, an SDC name that matches nothing, an illegal macro or
 # an unconnected supply.

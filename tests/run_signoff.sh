@@ -70,6 +70,9 @@ step scan_shift tests/scan_shift/run.sh --variant "$variant"
 # No control output unknown after the resets
 step four_state tests/four_state/run.sh
 
+# Fills offered through core resets in both clk_half phases, each transfer held by the block
+step reset_fill tests/reset_fill/run.sh
+
 # Hand-off views and their checks, which sign-off compares with the committed ones
 step views make views NUM_CORES="$cores" FLOW_VARIANT="$variant"
 
