@@ -90,9 +90,12 @@ level these need care.
 
 Through a core reset, ``s_fill_ready``, ``s_fetch_valid`` and
 ``s_write_valid`` are low at every ``clk_half`` edge from *k + 4* through
-*j + 4*, with *k* and *j* as in the interface under Resets. A South transfer at
-edge *k + 3* is taken in and then dropped, so the partner must not count on
-it. ``s_fetch_valid`` then stays low through *j + 272*. The partner need not
+*j + 4*, with *k* and *j* as in the interface under Resets. A South transfer
+at the first ``clk_half`` edge in reset, *k + 2* or *k + 3*, is made in full,
+so the partner treats it like any other. A write made there is a complete
+line, which the partner keeps, and a fill made there counts as delivered,
+although the block drops it because the reset dropped its fetch.
+``s_fetch_valid`` then stays low through *j + 272*. The partner need not
 be reset with the block.
 
 An update that races the eviction choice of its line can leave the line

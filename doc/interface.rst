@@ -250,23 +250,26 @@ Update port
 -----------
 
 A packet is accepted at an edge where ``n_update_valid`` and ``n_update_ready``
-are both high. The block accepts one packet per edge. ``n_update_ready`` is
-high at edge *n* when the buffer is out of reset and at least three entries
-are FREE after edge *n - 1*, or at least four if an update with a byte enable
-accepted at edge *n - 3* joined an entry that its line already held. The
+are both high. The block accepts one packet per edge and takes nothing from
+the port at other edges, so an offer that is not accepted may be withdrawn or
+changed. ``n_update_ready`` is high at edge *n* when the buffer is out of
+reset and at least three entries are FREE after edge *n - 1*, or at least
+four if an update with a byte enable accepted at edge *n - 3* joined an entry
+that its line already held. The
 three entries are for the updates accepted at *n - 2*, *n - 1* and *n*, each
 of which may take one, so an accepted update is never held back and never
 lost. With free entries it stays high, which gives one update per cycle.
 
 An update with ``n_update_config`` low writes the bytes of ``n_update_data``
 whose enables are set into word ``n_update_word`` of line ``n_update_line``.
-An update with no enable set is accepted and changes nothing. A line is *full*
-when all 64 of its byte-valid bits are set, however the updates set them, and
-a full line is sent to DRAM without a fetch. A word written in parts by
-updates in a row counts as soon as the parts cover it. A line whose last bytes
-came otherwise is found full by a check of its mask row, made once the line
-has had nine updates or more and no update for four cycles, or when it is
-chosen for a fetch.
+An update with no enable set is accepted and dropped at the input register.
+It takes no entry, ends no run of parts and is no update of its line. A line
+is *full* when all 64 of its byte-valid bits are set, however the updates set
+them, and a full line is sent to DRAM without a fetch. A word written in
+parts by updates in a row counts as soon as the parts cover it. A line whose
+last bytes came otherwise is found full by a check of its mask row, made once
+the line has had nine updates or more and no update for four cycles, or when
+it is chosen for a fetch.
 
 Configuration registers
 -----------------------
@@ -308,7 +311,9 @@ accepted and ignored.
      -
      -
      - any write starts a flush: every line that holds an update accepted
-       before the flush packet leaves the buffer
+       before the flush packet leaves the buffer, and a partial line that
+       has an update accepted at least every second edge leaves only once
+       its updates pause
    * - 3 to 7
      -
      -
@@ -337,7 +342,8 @@ A lookup is accepted at an edge where ``n_lookup_valid`` and
 ``n_lookup_ready`` are both high. Its response is on the ports at the fourth
 edge after it: a lookup accepted at edge *t* gives ``n_response_valid`` high at
 edge *t + 4*. One lookup can be accepted at every edge, and the responses
-come in the same order.
+come in the same order. As on the update port, an offer that is not
+accepted may be withdrawn or changed.
 
 For each byte of the word, the response shows the last update accepted before
 the lookup, that is at edge *t - 1* or earlier. Where the line is held, in an
@@ -401,7 +407,10 @@ buffer where its mask bit is set and from the fill otherwise. An entry stays in
 FETCH until its fill has arrived, even if it becomes full meanwhile, so an
 entry index is never in use for two fetches at once.
 
-Lines leave through ``s_write`` in the order in which they were closed. When
+Lines leave through ``s_write`` in the order in which they were closed. A
+line closed at edge *c* is on ``s_write`` from the first ``clk_half`` edge at
+or after *c + 6*, or from the fourth edge after the ``s_write`` transfer of the
+line ahead of it if that is later. When
 more lines wait to close than write-buffer slots are free, a line whose fill
 has arrived closes first, and full lines close lowest entry first. A full
 line can therefore wait for as long as fills keep taking the slots that
@@ -463,10 +472,11 @@ Requests that meet on one line
        updates may stay buffered
 
 ``n_idle`` is high when the buffer is out of reset, every entry is FREE, both
-write-buffer slots are empty, no fetch is waiting for its fill, the fill buffer
-is empty and no update is in the pipeline. After a flush with no further
-updates, ``n_idle`` rises once the last line has been accepted on
-``s_write``. ``n_idle`` is low during a core reset.
+write-buffer slots are empty, no fetch accepted since the last core reset is
+waiting for its fill, the fill buffer is empty and no update is in the
+pipeline. After a flush with no further updates, ``n_idle`` rises once the
+last line has been accepted on ``s_write``, within the window given under
+Timing that the order leaves free. ``n_idle`` is low during a core reset.
 
 Timing that the order leaves free
 ---------------------------------
@@ -496,10 +506,11 @@ always exact.
      - only at an edge that follows three edges in a row with an accepted
        lookup, and never at two edges in a row
    * - ``n_idle``
-     - low at edge *n* while an update accepted at *n - 3* or earlier has not
-       left on ``s_write``, or a fetch accepted at *n - 3* or earlier has no
-       fill; high once nothing is held and no packet or fill has been
-       accepted for 10 edges
+     - low at edge *n* while an update with a byte enable accepted at
+       *n - 3* or earlier has not left on ``s_write``, or a fetch accepted
+       since the last core reset, at *n - 3* or earlier, has no fill; high by
+       the fourth edge after the last ``s_write`` transfer, once nothing else
+       is held and no packet or fill has been accepted for 10 edges
    * - timeout fetch, with ``s_fetch_ready`` high
      - accepted on ``s_fetch`` between ``16 * TIMEOUT - 2`` and
        ``16 * TIMEOUT + 40`` edges after the line's last update, plus six
@@ -519,8 +530,8 @@ always exact.
    * - fetch guard after a core reset
      - ``s_fetch_valid`` low at every ``clk_half`` edge through *j + 272*
    * - update with no byte enable
-     - it may take an entry for its line, which then leaves unchanged, and it
-       may count as the line's last update
+     - none, because it is dropped at its input register, takes no entry,
+       ends no run of parts and is no update of its line (Update port)
    * - update that races the eviction choice of its line
      - an update accepted up to 8 edges before the line's fetch is first
        presented on ``s_fetch`` may leave the line chosen; for a line chosen
@@ -571,7 +582,9 @@ The South partner must:
   a buffer held by ``n_update_ready`` with partial lines at the watermark
   frees entries only through fetches (Line life cycle);
 * return exactly one fill for each accepted fetch, with the fetch's id, in any
-  order, offered within 128 ``clk_half`` cycles of the fetch's acceptance;
+  order, offered within 128 ``clk_half`` cycles of the fetch's acceptance, or,
+  behind a fill that ``s_fill_ready`` holds back, at the latest at the
+  ``clk_half`` edge after the fill ahead of it is taken;
 * serve each fetch after every write to the same line that it accepted
   earlier, so that the fill contains those writes, and hold every accepted
   write for later reads, because the block forgets a line once its write is
@@ -596,10 +609,15 @@ first at which it is sampled high again.
      - low at every ``clk_core`` edge from *k + 3* through *j + 3*; ``n_idle``
        is low there too
    * - ``s_fill_ready``, ``s_fetch_valid``, ``s_write_valid``
-     - low at every ``clk_half`` edge from *k + 4* through *j + 4*; a South
-       transfer at edge *k + 3* is taken in and then dropped
+     - low at every ``clk_half`` edge from *k + 4* through *j + 4*, and
+       ``s_fill_ready`` is high again at the first ``clk_half`` edge after
+       *j + 4*. A transfer at the first ``clk_half`` edge in reset (*k + 2*
+       or *k + 3*) is made in full. A write made there is a complete line,
+       which the partner keeps. A fill made there counts as delivered and is
+       dropped in the block, because the reset dropped its fetch.
    * - first acceptance on the North ports
-     - at edge *j + 4* at the earliest
+     - at edge *j + 4*, at which the buffer is out of reset and
+       ``n_update_ready`` and ``n_lookup_ready`` are high
    * - ``e_dfi_out``, ``w_dfi_out``
      - zero at every ``clk_nbr`` edge from *k + 4* through *j + 4*
    * - minimum length of ``rst_core_n`` low
@@ -609,13 +627,16 @@ first at which it is sampled high again.
 
 The domain's registers take their reset values at every edge from *k + 3*
 through *j + 2*. A core reset drops every buffered update, every lookup whose
-response is not yet on the ports, and every South transfer not yet made. A
-transfer accepted at edge *k + 2* or earlier is taken in normally and then
-dropped with the rest. After the reset the buffer is empty and the
+response is not yet on the ports, and every South transfer not yet made. An
+update or lookup accepted at edge *k + 2* or earlier is taken in normally and
+then dropped with the rest. After the reset the buffer is empty and the
 configuration registers hold their reset values. The block issues no fetch
 for 272 ``clk_core`` cycles after the reset ends, which is longer than the
 partner's fill latency of 128 ``clk_half`` cycles, so every fill still
-outstanding from before the reset arrives first and is dropped.
+outstanding from before the reset arrives first and is dropped. Fills held
+back by the reset also arrive within the guard, because from the first
+``clk_half`` edge after *j + 4* the block takes a fill at every ``clk_half``
+edge.
 
 ``half_phase`` and ``clk_half`` keep running through a core reset. In the
 first cycle of the reset the phase register is set to the value that stops

@@ -46,8 +46,8 @@ leave with no check-line read, whether it writes whole words or parts of them.
 
 Two rates set the headroom. A stream of one update per cycle fills a line
 every eight cycles, so line reads take one read cycle in eight. The South
-write port moves one line per ``clk_half`` cycle, which is two ``clk_core``
-cycles, so that stream uses a quarter of it.
+write port moves at most one line every two ``clk_half`` cycles, which is four
+``clk_core`` cycles, so that stream uses half of it.
 
 Units
 -----
@@ -228,17 +228,17 @@ free the slots. Partial OPEN entries at the watermark are fetched as usual and
 then leave the same way. The clamp keeps the buffer from stalling with
 partial lines alone (review row 13).
 
-A sequential stream's newest line is rarely the oldest partial line, and an
-entry written in the last three cycles is never chosen. When the South write
-port stalls, though, the stream's full lines wait in OPEN entries. Counted at
-the watermark, they passed it while the line being written was the only
-partial one, and that line was fetched. A full line waiting to close frees its
-entry without a fetch, so the watermark leaves it out (review row 20). If the
-stall lasts, such lines take the free entries until ``n_update_ready`` holds
-the stream in mid-line. No fetch follows from the shortage itself, and the
-timeout fetches the line being written only if the stall outlasts it. The
-conditions under which a stream issues no fetch are given in the interface
-under Timing that the order leaves free.
+A sequential stream's newest line is rarely the oldest partial line, and a
+line that has an update accepted at least every second edge is never chosen.
+When the South write port stalls, though, the stream's full lines wait in OPEN
+entries. Counted at the watermark, they passed it while the line being
+written was the only partial one, and that line was fetched. A full line
+waiting to close frees its entry without a fetch, so the watermark leaves it
+out (review row 20). If the stall lasts, such lines take the free entries
+until ``n_update_ready`` holds the stream in mid-line. No fetch follows from
+the shortage itself, and the timeout fetches the line being written only if
+the stall outlasts it. The conditions under which a stream issues no fetch
+are given in the interface under Timing that the order leaves free.
 
 A FETCH entry sends a fetch with its index as id, keeps taking updates and
 answering lookups, and stays in FETCH until its fill arrives, even if it
@@ -261,13 +261,16 @@ South ports
 -----------
 
 ``cwb_south`` holds the ``clk_half`` registers that drive or capture every
-South port, and their handshakes with the ``clk_core`` logic. Each direction
-has a port register and a skid register, so one transfer per ``clk_half``
-cycle is kept up although every ready is a register. The 512-bit write line
-goes from a write-buffer slot (``clk_core``) into the ``clk_half`` write
-register, and a fill goes from the ``clk_half`` fill registers into the fill
-buffer (``clk_core``). Both are ordinary single-cycle paths between the
-two clocks (see Clocks).
+South port, and their handshakes with the ``clk_core`` logic. The fetch and
+fill directions each have a port register and a skid register, so they keep
+up one transfer per ``clk_half`` cycle although every ready is a register.
+The write direction has only its port register, and the next line is offered
+once the slot of the previous one is released. With lines waiting and
+``s_write_ready`` high, write transfers are therefore exactly four
+``clk_core`` edges apart. The 512-bit write line goes from a write-buffer slot
+(``clk_core``) into the ``clk_half`` write register, and a fill goes from the
+``clk_half`` fill registers into the fill buffer (``clk_core``). Both are
+ordinary single-cycle paths between the two clocks (see Clocks).
 
 ``half_phase`` is the phase register. It is high in each ``clk_core`` cycle
 that ends on a ``clk_half`` rising edge, so a partner on ``clk_core`` can use
@@ -439,7 +442,16 @@ edge from *k + 2* through *j + 2*. Their first edge in reset is *k + 2* or
 when ``clk_half`` rose at *k + 2* the stretched cycle follows, so the second
 edge is *k + 5* in both phases, the third ``clk_core`` edge in reset. The
 South outputs therefore hold their reset values at every ``clk_half`` edge from
-*k + 4*, and the last transfer before the reset is at *k + 2* or *k + 3*.
+*k + 4*, and the last South transfer is made at the first edge in reset,
+*k + 2* or *k + 3*.
+
+At that first edge ``s_fill_ready`` can still be high, because it was loaded
+one ``clk_half`` edge earlier, before the synchronized reset was known. It
+loads its own reset value there. The fill hold and skid registers take their
+reset only at the edges from *k + 2* through *j + 2* at which
+``s_fill_ready`` is low, so a fill transferred at the first edge is taken in
+normally and dropped at the next edge with the rest of the buffer. A write
+transferred there is a complete line, which the partner keeps.
 
 The deepest pipeline is the lookup, four edges from acceptance to response.
 Every register that needs a reset (valid bits, tag states, slot, fill and
@@ -455,10 +467,10 @@ clears them. Note that 8 ``clk_core`` cycles and 4 ``clk_nbr`` cycles are both
 A core reset drops every fetch that is waiting for its fill, but the fill can
 still arrive. The South partner offers a fill within 128 ``clk_half`` cycles of
 its fetch's acceptance (interface, South ports), which is 256 ``clk_core``
-cycles, and after the reset the block accepts it at the next ``clk_half`` edge
-and drops it. Take edges *k* and *j* as in the interface. The last fetch from
-before the reset is accepted at edge *k + 3* at the latest, so its fill is
-offered, taken and dropped by *k + 259*. At the minimum length *j* is
+cycles, and the block takes it once ``s_fill_ready`` is high (interface,
+Resets) and drops it. Take edges *k* and *j* as in the interface. The last
+fetch from before the reset is accepted at edge *k + 3* at the latest, so its
+fill is offered, taken and dropped by *k + 259*. At the minimum length *j* is
 *k + 8*, which puts that edge at *j + 251*, so a guard of 251 cycles after the
 reset would just do. We use 272 cycles, 17 ticks of the 16-cycle timeout
 counter, so the guard can be counted on that tick and keeps 21 cycles of
