@@ -401,11 +401,15 @@ new entry for the same line, which leaves later.
 
 A partial line chosen for eviction, on the timeout, on the watermark or by a
 flush, goes to FETCH and sends ``s_fetch_line`` with ``s_fetch_id`` equal to
-its entry index. It goes on taking updates and answering lookups. It is closed
-once its fill has arrived, and at the line read each byte is taken from the
-buffer where its mask bit is set and from the fill otherwise. An entry stays in
-FETCH until its fill has arrived, even if it becomes full meanwhile, so an
-entry index is never in use for two fetches at once.
+its entry index. It goes on taking updates and answering lookups. Until the
+fetch is presented on ``s_fetch``, an update written to the entry returns it to
+OPEN and withdraws the fetch inside the block, so the line leaves as a full
+line if that update completed it, and is chosen again by age otherwise. Once
+presented, the entry stays in FETCH until its fill has arrived, even if it
+becomes full meanwhile, so an entry index is never in use for two fetches at
+once. It is closed once its fill has arrived, and at the line read each byte
+is taken from the buffer where its mask bit is set and from the fill
+otherwise.
 
 Lines leave through ``s_write`` in the order in which they were closed. A
 line closed at edge *c* is on ``s_write`` from the first ``clk_half`` edge at

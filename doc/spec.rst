@@ -240,9 +240,20 @@ the shortage itself, and the timeout fetches the line being written only if
 the stall outlasts it. The conditions under which a stream issues no fetch
 are given in the interface under Timing that the order leaves free.
 
-A FETCH entry sends a fetch with its index as id, keeps taking updates and
-answering lookups, and stays in FETCH until its fill arrives, even if it
-becomes full. An entry index is therefore never in use for two fetches at once.
+A FETCH entry sends a fetch with its index as id and keeps taking updates and
+answering lookups. The fetch can wait after the choice, in the fetch register
+of ``cwb_evict`` for the tag read port, the fetch guard or the write-buffer
+compare, and in the skid register of ``cwb_south`` for ``s_fetch_ready`` or a
+taken write of its line. A write to the entry in that time sets its stale
+flag, and the register that holds the fetch drops it and returns the entry to
+OPEN, ``cwb_south`` at its next ``clk_half`` edge. A full line then leaves
+without a fetch, and the next choice waits three edges so that the watermark
+term sees the entry counted again. An update accepted at edge *u* that is
+written after the choice sets the flag at edge *u + 3*, so a fetch presented
+at *u + 6* or later has been dropped for it. That keeps the interface's 8-edge
+race bound with two edges to spare. Once the fetch is on ``s_fetch``, the entry
+stays in FETCH until its fill arrives, even if it becomes full. An entry
+index is therefore never in use for two fetches at once.
 The entry is closed once its fill is in the fill buffer, and at the line read
 the merge takes each byte from the buffer where its mask bit is set and from
 the fill otherwise. The merged line waits in its write-buffer slot until the
