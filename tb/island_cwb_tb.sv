@@ -1141,7 +1141,88 @@ module island_cwb_tb;
     wait_quiet(3000);
     check_fetch_order("eviction order with every entry taken", lines);
     case_racing_update();
+    case_touched_victims(0);
+    case_touched_victims(1);
     finish_run();
+  endtask
+
+  // Victims taken back by an update
+  // 60 lines with one whole word take entries 0 to 59 and time out in that order while the fetch port
+  // is held. The first waits on s_fetch, and behind it the oldest untouched line sits in the South skid
+  // register and the next one in the fetch register. Every 14 edges one of those two gets a whole-word
+  // update, alternating, so that each entry is taken back once through one of the two registers. Every
+  // other edge rewrites an already touched line, which keeps it young. Until the port is freed a
+  // lookup at every edge must never be held, since no close or check waits, and after that no touched
+  // line may be fetched before its timeout.
+  task automatic case_touched_victims(input int parity);
+    localparam int TOUCH_TIMEOUT = 5;
+    int lines[$];
+    int untouched[$];
+    int touched[$];
+    int line;
+    int sweep_start;
+    int release_edge;
+    int fetch_edge;
+    int update_edge;
+    drain();
+    configure(0, 127);
+    configure(1, TOUCH_TIMEOUT);
+    dram.latency_low = 2;
+    dram.latency_high = 10;
+    dram.fetch_hold_until = NEVER;
+    for (int index = 0; index < 60; index++) begin
+      lines.push_back(next_fresh_line());
+      update(lines[index], 0, random.next(), 8'hFF);
+    end
+    for (int index = 1; index < 60; index++)
+      untouched.push_back(lines[index]);
+    wait_cycles(16 * TOUCH_TIMEOUT + 40);
+    sweep_start = edge_number;
+    release_edge = NEVER;
+    traffic_on = 1;
+    fork
+      begin
+        for (int step = 0; untouched.size() > 0 || edge_number < release_edge + 40; step++) begin
+          if (untouched.size() > 0 && step % 14 == 0) begin
+            line = untouched[(untouched.size() > 1 && (step / 14 + parity) % 2 == 1) ? 1 : 0];
+            foreach (untouched[index])
+              if (untouched[index] == line) begin
+                untouched.delete(index);
+                break;
+              end
+          end
+          else if (touched.size() > 0)
+            line = touched.pop_front();
+          else
+            line = lines[0];
+          if (line != lines[0])
+            touched.push_back(line);
+          update(line, 1, random.next(), 8'hFF);
+          if (untouched.size() == 0 && release_edge == NEVER) begin
+            wait_cycles(8);
+            release_edge = edge_number;
+            dram.fetch_hold_until = edge_number;
+          end
+        end
+        traffic_on = 0;
+      end
+      while (traffic_on)
+        lookup(lines[random.below(60)], random.below(8));
+    join
+    if (holds_between(sweep_start, release_edge) != 0)
+      error($sformatf("touched victims %0d: n_lookup_ready low at %0d edges with no close or check waiting", parity,
+                      holds_between(sweep_start, release_edge)));
+    foreach (touched[index]) begin
+      fetch_edge = reference.first_fetch_edge(touched[index], sweep_start);
+      if (fetch_edge == NEVER)
+        continue;
+      update_edge = last_update_before(touched[index], fetch_edge - RACE_EDGES);
+      if (fetch_edge - update_edge < 16 * TOUCH_TIMEOUT - 2)
+        error($sformatf("touched victims %0d: line %06h fetched at edge %0d, %0d edges after its update at edge %0d",
+                        parity, touched[index], fetch_edge, fetch_edge - update_edge, update_edge));
+    end
+    drain();
+    configure(1, 64);
   endtask
 
   // Eviction choice against a racing update
