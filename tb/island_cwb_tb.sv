@@ -7,7 +7,7 @@ module island_cwb_tb;
   localparam int ENTRIES = 64;
   localparam int ID_BITS = $clog2(ENTRIES);
   localparam int NEVER = 32'h3FFF_FFFF;
-  localparam int EDGE_LIMIT = 24000;
+  localparam int EDGE_LIMIT = 32000;
   localparam int NO_FETCH_AFTER_RESET = 272;
   localparam int SOUTH_BITS = 1 + 24 + ID_BITS + 1 + 1 + 24 + 512;
 
@@ -785,6 +785,16 @@ module island_cwb_tb;
       if (1000.0 * real'(stream_updates) / real'(stream_last_edge - stream_first_edge + 1) < 999.0)
         error($sformatf("%0d updates in %0d edges of a stream under lookups", stream_updates, stream_last_edge - stream_first_edge + 1));
     end
+
+    // Lines that each need a mask-row check, in a long stream and all at once
+    drain();
+    configure(0, 127);
+    configure(1, 0);
+    checked_stream(800);
+    wait_quiet(2000);
+    checked_burst();
+    configure(0, 48);
+    configure(1, 64);
     $display("FIGURE sequential_fetches %0d", sequential_fetches);
     if (sequential_fetches != 0)
       error($sformatf("%0d fetches of lines of the sequential stream", sequential_fetches));
@@ -819,6 +829,129 @@ module island_cwb_tb;
       end
       stream_last_edge = edge_number;
     end
+  endtask
+
+  // Data whose enabled bytes all differ from the line's latest value, so that a written line shows
+  // whether it holds the update. With one or two bytes enabled, random data alone often repeats them.
+  function bit [63:0] changed_data(int line, int word, bit [7:0] mask);
+    bit [63:0] data;
+    bit [63:0] current;
+    data = random.next();
+    current = reference.expected_line(line)[64*word +: 64];
+    for (int index = 0; index < 8; index++)
+      if (mask[index] && data[8*index +: 8] == current[8*index +: 8])
+        data[8*index +: 8] = ~data[8*index +: 8];
+    return data;
+  endfunction
+
+  // Lines that are full only at their mask-row check, with words 0 to 6 whole and word 7 in two parts
+  // around the next line's word 0, so nine updates a line, under a lookup of one of the three newest
+  // lines at every edge. The stream is long enough for a backlog of one line in 90 edges to fill the
+  // buffer.
+  task automatic checked_stream(input int lines);
+    int base_line;
+    int newest;
+    int edges;
+    real rate;
+    bit [7:0] mask;
+    base_line = next_stream_base(lines + 1);
+    for (int index = 0; index <= lines; index++)
+      sequential[base_line + index] = 1;
+    newest = base_line;
+    most_lines_held = 0;
+    traffic_on = 1;
+    fork
+      begin
+        update(base_line, 0, random.next(), 8'hFF);
+        stream_first_edge = edge_number;
+        stream_updates = 1;
+        for (int index = 0; index < lines; index++) begin
+          for (int word = 1; word < 7; word++)
+            update(base_line + index, word, random.next(), 8'hFF);
+          mask = partial_mask();
+          update(base_line + index, 7, changed_data(base_line + index, 7, mask), mask);
+          newest = base_line + index + 1;
+          update(newest, 0, random.next(), 8'hFF);
+          update(base_line + index, 7, changed_data(base_line + index, 7, ~mask), ~mask);
+          stream_updates += 9;
+        end
+        stream_last_edge = edge_number;
+        traffic_on = 0;
+      end
+      while (traffic_on)
+        lookup(newest - random.below(3), random.below(8));
+    join
+    for (int word = 1; word < 8; word++)
+      update(newest, word, random.next(), 8'hFF);
+
+    edges = stream_last_edge - stream_first_edge + 1;
+    rate = 1000.0 * real'(stream_updates) / real'(edges);
+    $display("run %s: checked stream of %0d lines, %0.1f updates per 1,000 cycles, n_lookup_ready low at %0.1f%% of %0d edges, at most %0d lines held",
+             test_name, lines, rate, 100.0 * real'(holds_between(stream_first_edge, stream_last_edge)) / real'(edges), edges,
+             most_lines_held);
+    if (rate < 999.0)
+      error($sformatf("checked stream: %0d updates in %0d edges under lookups", stream_updates, edges));
+    if (most_lines_held > 8)
+      error($sformatf("checked stream: %0d lines held at once", most_lines_held));
+  endtask
+
+  // Lines that all wait for their check at once: words 0 to 6 of each of 31 lines, then the first
+  // part of word 7 of every line, then the second parts, under a lookup at every edge
+  task automatic checked_burst();
+    localparam int LINES = 31;
+    int base_line;
+    int last_update;
+    int last_write;
+    int written;
+    int bound;
+    bit [7:0] masks[LINES];
+    base_line = next_stream_base(LINES);
+    for (int index = 0; index < LINES; index++)
+      sequential[base_line + index] = 1;
+    traffic_on = 1;
+    fork
+      begin
+        for (int index = 0; index < LINES; index++)
+          for (int word = 0; word < 7; word++)
+            update(base_line + index, word, random.next(), 8'hFF);
+        for (int index = 0; index < LINES; index++) begin
+          masks[index] = partial_mask();
+          update(base_line + index, 7, changed_data(base_line + index, 7, masks[index]), masks[index]);
+        end
+        for (int index = 0; index < LINES; index++)
+          update(base_line + index, 7, changed_data(base_line + index, 7, ~masks[index]), ~masks[index]);
+        last_update = edge_number;
+        written = 0;
+        while (written < LINES && edge_number < last_update + 1000) begin
+          next_cycle();
+          written = 0;
+          for (int index = 0; index < LINES; index++)
+            if (dram.write_edge_of.exists(base_line + index))
+              written++;
+        end
+        traffic_on = 0;
+      end
+      while (traffic_on)
+        lookup(base_line + random.below(LINES), random.below(8));
+    join
+
+    // Bound from the lookup hold rule. The last line's check request is raised seven edges after the
+    // last update, which is written three edges after it is accepted and then needs four idle cycles.
+    // From there each of the 62 checks and closes takes at most four edges (three lookups and a free
+    // edge), and the last close reaches s_write within ten edges (line read two edges after the close,
+    // slot load, the South write register and its clk_half edge).
+    bound = last_update + 7 + 4 * 2 * LINES + 10;
+    last_write = 0;
+    foreach (masks[index])
+      if (dram.write_edge_of.exists(base_line + index) && dram.write_edge_of[base_line + index] > last_write)
+        last_write = dram.write_edge_of[base_line + index];
+    $display("run %s: checked burst of %0d lines, last update at edge %0d, last s_write at edge %0d (bound %0d), %0d lines written",
+             test_name, LINES, last_update, last_write, bound, written);
+    if (written < LINES)
+      error($sformatf("checked burst: only %0d of %0d lines written", written, LINES));
+    else if (last_write > bound)
+      error($sformatf("checked burst: last s_write at edge %0d, %0d edges after the last update, bound %0d", last_write,
+                      last_write - last_update, bound));
   endtask
 
   // South write port stalled in mid-stream, for 300 edges from the start of line stall_after. With
