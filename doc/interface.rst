@@ -375,9 +375,12 @@ merged with its fill before it gets there. When ``n_response_valid`` is low,
 exception. A line that is ready to leave waits for an edge at which no lookup
 is accepted. A mask-row check waits in the same way. When either waits and three lookups
 in a row have been accepted, ``n_lookup_ready`` is low for one cycle, so that
-it can go, and a waiting close takes that cycle first. Lookups therefore never
-wait more than one cycle, a line read never waits more than four, and a check
-waits four cycles for each close or check ahead of it.
+it can go, and a waiting close takes that cycle first. A line that a check
+finds full is ready to leave three edges after the check, so it can close at
+the fourth. Lookups therefore never wait more than one cycle, and a line read
+never waits more than four. A check waits four cycles for each close ahead of
+it and for each check ahead that finds its line full, and six for each check
+ahead that does not.
 
 Line life cycle
 ---------------

@@ -179,8 +179,10 @@ write port takes no edges from lookups. These reads are the one exception to
 lookups first.
 With a lookup at every edge one edge in four is then free. A stream of whole
 words fills a line every eight cycles and needs one close for it, and a
-stream whose lines each need a check and a close needs two edges in nine, so
-neither builds a backlog. With the eight-cycle wait of the first plan one
+stream whose lines each need a check and a close needs two edges in nine.
+A line that its check finds full waits to close from the check result, three
+edges after the check, so its close takes the fourth edge and the pair fits
+in eight. Neither stream builds a backlog. With the eight-cycle wait of the first plan one
 line left every nine cycles, and a backlog of one entry per 72 cycles filled
 the buffer (review row 19).
 

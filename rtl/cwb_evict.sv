@@ -283,14 +283,18 @@ module cwb_evict #(
   assign fetch_valid = fetch_pending & fetch_line_checked & ~line_conflict & (fetch_guard == 9'd0);
 
   // Close candidate
+  // A line that its check finds full is taken from the check result when no other line waits, one
+  // edge before its full flags reach full_close_valid, so that it can close four edges after its
+  // check.
   logic candidate_valid;
   logic candidate_fill;
   logic [ID_BITS-1:0] candidate;
+  logic check_found_full;
 
   always_ff @(posedge clock) begin
-    candidate_valid <= fill_close_request | full_close_valid;
+    candidate_valid <= fill_close_request | full_close_valid | check_found_full;
     candidate_fill <= fill_close_request;
-    candidate <= fill_close_request ? fill_close_index : full_close_index;
+    candidate <= fill_close_request ? fill_close_index : (full_close_valid ? full_close_index : check_index);
   end
 
   // Mask-row check
@@ -349,6 +353,9 @@ module cwb_evict #(
   end
 
   assign check_done = check_result & ~check_cancel;
+  // A close at the edge before the result is not yet in check_cancel. It is compared here, so that
+  // the entry is not closed twice.
+  assign check_found_full = check_done & (&check_words_full) & ~(close_valid & (close_index == check_index));
 
   always_ff @(posedge clock) begin
     if (reset)
@@ -387,10 +394,12 @@ module cwb_evict #(
   // Lookup hold
   // Lookups in a row are counted whether or not a read waits, so that a read that starts waiting
   // after a long run of lookups gets the next edge. A line read or check waits at most four edges.
+  // A check result that finds its line full counts as a waiting close, so that the close can take
+  // the fourth edge after the check, and a check and its close need eight edges together.
   logic read_waiting;
   logic lookup_run;
 
-  assign read_waiting = close_waiting | check_pending;
+  assign read_waiting = ((close_waiting | check_found_full) & slot_available) | check_pending;
   assign lookup_run = close_wait == 3'd2;
 
   always_ff @(posedge clock) begin
