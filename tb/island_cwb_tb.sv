@@ -1512,6 +1512,42 @@ module island_cwb_tb;
     configure(1, 64);
   endtask
 
+  // A victim's check request must pass every group of four in the victim tree. Full lines wait to
+  // close behind a stalled South write port and hold the entries below, and a line filled out of
+  // order is placed in each group in turn, at a different place in each, and chosen by a flush right
+  // after its last update. Each must be found full by its check, never fetched. Entry 60 stands in
+  // for group 15, since three entries must stay free.
+  task automatic case_victim_check_groups();
+    int lines[$];
+    int entry;
+    int target;
+    drain();
+    configure(0, 127);
+    configure(1, 0);
+    dram.write_hold_until = edge_number + 100000;
+    full_line(next_fresh_line());
+    full_line(next_fresh_line());
+    wait_cycles(20);
+    entry = 0;
+    for (int group = 0; group < 16; group++) begin
+      target = group < 15 ? 4 * group + group % 4 : ENTRIES - 4;
+      for (; entry < target; entry++)
+        full_line(next_fresh_line());
+      lines.push_back(next_fresh_line());
+      fill_out_of_order(lines[$]);
+      configure(2, 0);
+      wait_cycles(60);
+      entry++;
+    end
+    dram.write_hold_until = 0;
+    drain();
+    foreach (lines[index])
+      if (reference.fetch_count(lines[index], 0) != 0)
+        error($sformatf("victim check groups: line %06h, filled out of order in group %0d, was fetched", lines[index], index));
+    configure(0, 48);
+    configure(1, 64);
+  endtask
+
   // The watermark counts partial OPEN entries only. With the South write port stalled, entries 0 to
   // 59 alternate between full lines waiting to close and partial lines, 30 of each, and a WATERMARK
   // of 31 must start no fetch until one more partial line comes.
@@ -2874,6 +2910,7 @@ module island_cwb_tb;
     case_scarce_stream();
     case_watermark_count();
     case_victim_checks();
+    case_victim_check_groups();
     case_clamped_stream();
     case_full_victim();
     case_fetch_queue();
