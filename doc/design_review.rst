@@ -80,7 +80,8 @@ their record under ``runs/``.
        L's fill returns and is merged into M. A core reset in mid-fetch gives
        the same case.
      - serious
-     - An entry stays in FETCH until its fill arrives, even when full. After
+     - An entry whose fetch is on ``s_fetch`` stays in FETCH until its fill
+       arrives, even when full. After
        a core reset no fetch is issued for 272 cycles, and a fill with no
        entry waiting is dropped.
      - ``model/entry_lifecycle.m`` (stale fill after a reset and after a full
