@@ -509,8 +509,12 @@ same outline. The clock arrivals at the reference registers are in the manifest
 share are in the top-level constraints (``views/island_cwb_func_top.sdc`` and
 ``views/island_cwb_shift_top.sdc``), so that they always match the views.
 The clock figures are our own scripts' (``make corners``), on the flow's
-extraction, one corner a session. The hold-buffer share is a property of the
-netlist and is the same at every corner.
+extraction, one corner a session. The crossing figure is the worst launch and
+capture register pair of the crossing paths, as the clock arrival at the
+capture register less that at the launch register. Release 1.3 was measured
+by the difference of the two clocks' mean arrivals at the crossing registers,
+which the table gives. The hold-buffer share is a property of the netlist and
+is the same at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -545,7 +549,7 @@ netlist and is the same at every corner.
      - ``clk_core`` 304.4, 54.4 / 235.9, 47.4 / 201.8, 44.9 ps;
        ``clk_half`` 287.8, 24.0 / 222.1, 23.2 / 189.3, 23.6 ps;
        ``clk_nbr`` 194.6, 28.7 / 154.8, 26.6 / 135.4, 26.4 ps
-   * - ``clk_half`` minus ``clk_core`` at the crossing registers, SS / TT / FF
+   * - ``clk_half`` minus ``clk_core``, mean arrivals at the crossing registers, SS / TT / FF
      - -2.2 / -4.1 / -5.1 ps
    * - hold buffers, SS / TT / FF
      - 438.9 um\ :sup:`2`, 5.73% of cell area, at every corner

@@ -340,8 +340,11 @@ both trees are built, a clock script measures the mean arrival of each clock
 at the crossing registers and adds delay at the root of the earlier tree, so
 that ``clk_half`` lies within 80 ps of ``clk_core`` there (we aim at 30 ps) at
 every corner. The crossings are then ordinary single-cycle paths of 938 ps
-with no multicycle exception. The same script reports the difference for
-every crossing pair at all three corners.
+with no multicycle exception. The figure held to 80 ps is that of the worst
+launch and capture register pair of the crossing paths, in either direction,
+where each pair gives the clock arrival at the capture register less that at
+the launch register. The flow's clock figures report it at all three corners,
+with the two registers and the number of pairs.
 
 The phase register is never held by reset. In the first cycle of a core reset
 it is set to the value that closes the gate, and it toggles in every other

@@ -16,29 +16,42 @@ proc mean_of {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Register clock pins on both sides of the clk_core and clk_half crossings
+# Worst path into every D pin of the clk_core and clk_half crossings: launch clock, capture clock, D pin, startpoint
 # Only paths into a D pin count, so scan links and clock gate enables are left out.
-proc crossing_clock_pins {corner} {
-  set pins [dict create clk_core {} clk_half {}]
+proc crossing_endpoints {corner} {
+  set endpoints {}
   foreach {from to} {clk_core clk_half clk_half clk_core} {
     set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max \
       -scenes $corner -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
     foreach path $paths {
       set end [get_property $path endpoint]
-      if {[get_property $end lib_pin_name] ne "D"} {
-        continue
+      if {[get_property $end lib_pin_name] eq "D"} {
+        lappend endpoints [list $from $to $end [get_property $path startpoint]]
       }
-      set launch [get_pins -of_objects [get_cells -of_objects [get_property $path startpoint]] -filter "lib_pin_name == CLK"]
-      set capture [get_pins -of_objects [get_cells -of_objects $end] -filter "lib_pin_name == CLK"]
-      dict set pins $from [get_full_name $launch] $launch
-      dict set pins $to [get_full_name $capture] $capture
     }
+  }
+  return $endpoints
+}
+
+proc register_clock_pin {pin} {
+  return [get_pins -of_objects [get_cells -of_objects $pin] -filter "lib_pin_name == CLK"]
+}
+
+# Register clock pins on both sides of the clk_core and clk_half crossings
+proc crossing_clock_pins {corner} {
+  set pins [dict create clk_core {} clk_half {}]
+  foreach endpoint [crossing_endpoints $corner] {
+    lassign $endpoint from to end start
+    set launch [register_clock_pin $start]
+    set capture [register_clock_pin $end]
+    dict set pins $from [get_full_name $launch] $launch
+    dict set pins $to [get_full_name $capture] $capture
   }
   return $pins
 }
 
 # clk_half mean arrival less clk_core mean arrival at the crossing registers, in ps
-proc crossing_difference {corner {pins {}}} {
+proc crossing_means {corner {pins {}}} {
   if {$pins eq {}} {
     set pins [crossing_clock_pins $corner]
   }
@@ -61,6 +74,55 @@ proc crossing_difference {corner {pins {}}} {
   }
   dict set means difference [expr {[dict get $means clk_half] - [dict get $means clk_core]}]
   return $means
+}
+
+# Launch and capture register pairs of the crossing paths, and the one whose clock arrival
+# at capture less that at launch has the largest magnitude, in ps
+# The fan-in of a capture D pin ends at register clock pins, and each one that carries the
+# launch clock makes a pair. Pairs are found by structure, which holds only while the
+# constraints set no exception between clk_core and clk_half.
+proc crossing_pairs {corner} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  set pairs [dict create clk_core 0 clk_half 0]
+  set worst {}
+  foreach endpoint [crossing_endpoints $corner] {
+    lassign $endpoint from to end
+    set capture [register_clock_pin $end]
+    set capture_name [get_full_name $capture]
+    set capture_arrival [clock_arrival_ps $capture $to $corner]
+    if {$capture_arrival eq {}} {
+      utl::error FLW 991 "Crossing register $capture_name has no $to arrival at corner $corner."
+    }
+    foreach start [get_fanin -to $end -startpoints_only -flat] {
+      set name [get_full_name $start]
+      if {![dict exists $arrivals $from $name]} {
+        set arrival [clock_arrival_ps $start $from $corner]
+        if {$arrival eq {} && $from in [lmap clock [get_property $start clocks] {get_name $clock}]} {
+          utl::error FLW 993 "Launch register $name has no rising $from arrival at corner $corner."
+        }
+        dict set arrivals $from $name $arrival
+      }
+      set launch_arrival [dict get $arrivals $from $name]
+      if {$launch_arrival eq {}} {
+        continue
+      }
+      dict incr pairs $from
+      set skew [expr {$capture_arrival - $launch_arrival}]
+      if {$worst eq {} || abs($skew) > abs([lindex $worst 0])} {
+        set worst [list $skew $name $capture_name]
+      }
+    }
+  }
+  if {$worst eq {}} {
+    utl::error FLW 992 "No crossing register pair found at corner $corner."
+  }
+  lassign $worst skew launch capture
+  dict set pairs count [expr {[dict get $pairs clk_core] + [dict get $pairs clk_half]}]
+  dict set pairs worst $skew
+  dict set pairs launch $launch
+  dict set pairs capture $capture
+  return $pairs
 }
 
 # Insertion delay and skew of each clock at its registers, macros left out
@@ -91,8 +153,7 @@ proc report_clock_figures {corner} {
       puts [format "%-10s %-8s %7d %9.1f %9.1f %9.1f %9.1f" $corner $clock $count $mean $low $high $skew]
     }
   }
-  set crossing [crossing_difference $corner]
-  puts [format "%-10s crossing: clk_core %.1f ps at %d registers, clk_half %.1f ps at %d registers, difference %.1f ps" \
-    $corner [dict get $crossing clk_core] [dict get $crossing clk_core_count] \
-    [dict get $crossing clk_half] [dict get $crossing clk_half_count] [dict get $crossing difference]]
+  set crossing [crossing_pairs $corner]
+  puts [format "%-10s crossing: worst pair %+.1f ps capture less launch, %s to %s, of %d pairs" \
+    $corner [dict get $crossing worst] [dict get $crossing launch] [dict get $crossing capture] [dict get $crossing count]]
 }

@@ -76,7 +76,7 @@ if {$balance_buffer eq "NULL"} {
   utl::error FLW 1016 "The clk_core root net drives no tree buffer."
 }
 set crossing_pins [crossing_clock_pins slow]
-set crossing [crossing_difference slow $crossing_pins]
+set crossing [crossing_means slow $crossing_pins]
 set difference [dict get $crossing difference]
 utl::info FLW 1014 "Crossing at slow before balance: clk_core [format %.1f [dict get $crossing clk_core]] ps, clk_half [format %.1f [dict get $crossing clk_half]] ps, difference [format %.1f $difference] ps."
 
@@ -104,7 +104,7 @@ for {set step 0} {$step < 16 && abs($difference) > $aim} {incr step} {
   set driver_box [[[net_driver $net] getInst] getBBox]
   set buffer [insert_clock_buffer $net $loads $balance_buffer crossing_balance_$index [list [$driver_box xMin] [$driver_box yMin]]]
   estimate_parasitics -placement
-  set next [dict get [crossing_difference slow $crossing_pins] difference]
+  set next [dict get [crossing_means slow $crossing_pins] difference]
   if {abs($next) >= abs($difference)} {
     remove_clock_buffer $buffer
     estimate_parasitics -placement

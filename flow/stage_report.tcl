@@ -99,11 +99,18 @@ proc report_stage {stage} {
   puts $file $line
   utl::info FLW 1025 "$stage $line"
 
+  # Crossing pairs
   # The crossing exists only in func, where clk_core and clk_half are defined.
   if {[llength [get_clocks -quiet clk_half]] && [llength [get_clocks -quiet clk_core]]} {
-    set crossing [crossing_difference $corner]
-    set line [format "%s crossing clk_half - clk_core %.1f ps (%d and %d registers)" $corner [dict get $crossing difference] \
-      [dict get $crossing clk_half_count] [dict get $crossing clk_core_count]]
+    set start [clock milliseconds]
+    set crossing [crossing_pairs $corner]
+    set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+    set line [format "%s crossing worst pair %+.1f ps (capture less launch) from %s to %s, %d pairs (%d from clk_core, %d from clk_half)" \
+      $corner [dict get $crossing worst] [dict get $crossing launch] [dict get $crossing capture] [dict get $crossing count] \
+      [dict get $crossing clk_core] [dict get $crossing clk_half]]
+    set means [crossing_means $corner]
+    utl::info FLW 1026 [format "%s crossing pairs measured in %.1f s, mean clk_half less mean clk_core %.1f ps (%d and %d registers)" \
+      $stage $seconds [dict get $means difference] [dict get $means clk_half_count] [dict get $means clk_core_count]]
   } else {
     set line "$corner crossing not reported: this mode has no clk_core and clk_half"
   }

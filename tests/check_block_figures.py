@@ -13,7 +13,8 @@ SLVT_LIMIT_PCT = 32.0
 CELLS = re.compile(r"^cells (\d+)  cell area ([\d.]+) um2  utilization ([\d.]+)%  hold buffers (\d+) "
                    r"\(([\d.]+) um2, ([\d.]+)% of cell area\)  SLVT (\d+) \(([\d.]+)% of cells\)$")
 DOMAIN = re.compile(r"^(\w+) (clk_\w+) +sinks +(\d+)  insertion mean ([-\d.]+) max ([-\d.]+) ps  skew ([-\d.]+) ps$")
-CROSSING = re.compile(r"^(\w+) crossing clk_half - clk_core ([-\d.]+) ps \((\d+) and (\d+) registers\)$")
+CROSSING = re.compile(r"^(\w+) crossing worst pair ([-+\d.]+) ps \(capture less launch\) from (\S+) to (\S+), "
+                      r"(\d+) pairs \((\d+) from clk_core, (\d+) from clk_half\)$")
 KNOWN = re.compile(r"^(\w+ +setup |\w+ clock pin slew |\w+ slew )")
 
 
@@ -30,7 +31,7 @@ def read_figures(path, corner, report):
         elif match := DOMAIN.match(line):
             figures["domains"][match.group(2)] = [float(value) for value in match.groups()[3:]]
         elif match := CROSSING.match(line):
-            figures["crossing"] = float(match.group(2))
+            figures["crossing"] = (float(match.group(2)), match.group(3), match.group(4), int(match.group(5)))
         elif not KNOWN.match(line):
             report(f"read/{corner}", False, f"unparsed line in {path}: {line!r}")
             return None
@@ -64,13 +65,14 @@ def main():
             report(f"insertion/{corner}/{clock}", highest <= limit, f"{highest:.1f} ps (at most {limit:g})")
             report(f"skew/{corner}/{clock}", skew <= SKEW_LIMIT_PS, f"{skew:.1f} ps (at most {SKEW_LIMIT_PS:g})")
 
-        # clk_half against clk_core at the crossing registers
+        # Worst launch and capture pair of the crossings
         if "crossing" not in figures:
             report(f"crossing/{corner}", False, "no figure")
         else:
-            difference = figures["crossing"]
-            report(f"crossing/{corner}", abs(difference) <= CROSSING_LIMIT_PS,
-                   f"{difference:+.1f} ps (at most {CROSSING_LIMIT_PS:g} either way)")
+            skew, launch, capture, pairs = figures["crossing"]
+            report(f"crossing/{corner}", pairs > 0 and abs(skew) <= CROSSING_LIMIT_PS,
+                   f"{skew:+.1f} ps from {launch} to {capture}, worst of {pairs} pairs "
+                   f"(at most {CROSSING_LIMIT_PS:g} either way)")
 
         # Cells
         if "cells" not in figures:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copies of the three figure reports with a late clk_core tree, no crossing figure and too many hold buffers."""
+"""Copies of the three figure reports with a late clk_core tree, a crossing pair 96 ps apart and too many hold buffers."""
 import re
 import sys
 
@@ -7,8 +7,7 @@ sources, folder = sys.argv[1:4], sys.argv[4]
 for corner, source in zip(("slow", "typical", "fast"), sources):
     lines = []
     for line in open(source).read().splitlines():
-        if " crossing " in line:
-            continue
+        line = re.sub(r"(crossing worst pair )[-+\d.]+", r"\g<1>+96.0", line)
         line = re.sub(r"(clk_core +sinks +\d+  insertion mean [\d.]+ max )[\d.]+", r"\g<1>412.0", line)
         line = re.sub(r"[\d.]+% of cell area", "9.10% of cell area", line)
         lines.append(line)

@@ -107,7 +107,11 @@ Setup, hold, slew, the clock slew and the drop are sign-off's figures from
 the `--record` run; insertion, skew, the crossing figure and the shares come
 from `make corners` and `tests/check_block_figures.py`, utilization from
 `tests/check_floorplan.py`, all on the same layout. Release 1.2's are from its
-own section below.
+own section below. The crossing row of both releases is the difference of the
+two clocks' mean arrivals at the crossing registers. The crossing figure that
+`make corners` reports, and that `tests/check_block_figures.py` holds to
+80 ps, is the worst launch and capture register pair of the crossing paths,
+as the clock arrival at the capture register less that at the launch register.
 
 The spare cells are 25 sets placed right after global placement by
 `flow/spare_cells.tcl`, on a grid of five columns over the North logic (three
