@@ -902,6 +902,7 @@ module island_cwb_tb;
     $display("run %s: checked stream of %0d lines, %0.1f updates per 1,000 cycles, n_lookup_ready low at %0.1f%% of %0d edges, at most %0d lines held",
              test_name, lines, rate, 100.0 * real'(holds_between(stream_first_edge, stream_last_edge)) / real'(edges), edges,
              most_lines_held);
+    $display("FIGURE lookup_stream_checked_updates_per_kcycle %0.1f", rate);
     if (rate < 999.0)
       error($sformatf("checked stream: %0d updates in %0d edges under lookups", stream_updates, edges));
     if (most_lines_held > 8)
@@ -960,6 +961,7 @@ module island_cwb_tb;
         last_write = dram.write_edge_of[base_line + index];
     $display("run %s: checked burst of %0d lines, last update at edge %0d, last s_write at edge %0d (bound %0d), %0d lines written",
              test_name, LINES, last_update, last_write, bound, written);
+    $display("FIGURE lookup_stream_checked_burst_edges %0d", last_write - last_update);
     if (written < LINES)
       error($sformatf("checked burst: only %0d of %0d lines written", written, LINES));
     else if (last_write > bound)
