@@ -372,7 +372,9 @@ make ci
 
 `.ci/run` calls it. It runs the sign-off command on the lock, design.json,
 the bench, coverage and mutants; a four-state Icarus run in which no control
-output may be unknown after the resets; the flow through placement, whose own
+output may be unknown after the resets; an Icarus run that offers a fill at
+every `clk_half` edge through core resets in both phases and fails if a
+transferred fill is not held (`tests/reset_fill/run.sh`); the flow through placement, whose own
 checks stop on an unconstrained endpoint, an SDC name that matches nothing, an
 illegal macro or an unconnected supply; the early sign-off on the placed
 database; and the floorplan check with its three bad inputs. The locked goals
@@ -387,7 +389,7 @@ grt route eco final`, where `eco` ends with the leakage recovery), reads the clo
 every corner (`tests/check_block_figures.py`, with a doctored copy that must
 fail), checks utilization and the floorplan targets on the final layout
 (with a copy that fills release 1.0's share of the core, which must fail),
-runs the scan shift simulation and the four-state run, writes and checks the
+runs the scan shift simulation, the four-state run and the reset-fill run, writes and checks the
 hand-off views (`make views`), runs `signoff` in full, which compares the
 views with `views/`, and reads power by mode and corner on the final layout
 (`tests/power_corners.sh`, with a run without the workload's activity that
@@ -402,7 +404,7 @@ The project needs these installed tools, used where they lie:
 - OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang built in), at
   `$FLOW_HOME`, and the ASAP7 kit in it
 - Verilator, for the bench that `signoff` builds, and Icarus Verilog for the
-  four-state run and the scan shift simulation
+  four-state run, the reset-fill run and the scan shift simulation
 - KLayout's Python module (`$PYTHON_EXE`), for the layout picture
 - rumur, for `make model` only (Debian package `rumur`)
 
