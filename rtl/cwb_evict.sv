@@ -37,7 +37,6 @@ module cwb_evict #(
   output logic fetch_cancel,
   output logic [ID_BITS-1:0] fetch_cancel_index,
   input  logic skid_cancel,
-  input  logic [ENTRIES-1:0] fetch_stale,
   output logic close_valid,
   output logic close_fill,
   output logic [ID_BITS-1:0] close_index,
@@ -247,8 +246,7 @@ module cwb_evict #(
   // Fetch register
   // Its line comes from the shared tag read port, which a close takes first.
   logic line_conflict;
-  logic fetch_stale_now;
-  logic [SIZE-1:0] stale_index;
+  logic fetch_written;
 
   always_ff @(posedge clock) begin
     if (reset)
@@ -263,9 +261,14 @@ module cwb_evict #(
   // A choice stands only until the fetch is presented on s_fetch. An update written to the entry
   // before then, which may have made it full, sends it back to OPEN, here or in the South skid
   // register. The watermark term lags the counts, so the next choice waits three edges.
-  assign stale_index = SIZE'(fetch_stale);
-  assign fetch_stale_now = stale_index[fetch_id];
-  assign fetch_cancel = fetch_pending & fetch_stale_now;
+  always_ff @(posedge clock) begin
+    if (fetch_start)
+      fetch_written <= 1'b0;
+    else if (write_valid & (write_index == fetch_id))
+      fetch_written <= 1'b1;
+  end
+
+  assign fetch_cancel = fetch_pending & fetch_written;
   assign fetch_cancel_index = fetch_id;
 
   always_ff @(posedge clock) begin
@@ -303,7 +306,7 @@ module cwb_evict #(
       fetch_guard <= fetch_guard - 9'd1;
   end
 
-  assign fetch_valid = fetch_pending & fetch_line_checked & ~line_conflict & (fetch_guard == 9'd0) & ~fetch_stale_now;
+  assign fetch_valid = fetch_pending & fetch_line_checked & ~line_conflict & (fetch_guard == 9'd0) & ~fetch_written;
 
   // Close candidate
   // A line that its check finds full is taken from the check result when no other line waits, one

@@ -6,8 +6,7 @@
 // only in cycles ending on a clk_half edge, and a fetch is not presented while a taken write of
 // its line waits on s_write.
 module cwb_south #(
-  parameter int ENTRIES = 64,
-  parameter int ID_BITS = $clog2(ENTRIES)
+  parameter int ID_BITS = 6
 ) (
   input  logic               core_clock,
   input  logic               half_clock,
@@ -20,7 +19,8 @@ module cwb_south #(
   output logic               fetch_ready,
   input  logic [23:0]        fetch_line,
   input  logic [ID_BITS-1:0] fetch_id,
-  input  logic [ENTRIES-1:0] fetch_stale,
+  input  logic               update_write,
+  input  logic [ID_BITS-1:0] update_index,
   output logic               skid_cancel,
   output logic [ID_BITS-1:0] skid_cancel_index,
 
@@ -99,14 +99,21 @@ module cwb_south #(
   logic               fetch_behind_take;
   logic               fetch_held;
 
-  // A skid fetch whose entry was written since its choice is dropped at the next clk_half edge,
-  // and the tag array sends the entry back to OPEN at the same edge. half_phase marks the clk_core
-  // cycle that ends on that edge.
-  logic [(1 << ID_BITS)-1:0] stale_index;
+  // A skid fetch whose entry has been written since it was taken is dropped at the next clk_half
+  // edge, and the tag array sends the entry back to OPEN at the same edge. half_phase marks the
+  // clk_core cycle that ends on that edge. The fetch register has already dropped a fetch written
+  // before it was taken.
+  logic skid_written;
 
-  assign stale_index = (1 << ID_BITS)'(fetch_stale);
-  assign fetch_skid_live = fetch_skid_valid & ~stale_index[fetch_skid_id];
-  assign skid_cancel = half_phase & fetch_skid_valid & stale_index[fetch_skid_id];
+  always_ff @(posedge core_clock) begin
+    if (fetch_take)
+      skid_written <= update_write & (update_index == fetch_id);
+    else if (update_write & (update_index == fetch_skid_id))
+      skid_written <= 1'b1;
+  end
+
+  assign fetch_skid_live = fetch_skid_valid & ~skid_written;
+  assign skid_cancel = half_phase & fetch_skid_valid & skid_written;
   assign skid_cancel_index = fetch_skid_id;
 
   assign fetch_offered = fetch_skid_live | fetch_take;

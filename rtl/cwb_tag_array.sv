@@ -67,7 +67,6 @@ module cwb_tag_array #(
   output logic full_close_valid,
   output logic [ID_BITS-1:0] full_close_index,
   output logic [ENTRIES-1:0] fetching,
-  output logic [ENTRIES-1:0] fetch_stale,
   input  logic [ID_BITS-1:0] read_index,
   output logic [23:0] read_tag
 );
@@ -178,7 +177,6 @@ module cwb_tag_array #(
     logic releasing;
     logic fetch_starting;
     logic cancelling;
-    logic stale;
     logic written;
 
     assign is_free = state == FREE;
@@ -222,15 +220,6 @@ module cwb_tag_array #(
         state <= OPEN;
     end
 
-    // A write to a FETCH entry whose fetch has not yet been presented makes the choice stale, and
-    // the eviction unit then takes the fetch back.
-    always_ff @(posedge clock) begin
-      if (fetch_starting)
-        stale <= 1'b0;
-      else
-        stale <= (state == FETCH) & (stale | written);
-    end
-
     // Full flags, check request, update count, idle count and flush mark, cleared while the
     // entry is free. A run that fills its word puts the request back as it was before the run.
     assign enough_writes = writes == 4'd9;
@@ -271,7 +260,6 @@ module cwb_tag_array #(
     assign check_flags[k] = check & enough_writes;
     assign checkable[k] = is_open & check_flags[k] & ~line_full & (idle >= IDLE_BITS'(4));
     assign fetching[k] = state == FETCH;
-    assign fetch_stale[k] = stale | line_full;
     assign open_vector[k] = is_open;
     assign tags[k] = tag;
   end

@@ -175,7 +175,6 @@ module island_cwb #(
   logic [ID_BITS-1:0] check_index;
   logic [7:0] check_words_full;
   logic [ENTRIES-1:0] fetching;
-  logic [ENTRIES-1:0] fetch_stale;
   logic fetch_cancel;
   logic [ID_BITS-1:0] fetch_cancel_index;
   logic skid_cancel;
@@ -231,7 +230,6 @@ module island_cwb #(
     .full_close_valid  (full_close_valid),
     .full_close_index  (full_close_index),
     .fetching          (fetching),
-    .fetch_stale       (fetch_stale),
     .read_index        (tag_read_index),
     .read_tag          (tag_read)
   );
@@ -422,7 +420,6 @@ module island_cwb #(
     .fetch_cancel        (fetch_cancel),
     .fetch_cancel_index  (fetch_cancel_index),
     .skid_cancel         (skid_cancel),
-    .fetch_stale         (fetch_stale),
     .close_valid         (close_valid),
     .close_fill          (close_fill),
     .close_index         (close_index),
@@ -463,7 +460,7 @@ module island_cwb #(
 
   // South ports
   cwb_south #(
-    .ENTRIES (ENTRIES)
+    .ID_BITS (ID_BITS)
   ) south (
     .core_clock      (core_clock),
     .half_clock      (half_clock),
@@ -475,7 +472,8 @@ module island_cwb #(
     .fetch_ready     (fetch_ready),
     .fetch_line      (fetch_line),
     .fetch_id        (fetch_id),
-    .fetch_stale     (fetch_stale),
+    .update_write    (write_valid),
+    .update_index    (write_index),
     .skid_cancel     (skid_cancel),
     .skid_cancel_index (skid_cancel_index),
     .fill_valid      (fill_valid),
