@@ -246,11 +246,11 @@ A FETCH entry sends a fetch with its index as id and keeps taking updates and
 answering lookups. The fetch can wait after the choice, in the fetch register
 of ``cwb_evict`` for the tag read port, the fetch guard or the write-buffer
 compare, and in the skid register of ``cwb_south`` for ``s_fetch_ready`` or a
-taken write of its line. A write to the entry in that time sets its stale
-flag, and the register that holds the fetch drops it and returns the entry to
-OPEN, ``cwb_south`` at its next ``clk_half`` edge. A full line then leaves
-without a fetch, and the next choice waits three edges so that the watermark
-term sees the entry counted again. An update accepted at edge *u* that is
+taken write of its line. Each of the two registers keeps a flag that a write
+to the entry of its fetch sets. A register whose flag is set drops its fetch
+and returns the entry to OPEN, ``cwb_south`` at its next ``clk_half`` edge.
+A full line then leaves without a fetch, and the next choice waits three
+edges so that the watermark term sees the entry counted again. An update accepted at edge *u* that is
 written after the choice sets the flag at edge *u + 3*, so a fetch presented
 at *u + 6* or later has been dropped for it. That keeps the interface's 8-edge
 race bound with two edges to spare. Once the fetch is on ``s_fetch``, the entry
