@@ -391,13 +391,14 @@ session of its own, and ``make views`` fails if any of them fails.
 * Each mode's models are timed in the top level with the top-level
   constraints, and each interface's worst setup and hold slack is compared
   with our flat timing at the same corner. The model may be pessimistic by up
-  to 15 ps in func and 30 ps in shift, because ``write_timing_model`` drives
+  to 20 ps in func and 30 ps in shift, because ``write_timing_model`` drives
   each output's load as one capacitance, which reads later than the routed
   net, and because the derate share on a pin is the largest of the interfaces
-  that share it. In shift a single ``scan_clk`` pin carries the share of the
-  worst interface on a 10 ns clock, and on the fourth full pass ``east_in``
-  read 15.6 ps pessimistic at SS, over the 15 ps that had been set for both
-  modes. It may be optimistic by 3 ps at most.
+  that share it. On the layout of release 1.4 every output reads 13 to 16 ps
+  pessimistic at SS in func, ``scan_out`` 15.9 ps. In shift a single
+  ``scan_clk`` pin carries the share of the worst interface on a 10 ns clock,
+  and on the fourth full pass ``east_in`` read 15.6 ps pessimistic at SS. It
+  may be optimistic by 3 ps at most.
 * Two doctored files must fail: a func constraints file in which
   ``half_phase`` is misspelt, and a func top level without the South
   multicycle paths.

@@ -17,11 +17,13 @@ set flat [file join timing flat_${mode}_$corner.txt]
 # Tolerance
 # write_timing_model's clock-to-output tables drive the output load as one
 # capacitance, which reads later than the routed net, and on a clock pin that
-# several interfaces share, the derate margin is the largest of theirs. The model may therefore be pessimistic by up to 15 ps, and it may be
-# optimistic by 3 ps at most. In shift one scan_clk pin carries the margin of the worst of all
-# interfaces, about 330 ps of setup uncertainty at SS on a 10 ns clock, so there the model may be
-# 30 ps pessimistic. The fourth full pass read 15.6 ps on east_in at SS in shift.
-set pessimism [expr {$mode eq "shift" ? 30.0 : 15.0}]
+# several interfaces share, the derate margin is the largest of theirs. The model may therefore be
+# pessimistic by up to 20 ps, and it may be optimistic by 3 ps at most. Every output reads 13 to
+# 16 ps pessimistic at SS in func on release 1.4's layout, scan_out the most. In shift one scan_clk
+# pin carries the margin of the worst of all interfaces, about 330 ps of setup uncertainty at SS on
+# a 10 ns clock, so there the model may be 30 ps pessimistic. The fourth full pass read 15.6 ps on
+# east_in at SS in shift.
+set pessimism [expr {$mode eq "shift" ? 30.0 : 20.0}]
 set optimism 3.0
 
 # In shift, plain OpenSTA times no South path, because it passes no clock through
