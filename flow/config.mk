@@ -108,10 +108,12 @@ export PROJECT_SDC_FILE = $(SDC_FILE)
 # Routing and final reports
 # The stock repair after global routing would again see both corners in one
 # session, with the clk_half hold misses that hold_repair.tcl avoids, so it is left
-# out. What remains after routing goes to the threshold-voltage ECO (eco.tcl).
+# out. Slew and capacitance are repaired on global-route parasitics in
+# route_repair.tcl, and what remains after routing goes to the threshold-voltage
+# ECO (eco.tcl).
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_report.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_repair.tcl
 # Threshold-voltage ECO after routing (eco.tcl), on extracted parasitics and so
 # with a smaller hold margin than the repairs before it
 export ECO_HOLD_MARGIN = 5
