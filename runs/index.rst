@@ -139,3 +139,31 @@ in ps. Area is standard-cell area without taps, fill and the SRAMs.
      - 0
      - 0 (sign-off)
      - 7,656
+   * - `release 1.4, first full pass <release_1_4.rst>`_
+     - 07b964d
+     - global routing, stopped at 52.76% utilization after the tree
+     - -50.0 (global route)
+     - -1,141
+     - -59.9 (FF, global route)
+     - 0
+     - not run
+     - 7,783
+   * - `release 1.4, second full pass <release_1_4.rst>`_
+     - 5c7525c
+     - GDS, ECO, leakage recovery, views, full sign-off, FAIL on slew (45 pins)
+     - +3.0
+     - 0
+     - +6.1 (FF, func); +6.1 (FF, shift)
+     - 0
+     - 0 (sign-off)
+     - 7,720
+   * - `release 1.4, third full pass <release_1_4.rst>`_
+     - 909693c
+     - from the second pass's tree: GDS, ECO, leakage recovery, views, full
+       sign-off, SIGNOFF PASS
+     - +3.0
+     - 0
+     - +5.0 (FF, func); +5.0 (FF, shift)
+     - 0
+     - 0 (sign-off)
+     - 7,720

@@ -75,29 +75,29 @@ set_false_path -hold -from [get_ports rst_nbr_n]
 
 # North
 set north_inputs [get_ports -filter "direction == input" n_*]
-set_input_delay -clock clk_core -max [dict get {slow 723.5 typical 651.3 fast 615.2} $::island_cwb_corner] $north_inputs
-set_input_delay -clock clk_core -min [dict get {slow 280.0 typical 219.4 fast 188.9} $::island_cwb_corner] $north_inputs
+set_input_delay -clock clk_core -max [dict get {slow 706.3 typical 638.9 fast 605.2} $::island_cwb_corner] $north_inputs
+set_input_delay -clock clk_core -min [dict get {slow 263.0 typical 208.4 fast 179.9} $::island_cwb_corner] $north_inputs
 set north_outputs [get_ports -filter "direction == output" n_*]
-set_output_delay -clock clk_core -max [dict get {slow 116.5 typical 188.7 fast 224.8} $::island_cwb_corner] $north_outputs
-set_output_delay -clock clk_core -min [dict get {slow -260.0 typical -199.4 fast -168.9} $::island_cwb_corner] $north_outputs
+set_output_delay -clock clk_core -max [dict get {slow 133.7 typical 201.1 fast 234.8} $::island_cwb_corner] $north_outputs
+set_output_delay -clock clk_core -min [dict get {slow -243.0 typical -188.4 fast -159.9} $::island_cwb_corner] $north_outputs
 
 # South phase
-set_output_delay -clock clk_core -max [dict get {slow 116.5 typical 188.7 fast 224.8} $::island_cwb_corner] [get_ports half_phase]
-set_output_delay -clock clk_core -min [dict get {slow -260.0 typical -199.4 fast -168.9} $::island_cwb_corner] [get_ports half_phase]
+set_output_delay -clock clk_core -max [dict get {slow 133.7 typical 201.1 fast 234.8} $::island_cwb_corner] [get_ports half_phase]
+set_output_delay -clock clk_core -min [dict get {slow -243.0 typical -188.4 fast -159.9} $::island_cwb_corner] [get_ports half_phase]
 
 # South
 set south_inputs [get_ports -filter "direction == input" s_*]
-set_input_delay -clock clk_half -max [dict get {slow 1106.7 typical 1070.3 fast 1054.0} $::island_cwb_corner] $south_inputs
-set_input_delay -clock clk_half -min [dict get {slow 142.3 typical 114.2 fast 97.9} $::island_cwb_corner] $south_inputs
+set_input_delay -clock clk_half -max [dict get {slow 1108.9 typical 1073.2 fast 1055.2} $::island_cwb_corner] $south_inputs
+set_input_delay -clock clk_half -min [dict get {slow 144.2 typical 114.1 fast 99.2} $::island_cwb_corner] $south_inputs
 set south_outputs [get_ports -filter "direction == output" s_*]
-set_output_delay -clock clk_half -max [dict get {slow 773.3 typical 809.7 fast 826.0} $::island_cwb_corner] $south_outputs
-set_output_delay -clock clk_half -min [dict get {slow -142.3 typical -114.2 fast -97.9} $::island_cwb_corner] $south_outputs
+set_output_delay -clock clk_half -max [dict get {slow 771.1 typical 806.8 fast 824.8} $::island_cwb_corner] $south_outputs
+set_output_delay -clock clk_half -min [dict get {slow -144.2 typical -114.1 fast -99.2} $::island_cwb_corner] $south_outputs
 
 # West and East
-set_input_delay -clock clk_nbr -max [dict get {slow 1222.9 typical 1181.9 fast 1161.7} $::island_cwb_corner] [get_ports {w_dfi_in* e_dfi_in*}]
-set_input_delay -clock clk_nbr -min [dict get {slow 162.7 typical 128.9 fast 112.0} $::island_cwb_corner] [get_ports {w_dfi_in* e_dfi_in*}]
-set_output_delay -clock clk_nbr -max [dict get {slow 837.1 typical 878.1 fast 898.3} $::island_cwb_corner] [get_ports {w_dfi_out* e_dfi_out*}]
-set_output_delay -clock clk_nbr -min [dict get {slow -162.7 typical -128.9 fast -112.0} $::island_cwb_corner] [get_ports {w_dfi_out* e_dfi_out*}]
+set_input_delay -clock clk_nbr -max [dict get {slow 1223.1 typical 1182.3 fast 1162.0} $::island_cwb_corner] [get_ports {w_dfi_in* e_dfi_in*}]
+set_input_delay -clock clk_nbr -min [dict get {slow 164.0 typical 129.6 fast 112.6} $::island_cwb_corner] [get_ports {w_dfi_in* e_dfi_in*}]
+set_output_delay -clock clk_nbr -max [dict get {slow 836.9 typical 877.7 fast 898.0} $::island_cwb_corner] [get_ports {w_dfi_out* e_dfi_out*}]
+set_output_delay -clock clk_nbr -min [dict get {slow -164.0 typical -129.6 fast -112.6} $::island_cwb_corner] [get_ports {w_dfi_out* e_dfi_out*}]
 
 # Scan ports
 # The chain ends stay wired in functional mode, so each is timed on the clock of its chain, with the North budget.
@@ -107,13 +107,13 @@ for {set chain 0} {$chain < 14} {incr chain} {
     lappend core_chain_inputs [get_ports "scan_in\[$chain\]"]
     lappend core_chain_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay -clock clk_core -max [dict get {slow 723.5 typical 651.3 fast 615.2} $::island_cwb_corner] $core_chain_inputs
-set_input_delay -clock clk_core -min [dict get {slow 280.0 typical 219.4 fast 188.9} $::island_cwb_corner] $core_chain_inputs
-set_output_delay -clock clk_core -max [dict get {slow 116.5 typical 188.7 fast 224.8} $::island_cwb_corner] $core_chain_outputs
-set_output_delay -clock clk_core -min [dict get {slow -260.0 typical -199.4 fast -168.9} $::island_cwb_corner] $core_chain_outputs
+set_input_delay -clock clk_core -max [dict get {slow 706.3 typical 638.9 fast 605.2} $::island_cwb_corner] $core_chain_inputs
+set_input_delay -clock clk_core -min [dict get {slow 263.0 typical 208.4 fast 179.9} $::island_cwb_corner] $core_chain_inputs
+set_output_delay -clock clk_core -max [dict get {slow 133.7 typical 201.1 fast 234.8} $::island_cwb_corner] $core_chain_outputs
+set_output_delay -clock clk_core -min [dict get {slow -243.0 typical -188.4 fast -159.9} $::island_cwb_corner] $core_chain_outputs
 set nbr_chain_inputs [get_ports {scan_in[14] scan_in[15]}]
 set nbr_chain_outputs [get_ports {scan_out[14] scan_out[15]}]
-set_input_delay -clock clk_nbr -max [dict get {slow 612.9 typical 571.9 fast 551.7} $::island_cwb_corner] $nbr_chain_inputs
-set_input_delay -clock clk_nbr -min [dict get {slow 182.7 typical 148.9 fast 132.0} $::island_cwb_corner] $nbr_chain_inputs
-set_output_delay -clock clk_nbr -max [dict get {slow 227.1 typical 268.1 fast 288.3} $::island_cwb_corner] $nbr_chain_outputs
-set_output_delay -clock clk_nbr -min [dict get {slow -162.7 typical -128.9 fast -112.0} $::island_cwb_corner] $nbr_chain_outputs
+set_input_delay -clock clk_nbr -max [dict get {slow 613.1 typical 572.3 fast 552.0} $::island_cwb_corner] $nbr_chain_inputs
+set_input_delay -clock clk_nbr -min [dict get {slow 184.0 typical 149.6 fast 132.6} $::island_cwb_corner] $nbr_chain_inputs
+set_output_delay -clock clk_nbr -max [dict get {slow 226.9 typical 267.7 fast 288.0} $::island_cwb_corner] $nbr_chain_outputs
+set_output_delay -clock clk_nbr -min [dict get {slow -164.0 typical -129.6 fast -112.6} $::island_cwb_corner] $nbr_chain_outputs

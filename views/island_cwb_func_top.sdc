@@ -34,12 +34,12 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Margins for the block's derates on the model's setup and hold arcs
-set_clock_uncertainty -setup [dict get {slow 61.7 typical 52.3 fast 47.2} $::island_cwb_corner] [get_pins $block/clk_core]
-set_clock_uncertainty -hold [dict get {slow 30.2 typical 24.9 fast 22.0} $::island_cwb_corner] [get_pins $block/clk_core]
-set_clock_uncertainty -setup [dict get {slow 76.5 typical 70.4 fast 66.7} $::island_cwb_corner] -from [get_clocks clk_half] -to [get_clocks clk_core]
-set_clock_uncertainty -hold [dict get {slow 8.0 typical 8.9 fast 9.3} $::island_cwb_corner] -from [get_clocks clk_half] -to [get_clocks clk_core]
+set_clock_uncertainty -setup [dict get {slow 61.5 typical 52.1 fast 46.8} $::island_cwb_corner] [get_pins $block/clk_core]
+set_clock_uncertainty -hold [dict get {slow 29.7 typical 23.6 fast 21.0} $::island_cwb_corner] [get_pins $block/clk_core]
+set_clock_uncertainty -setup [dict get {slow 82.2 typical 74.2 fast 69.3} $::island_cwb_corner] -from [get_clocks clk_half] -to [get_clocks clk_core]
+set_clock_uncertainty -hold [dict get {slow 12.5 typical 11.7 fast 11.5} $::island_cwb_corner] -from [get_clocks clk_half] -to [get_clocks clk_core]
 set_clock_uncertainty -setup [dict get {slow 75.1 typical 69.6 fast 66.8} $::island_cwb_corner] [get_pins $block/clk_nbr]
-set_clock_uncertainty -hold [dict get {slow 25.9 typical 21.3 fast 19.3} $::island_cwb_corner] [get_pins $block/clk_nbr]
+set_clock_uncertainty -hold [dict get {slow 26.1 typical 21.6 fast 19.6} $::island_cwb_corner] [get_pins $block/clk_nbr]
 
 # Resets
 # Each reset is asynchronous and enters a synchronizer on the block, which bounds its own wire to it.
@@ -61,29 +61,29 @@ set_multicycle_path -hold -start 1 -from [get_clocks clk_core] -through $south_o
 
 # North
 set north_inputs [get_ports -filter "direction == input" n_*]
-set_input_delay -clock clk_core -max [dict get {slow 701.4 typical 639.2 fast 607.5} $::island_cwb_corner] $north_inputs
-set_input_delay -clock clk_core -min [dict get {slow 259.9 typical 208.4 fast 181.8} $::island_cwb_corner] $north_inputs
+set_input_delay -clock clk_core -max [dict get {slow 689.7 typical 629.0 fast 598.5} $::island_cwb_corner] $north_inputs
+set_input_delay -clock clk_core -min [dict get {slow 248.0 typical 199.5 fast 173.8} $::island_cwb_corner] $north_inputs
 set north_outputs [get_ports -filter "direction == output" n_*]
-set_output_delay -clock clk_core -max [dict get {slow 138.6 typical 200.8 fast 232.5} $::island_cwb_corner] $north_outputs
-set_output_delay -clock clk_core -min [dict get {slow -239.9 typical -188.4 fast -161.8} $::island_cwb_corner] $north_outputs
+set_output_delay -clock clk_core -max [dict get {slow 150.3 typical 211.0 fast 241.5} $::island_cwb_corner] $north_outputs
+set_output_delay -clock clk_core -min [dict get {slow -228.0 typical -179.5 fast -153.8} $::island_cwb_corner] $north_outputs
 
 # South phase
-set_output_delay -clock clk_core -max [dict get {slow 138.6 typical 200.8 fast 232.5} $::island_cwb_corner] [get_ports half_phase]
-set_output_delay -clock clk_core -min [dict get {slow -239.9 typical -188.4 fast -161.8} $::island_cwb_corner] [get_ports half_phase]
+set_output_delay -clock clk_core -max [dict get {slow 150.3 typical 211.0 fast 241.5} $::island_cwb_corner] [get_ports half_phase]
+set_output_delay -clock clk_core -min [dict get {slow -228.0 typical -179.5 fast -153.8} $::island_cwb_corner] [get_ports half_phase]
 
 # South
 set south_inputs [get_ports -filter "direction == input" s_*]
-set_input_delay -clock clk_half -max [dict get {slow 1214.8 typical 1151.7 fast 1121.3} $::island_cwb_corner] $south_inputs
-set_input_delay -clock clk_half -min [dict get {slow 231.6 typical 181.9 fast 154.0} $::island_cwb_corner] $south_inputs
+set_input_delay -clock clk_half -max [dict get {slow 1207.8 typical 1146.5 fast 1114.7} $::island_cwb_corner] $south_inputs
+set_input_delay -clock clk_half -min [dict get {slow 225.5 typical 174.8 fast 148.6} $::island_cwb_corner] $south_inputs
 set south_outputs [get_ports -filter "direction == output" s_*]
-set_output_delay -clock clk_half -max [dict get {slow 665.2 typical 728.3 fast 758.7} $::island_cwb_corner] $south_outputs
-set_output_delay -clock clk_half -min [dict get {slow -231.6 typical -181.9 fast -154.0} $::island_cwb_corner] $south_outputs
+set_output_delay -clock clk_half -max [dict get {slow 672.2 typical 733.5 fast 765.3} $::island_cwb_corner] $south_outputs
+set_output_delay -clock clk_half -min [dict get {slow -225.5 typical -174.8 fast -148.6} $::island_cwb_corner] $south_outputs
 
 # West and East
-set_input_delay -clock clk_nbr -max [dict get {slow 1201.5 typical 1168.9 fast 1153.1} $::island_cwb_corner] [get_ports {w_dfi_in* e_dfi_in*}]
-set_input_delay -clock clk_nbr -min [dict get {slow 143.2 typical 117.0 fast 104.2} $::island_cwb_corner] [get_ports {w_dfi_in* e_dfi_in*}]
-set_output_delay -clock clk_nbr -max [dict get {slow 858.5 typical 891.1 fast 906.9} $::island_cwb_corner] [get_ports {w_dfi_out* e_dfi_out*}]
-set_output_delay -clock clk_nbr -min [dict get {slow -143.2 typical -117.0 fast -104.2} $::island_cwb_corner] [get_ports {w_dfi_out* e_dfi_out*}]
+set_input_delay -clock clk_nbr -max [dict get {slow 1202.0 typical 1169.8 fast 1153.9} $::island_cwb_corner] [get_ports {w_dfi_in* e_dfi_in*}]
+set_input_delay -clock clk_nbr -min [dict get {slow 144.9 typical 118.2 fast 105.2} $::island_cwb_corner] [get_ports {w_dfi_in* e_dfi_in*}]
+set_output_delay -clock clk_nbr -max [dict get {slow 858.0 typical 890.2 fast 906.1} $::island_cwb_corner] [get_ports {w_dfi_out* e_dfi_out*}]
+set_output_delay -clock clk_nbr -min [dict get {slow -144.9 typical -118.2 fast -105.2} $::island_cwb_corner] [get_ports {w_dfi_out* e_dfi_out*}]
 
 # Scan ports
 # The chain ends stay wired in functional mode, so each is timed on the clock of its chain, with the North budget.
@@ -93,13 +93,13 @@ for {set chain 0} {$chain < 14} {incr chain} {
     lappend core_chain_inputs [get_ports "scan_in\[$chain\]"]
     lappend core_chain_outputs [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay -clock clk_core -max [dict get {slow 701.4 typical 639.2 fast 607.5} $::island_cwb_corner] $core_chain_inputs
-set_input_delay -clock clk_core -min [dict get {slow 259.9 typical 208.4 fast 181.8} $::island_cwb_corner] $core_chain_inputs
-set_output_delay -clock clk_core -max [dict get {slow 138.6 typical 200.8 fast 232.5} $::island_cwb_corner] $core_chain_outputs
-set_output_delay -clock clk_core -min [dict get {slow -239.9 typical -188.4 fast -161.8} $::island_cwb_corner] $core_chain_outputs
+set_input_delay -clock clk_core -max [dict get {slow 689.7 typical 629.0 fast 598.5} $::island_cwb_corner] $core_chain_inputs
+set_input_delay -clock clk_core -min [dict get {slow 248.0 typical 199.5 fast 173.8} $::island_cwb_corner] $core_chain_inputs
+set_output_delay -clock clk_core -max [dict get {slow 150.3 typical 211.0 fast 241.5} $::island_cwb_corner] $core_chain_outputs
+set_output_delay -clock clk_core -min [dict get {slow -228.0 typical -179.5 fast -153.8} $::island_cwb_corner] $core_chain_outputs
 set nbr_chain_inputs [get_ports {scan_in[14] scan_in[15]}]
 set nbr_chain_outputs [get_ports {scan_out[14] scan_out[15]}]
-set_input_delay -clock clk_nbr -max [dict get {slow 591.5 typical 558.9 fast 543.1} $::island_cwb_corner] $nbr_chain_inputs
-set_input_delay -clock clk_nbr -min [dict get {slow 163.2 typical 137.0 fast 124.2} $::island_cwb_corner] $nbr_chain_inputs
-set_output_delay -clock clk_nbr -max [dict get {slow 248.5 typical 281.1 fast 296.9} $::island_cwb_corner] $nbr_chain_outputs
-set_output_delay -clock clk_nbr -min [dict get {slow -143.2 typical -117.0 fast -104.2} $::island_cwb_corner] $nbr_chain_outputs
+set_input_delay -clock clk_nbr -max [dict get {slow 592.0 typical 559.8 fast 543.9} $::island_cwb_corner] $nbr_chain_inputs
+set_input_delay -clock clk_nbr -min [dict get {slow 164.9 typical 138.2 fast 125.2} $::island_cwb_corner] $nbr_chain_inputs
+set_output_delay -clock clk_nbr -max [dict get {slow 248.0 typical 280.2 fast 296.1} $::island_cwb_corner] $nbr_chain_outputs
+set_output_delay -clock clk_nbr -min [dict get {slow -144.9 typical -118.2 fast -105.2} $::island_cwb_corner] $nbr_chain_outputs

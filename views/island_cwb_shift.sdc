@@ -64,32 +64,32 @@ set_false_path -hold -from [get_ports rst_nbr_n]
 # Scan ports
 # The chip's test access reaches scan_in and scan_out through the package and across the die, and we give it 3 ns of the 10 ns
 # shift period. That leaves the chain ends far more time than they need, so the figure is a bound for the chip, not a target here.
-set_input_delay -clock scan_clk -add_delay -max [dict get {slow 3333.0 typical 3254.2 fast 3213.6} $::island_cwb_corner] [get_ports scan_in*]
-set_input_delay -clock scan_clk -add_delay -min [dict get {slow 287.8 typical 220.6 fast 185.8} $::island_cwb_corner] [get_ports scan_in*]
-set_output_delay -clock scan_clk -add_delay -max [dict get {slow 2667.0 typical 2745.8 fast 2786.4} $::island_cwb_corner] [get_ports scan_out*]
-set_output_delay -clock scan_clk -add_delay -min [dict get {slow -287.8 typical -220.6 fast -185.8} $::island_cwb_corner] [get_ports scan_out*]
+set_input_delay -clock scan_clk -add_delay -max [dict get {slow 3311.6 typical 3238.2 fast 3207.2} $::island_cwb_corner] [get_ports scan_in*]
+set_input_delay -clock scan_clk -add_delay -min [dict get {slow 269.7 typical 207.2 fast 180.3} $::island_cwb_corner] [get_ports scan_in*]
+set_output_delay -clock scan_clk -add_delay -max [dict get {slow 2688.4 typical 2761.8 fast 2792.8} $::island_cwb_corner] [get_ports scan_out*]
+set_output_delay -clock scan_clk -add_delay -min [dict get {slow -269.7 typical -207.2 fast -180.3} $::island_cwb_corner] [get_ports scan_out*]
 
 # Functional ports
 # The neighbours shift on scan_clk too, through the same flops and wires, so each interface keeps its functional budget.
 
 # North and South phase
 set north_inputs [get_ports -filter "direction == input" n_*]
-set_input_delay -clock scan_clk -add_delay -max [dict get {slow 753.0 typical 674.2 fast 633.6} $::island_cwb_corner] $north_inputs
-set_input_delay -clock scan_clk -add_delay -min [dict get {slow 307.8 typical 240.6 fast 205.8} $::island_cwb_corner] $north_inputs
+set_input_delay -clock scan_clk -add_delay -max [dict get {slow 731.6 typical 658.2 fast 627.2} $::island_cwb_corner] $north_inputs
+set_input_delay -clock scan_clk -add_delay -min [dict get {slow 289.7 typical 227.2 fast 200.3} $::island_cwb_corner] $north_inputs
 set north_outputs [get_ports -filter "direction == output" {n_* half_phase}]
-set_output_delay -clock scan_clk -add_delay -max [dict get {slow 87.0 typical 165.8 fast 206.4} $::island_cwb_corner] $north_outputs
-set_output_delay -clock scan_clk -add_delay -min [dict get {slow -287.8 typical -220.6 fast -185.8} $::island_cwb_corner] $north_outputs
+set_output_delay -clock scan_clk -add_delay -max [dict get {slow 108.4 typical 181.8 fast 212.8} $::island_cwb_corner] $north_outputs
+set_output_delay -clock scan_clk -add_delay -min [dict get {slow -269.7 typical -207.2 fast -180.3} $::island_cwb_corner] $north_outputs
 
 # South
 set south_inputs [get_ports -filter "direction == input" s_*]
-set_input_delay -clock scan_clk -add_delay -max [dict get {slow 1273.0 typical 1194.2 fast 1153.6} $::island_cwb_corner] $south_inputs
-set_input_delay -clock scan_clk -add_delay -min [dict get {slow 287.8 typical 220.6 fast 185.8} $::island_cwb_corner] $south_inputs
+set_input_delay -clock scan_clk -add_delay -max [dict get {slow 1251.6 typical 1178.2 fast 1147.2} $::island_cwb_corner] $south_inputs
+set_input_delay -clock scan_clk -add_delay -min [dict get {slow 269.7 typical 207.2 fast 180.3} $::island_cwb_corner] $south_inputs
 set south_outputs [get_ports -filter "direction == output" s_*]
-set_output_delay -clock scan_clk -add_delay -max [dict get {slow 607.0 typical 685.8 fast 726.4} $::island_cwb_corner] $south_outputs
-set_output_delay -clock scan_clk -add_delay -min [dict get {slow -287.8 typical -220.6 fast -185.8} $::island_cwb_corner] $south_outputs
+set_output_delay -clock scan_clk -add_delay -max [dict get {slow 628.4 typical 701.8 fast 732.8} $::island_cwb_corner] $south_outputs
+set_output_delay -clock scan_clk -add_delay -min [dict get {slow -269.7 typical -207.2 fast -180.3} $::island_cwb_corner] $south_outputs
 
 # West and East
-set_input_delay -clock scan_clk -add_delay -max [dict get {slow 1363.0 typical 1284.2 fast 1243.6} $::island_cwb_corner] [get_ports {w_dfi_in* e_dfi_in*}]
-set_input_delay -clock scan_clk -add_delay -min [dict get {slow 287.8 typical 220.6 fast 185.8} $::island_cwb_corner] [get_ports {w_dfi_in* e_dfi_in*}]
-set_output_delay -clock scan_clk -add_delay -max [dict get {slow 697.0 typical 775.8 fast 816.4} $::island_cwb_corner] [get_ports {w_dfi_out* e_dfi_out*}]
-set_output_delay -clock scan_clk -add_delay -min [dict get {slow -287.8 typical -220.6 fast -185.8} $::island_cwb_corner] [get_ports {w_dfi_out* e_dfi_out*}]
+set_input_delay -clock scan_clk -add_delay -max [dict get {slow 1341.6 typical 1268.2 fast 1237.2} $::island_cwb_corner] [get_ports {w_dfi_in* e_dfi_in*}]
+set_input_delay -clock scan_clk -add_delay -min [dict get {slow 269.7 typical 207.2 fast 180.3} $::island_cwb_corner] [get_ports {w_dfi_in* e_dfi_in*}]
+set_output_delay -clock scan_clk -add_delay -max [dict get {slow 718.4 typical 791.8 fast 822.8} $::island_cwb_corner] [get_ports {w_dfi_out* e_dfi_out*}]
+set_output_delay -clock scan_clk -add_delay -min [dict get {slow -269.7 typical -207.2 fast -180.3} $::island_cwb_corner] [get_ports {w_dfi_out* e_dfi_out*}]

@@ -27,8 +27,8 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Margins for the block's derates on the model's setup and hold arcs
-set_clock_uncertainty -setup [dict get {slow 335.0 typical 325.4 fast 320.1} $::island_cwb_corner] [get_pins $block/scan_clk]
-set_clock_uncertainty -hold [dict get {slow 31.7 typical 25.5 fast 22.9} $::island_cwb_corner] [get_pins $block/scan_clk]
+set_clock_uncertainty -setup [dict get {slow 336.0 typical 326.0 fast 320.5} $::island_cwb_corner] [get_pins $block/scan_clk]
+set_clock_uncertainty -hold [dict get {slow 31.1 typical 25.0 fast 22.6} $::island_cwb_corner] [get_pins $block/scan_clk]
 
 # Resets
 # Each reset is asynchronous and enters a synchronizer on the block, which bounds its own wire to it.
@@ -40,32 +40,32 @@ set_false_path -from [get_ports {rst_core_n rst_nbr_n}]
 # Scan ports
 # The chip's test access reaches scan_in and scan_out through the package and across the die, and we give it 3 ns of the 10 ns
 # shift period. That leaves the chain ends far more time than they need, so the figure is a bound for the chip, not a target here.
-set_input_delay -clock scan_clk -add_delay -max [dict get {slow 3315.2 typical 3243.8 fast 3206.9} $::island_cwb_corner] [get_ports scan_in*]
-set_input_delay -clock scan_clk -add_delay -min [dict get {slow 272.5 typical 211.5 fast 180.0} $::island_cwb_corner] [get_ports scan_in*]
-set_output_delay -clock scan_clk -add_delay -max [dict get {slow 2684.8 typical 2756.2 fast 2793.1} $::island_cwb_corner] [get_ports scan_out*]
-set_output_delay -clock scan_clk -add_delay -min [dict get {slow -272.5 typical -211.5 fast -180.0} $::island_cwb_corner] [get_ports scan_out*]
+set_input_delay -clock scan_clk -add_delay -max [dict get {slow 3293.9 typical 3227.8 fast 3200.5} $::island_cwb_corner] [get_ports scan_in*]
+set_input_delay -clock scan_clk -add_delay -min [dict get {slow 254.6 typical 198.2 fast 174.5} $::island_cwb_corner] [get_ports scan_in*]
+set_output_delay -clock scan_clk -add_delay -max [dict get {slow 2706.1 typical 2772.2 fast 2799.5} $::island_cwb_corner] [get_ports scan_out*]
+set_output_delay -clock scan_clk -add_delay -min [dict get {slow -254.6 typical -198.2 fast -174.5} $::island_cwb_corner] [get_ports scan_out*]
 
 # Functional ports
 # The neighbours shift on scan_clk too, through the same flops and wires, so each interface keeps its functional budget.
 
 # North and South phase
 set north_inputs [get_ports -filter "direction == input" n_*]
-set_input_delay -clock scan_clk -add_delay -max [dict get {slow 735.2 typical 663.8 fast 626.9} $::island_cwb_corner] $north_inputs
-set_input_delay -clock scan_clk -add_delay -min [dict get {slow 292.5 typical 231.5 fast 200.0} $::island_cwb_corner] $north_inputs
+set_input_delay -clock scan_clk -add_delay -max [dict get {slow 713.9 typical 647.8 fast 620.5} $::island_cwb_corner] $north_inputs
+set_input_delay -clock scan_clk -add_delay -min [dict get {slow 274.6 typical 218.2 fast 194.5} $::island_cwb_corner] $north_inputs
 set north_outputs [get_ports -filter "direction == output" {n_* half_phase}]
-set_output_delay -clock scan_clk -add_delay -max [dict get {slow 104.8 typical 176.2 fast 213.1} $::island_cwb_corner] $north_outputs
-set_output_delay -clock scan_clk -add_delay -min [dict get {slow -272.5 typical -211.5 fast -180.0} $::island_cwb_corner] $north_outputs
+set_output_delay -clock scan_clk -add_delay -max [dict get {slow 126.1 typical 192.2 fast 219.5} $::island_cwb_corner] $north_outputs
+set_output_delay -clock scan_clk -add_delay -min [dict get {slow -254.6 typical -198.2 fast -174.5} $::island_cwb_corner] $north_outputs
 
 # South
 set south_inputs [get_ports -filter "direction == input" s_*]
-set_input_delay -clock scan_clk -add_delay -max [dict get {slow 1255.2 typical 1183.8 fast 1146.9} $::island_cwb_corner] $south_inputs
-set_input_delay -clock scan_clk -add_delay -min [dict get {slow 272.5 typical 211.5 fast 180.0} $::island_cwb_corner] $south_inputs
+set_input_delay -clock scan_clk -add_delay -max [dict get {slow 1233.9 typical 1167.8 fast 1140.5} $::island_cwb_corner] $south_inputs
+set_input_delay -clock scan_clk -add_delay -min [dict get {slow 254.6 typical 198.2 fast 174.5} $::island_cwb_corner] $south_inputs
 set south_outputs [get_ports -filter "direction == output" s_*]
-set_output_delay -clock scan_clk -add_delay -max [dict get {slow 624.8 typical 696.2 fast 733.1} $::island_cwb_corner] $south_outputs
-set_output_delay -clock scan_clk -add_delay -min [dict get {slow -272.5 typical -211.5 fast -180.0} $::island_cwb_corner] $south_outputs
+set_output_delay -clock scan_clk -add_delay -max [dict get {slow 646.1 typical 712.2 fast 739.5} $::island_cwb_corner] $south_outputs
+set_output_delay -clock scan_clk -add_delay -min [dict get {slow -254.6 typical -198.2 fast -174.5} $::island_cwb_corner] $south_outputs
 
 # West and East
-set_input_delay -clock scan_clk -add_delay -max [dict get {slow 1345.2 typical 1273.8 fast 1236.9} $::island_cwb_corner] [get_ports {w_dfi_in* e_dfi_in*}]
-set_input_delay -clock scan_clk -add_delay -min [dict get {slow 272.5 typical 211.5 fast 180.0} $::island_cwb_corner] [get_ports {w_dfi_in* e_dfi_in*}]
-set_output_delay -clock scan_clk -add_delay -max [dict get {slow 714.8 typical 786.2 fast 823.1} $::island_cwb_corner] [get_ports {w_dfi_out* e_dfi_out*}]
-set_output_delay -clock scan_clk -add_delay -min [dict get {slow -272.5 typical -211.5 fast -180.0} $::island_cwb_corner] [get_ports {w_dfi_out* e_dfi_out*}]
+set_input_delay -clock scan_clk -add_delay -max [dict get {slow 1323.9 typical 1257.8 fast 1230.5} $::island_cwb_corner] [get_ports {w_dfi_in* e_dfi_in*}]
+set_input_delay -clock scan_clk -add_delay -min [dict get {slow 254.6 typical 198.2 fast 174.5} $::island_cwb_corner] [get_ports {w_dfi_in* e_dfi_in*}]
+set_output_delay -clock scan_clk -add_delay -max [dict get {slow 736.1 typical 802.2 fast 829.5} $::island_cwb_corner] [get_ports {w_dfi_out* e_dfi_out*}]
+set_output_delay -clock scan_clk -add_delay -min [dict get {slow -254.6 typical -198.2 fast -174.5} $::island_cwb_corner] [get_ports {w_dfi_out* e_dfi_out*}]

@@ -10,10 +10,106 @@ them. It answers the scheduler's lookups for buffered check bytes four cycles
 after each request, and it carries the neighbouring controller's DFI buses
 across the block. The design is one flat level, `island_cwb`, with 64 entries.
 
-![Release 1.3](runs/release_1_3.png)
+![Release 1.4](runs/release_1_4.png)
 
-The layout of release 1.3: SRAM row (red), North logic (blue), South
+The layout of release 1.4: SRAM row (red), North logic (blue), South
 registers (green), pass-through columns (orange) and M6 straps (purple).
+
+## Release 1.4 (RTL faults)
+
+Release 1.4 mends three faults of release 1.3's RTL and the clock script's
+crossing figure, and re-implements the block from synthesis. Its layout is
+the third full pass of runs/release_1_4.rst, built by the flow of commit
+909693c at 8 threads, from the second pass's clock-tree database, which the
+same flow builds. `signoff run
+signoff/island_cwb.toml --record` of that layout printed `SIGNOFF PASS
+island_cwb: 29 passed`, with `goals` 9 of 9 and `electrical` 13 of 13. The
+`--release` run and `make signoff` from a clean clone of the release commit
+are recorded below once they have run.
+
+What changed in the design, each with a test that fails on release 1.3's RTL
+and passes now:
+
+| fault | mend | test |
+|---|---|---|
+| A line made full after its eviction choice was still fetched and merged, when its fetch waited for the fetch port, the fetch guard, a write-buffer hold or the tag read port. | The fetch register of `cwb_evict` and the South skid register each keep a flag that a write to the entry of their fetch sets. The register drops its fetch and returns the entry to OPEN, so a full line leaves without a fetch. | `review` run: four cases, and a monitor on every run for a fetch presented more than 8 edges after the update that completed its line; `full_buffer` run: every entry taken back through both registers |
+| A fill offered at the first `clk_half` edge of a core reset was transferred at the edge that reset the fill registers, and vanished. | The fill hold and skid registers take their reset only where `s_fill_ready` is low, so such a fill is taken in and dropped with the rest of the buffer. | `tests/reset_fill/run.sh` (Icarus, looks inside the design, so outside the bench) |
+| Lines that each need a mask-row check left one per 10 edges under a lookup at every edge, and the update port closed after about 5,500 edges. | A check that finds its line full loads the close candidate itself and counts as a waiting close in the lookup hold. | `lookup_stream` run: 800 checked lines (1000.0 updates per 1,000 cycles, 969.8 before) and 31 lines whose checks wait at once (last write 230 edges after the last update, bound 265, 292 before) |
+| The crossing figure was a difference of means, which no pair could fail. | `crossing_pairs` measures every launch and capture register pair of the crossing paths, and the worst is judged against 80 ps. | doctored report at +96.0 ps, which must fail |
+
+| target | specification | release 1.4, SS / TT / FF | release 1.3, SS / TT / FF |
+|---|---|---|---|
+| setup (sign-off, func) | 0 or better | +3.0 / +167.6 / +252.6 ps | +3.0 / +177.7 / +256.1 ps |
+| hold (sign-off, func and shift) | 0 or better | +22.6 / +14.9 / +5.0 ps | +16.1 / +9.0 / +5.0 ps |
+| slew (sign-off, Liberty) | 0.32 ns | 0.302 / 0.292 / 0.298 ns | 0.303 / 0.267 / 0.267 ns |
+| clock slew at register pins (sign-off, TT) | 60 ps | 35.4 ps | 35.2 ps |
+| static IR drop (sign-off) | at most 3% per rail | 1.37% on VDD, 1.41% on VSS | 1.37% on VDD, 1.53% on VSS |
+| insertion delay, clk_core / clk_half / clk_nbr | 350 / 420 / 350 ps | 285.4, 281.0, 196.8 / 225.2, 217.9, 158.7 / 195.0, 186.0, 140.1 ps | 304.4, 287.8, 194.6 / 235.9, 222.1, 154.8 / 201.8, 189.3, 135.4 ps |
+| skew, clk_core / clk_half / clk_nbr | 80 ps | 51.5, 29.8, 29.7 / 47.4, 28.2, 29.5 / 46.2, 28.3, 30.1 ps | 54.4, 24.0, 28.7 / 47.4, 23.2, 26.6 / 44.9, 23.6, 26.4 ps |
+| clk_half against clk_core at the crossings | 80 ps | worst of 6,945 register pairs -32.0 / -30.8 / -31.1 ps | difference of means -2.2 / -4.1 / -5.1 ps |
+| hold-buffer area, SLVT share | 8%, 32% | 6.25%, 4.3% | 5.73%, 4.7% |
+| cells, cell area | about 48,000 instances | 51,983 placed (275 of them spares), 7,720.5 um2 | 51,415, 7,656.0 um2 |
+| utilization, die | 52%, 19,950 to 20,300 um2 | 52.42% (floorplan check, 15 of 15), 20,117 um2 | 52.08%, 20,117 um2 |
+| updates per 1,000 cycles, also with a lookup at every edge | 999 | 1000, 1000 (checked lines 1000) | 1000, 1000 |
+| sequential fetches, full lines fetched, lookup latency | 0, 0, 5 cycles | 0, 0, 4 | 0, not measured, 4 |
+| row 37: fetches in `case_scarce_traffic`, `case_scarce_stream` | 0, 0 | 0, 0 | 0, 0 |
+| line and branch coverage | 90% | 99.5%, 99.4% | 99.5%, 99.4% |
+| mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| scan shift through every chain | no mismatch | 16 chains, both broken copies fail | 16 chains, both broken copies fail |
+
+Setup, hold, slew, the clock slew, the drop and power are sign-off's figures
+from the `--record` run; insertion, skew, the crossing pair and the shares
+come from `make corners` and `tests/check_block_figures.py`, utilization from
+`tests/check_floorplan.py`, all on the same layout. Release 1.3's are from its
+own section below, except its crossing figure, which is the difference of
+means, since its layout was not built again to measure pairs.
+
+Sign-off's power on the workload run at TT is 38.85 mW (release 1.3 38.80 mW,
+goal at most 77.0 mW): SRAMs 21.85, clock 6.44, sequential 6.22,
+combinational 4.34 and leakage 1.31 mW within them. By mode and corner
+(`tests/power_corners.sh`, runs/power_corners_release_1_4.rst), with every
+SRAM figure an estimate as in release 1.3:
+
+| mode, corner | release | total | clock | sequential | combinational | leakage | SRAMs (Liberty + fixed) |
+|---|---|---|---|---|---|---|---|
+| func, SS | 1.3 | 37.16 | 6.68 | 5.30 | 3.34 | 2.26 | 11.05 + 10.80 |
+| func, SS | 1.4 | 37.19 | 6.71 | 5.30 | 3.34 | 2.25 | 11.05 + 10.80 |
+| func, TT | 1.3 | 38.80 | 6.74 | 6.22 | 4.00 | 1.31 | 11.05 + 10.80 |
+| func, TT | 1.4 | 38.85 | 6.76 | 6.22 | 4.02 | 1.31 | 11.05 + 10.80 |
+| func, FF | 1.3 | 44.36 | 9.42 | 8.01 | 5.08 | 1.25 | 11.05 + 10.80 |
+| func, FF | 1.4 | 44.42 | 9.43 | 8.02 | 5.11 | 1.25 | 11.05 + 10.80 |
+| shift, TT | 1.3 | 22.58 | 2.06 | 2.04 | 1.60 | 1.26 | 6.08 + 10.80 |
+| shift, TT | 1.4 | 22.60 | 2.08 | 2.03 | 1.60 | 1.26 | 6.09 + 10.80 |
+
+The spare cells are as in release 1.3 (25 sets, 250 spares and 25 ties,
+32.8 um2), placed by `flow/spare_cells.tcl`.
+
+Open and known weaknesses of this release:
+
+- `make signoff` from a clean clone of the release commit and `signoff run
+  --release` have not yet run on this layout.
+- Setup at SS has 3.0 ps of margin, and hold at FF 5.0 ps in both modes. The
+  worst setup paths at SS run from the fetch start index to the entry state
+  registers, through the new cancel decoders.
+- Utilization is 52.42%, 0.08 points under the top of the window. The
+  fetch-cancel logic and more hold buffers than in release 1.3 (6.25% of the
+  cell area against 5.73%) took it from 52.08%.
+- The worst crossing pair is 32.0 ps at SS, from the write-buffer head slot to
+  the South write data registers. Release 1.3's layout was not measured by
+  pairs.
+- The func timing model reads up to 16.0 ps pessimistic on `scan_out` at SS,
+  and the model check now allows 20 ps.
+- One mutant survives: the SRAM's `wen_in` stuck at 1 behind its write gate,
+  which changes nothing, since the macro then sees no edge.
+- A line that its mask-row check finds full can close one edge ahead of a
+  lower entry made full by an update at the same edge, so full lines close
+  lowest entry first except in that tie. No test checks close order.
+- The reset-fill test looks inside the design, so it runs in Icarus beside
+  the bench and not in the sign-off command's bench, gate-level or mutant
+  runs.
+- The clk_core skew (51.5 ps at SS), the `BUFx24` tree buffers that are not
+  sized, the workload without fills and the SRAM power estimates are as in
+  release 1.3.
 
 ## Release 1.3 (power)
 
@@ -381,8 +477,8 @@ database; and the floorplan check with its three bad inputs. The locked goals
 include the die area, which only a whole run measures, so `make signoff`
 judges them, and the bench itself fails below the specified update rate,
 above the lookup latency or on a fetch of a sequential line. On a clean clone
-of commit 7a49af3 with an empty HOME and no `FLOW_HOME`, `.ci/run` passed 8 of
-8 in 860 s, beside a flow run.
+of commit 909693c with an empty HOME and no `FLOW_HOME`, `.ci/run` passed 9 of
+9 in 943 s, beside a flow run.
 
 `make signoff` rebuilds the block from a clean checkout to GDS (`place cts
 grt route eco final`, where `eco` ends with the leakage recovery), reads the clock, hold-buffer and SLVT figures at
