@@ -27,15 +27,15 @@ island_cwb: 29 passed`, with `goals` 9 of 9 and `electrical` 13 of 13. The
 `--release` run and `make signoff` from a clean clone of the release commit
 are recorded below once they have run.
 
-What changed in the design, each with a test that fails on release 1.3's RTL
-and passes now:
+What changed, each with its test. The three RTL tests fail on release 1.3's
+RTL and pass on this release's:
 
 | fault | mend | test |
 |---|---|---|
 | A line made full after its eviction choice was still fetched and merged, when its fetch waited for the fetch port, the fetch guard, a write-buffer hold or the tag read port. | The fetch register of `cwb_evict` and the South skid register each keep a flag that a write to the entry of their fetch sets. The register drops its fetch and returns the entry to OPEN, so a full line leaves without a fetch. | `review` run: four cases, and a monitor on every run for a fetch presented more than 8 edges after the update that completed its line; `full_buffer` run: every entry taken back through both registers |
 | A fill offered at the first `clk_half` edge of a core reset was transferred at the edge that reset the fill registers, and vanished. | The fill hold and skid registers take their reset only where `s_fill_ready` is low, so such a fill is taken in and dropped with the rest of the buffer. | `tests/reset_fill/run.sh` (Icarus, looks inside the design, so outside the bench) |
-| Lines that each need a mask-row check left one per 10 edges under a lookup at every edge, and the update port closed after about 5,500 edges. | A check that finds its line full loads the close candidate itself and counts as a waiting close in the lookup hold. | `lookup_stream` run: 800 checked lines (1000.0 updates per 1,000 cycles, 969.8 before) and 31 lines whose checks wait at once (last write 230 edges after the last update, bound 265, 292 before) |
-| The crossing figure was a difference of means, which no pair could fail. | `crossing_pairs` measures every launch and capture register pair of the crossing paths, and the worst is judged against 80 ps. | doctored report at +96.0 ps, which must fail |
+| Lines that each need a mask-row check left one per 10 edges under a lookup at every edge, and the buffer filled up. | A check that finds its line full loads the close candidate itself and counts as a waiting close in the lookup hold. | `lookup_stream` run: 800 checked lines (1000.0 updates per 1,000 cycles, 969.8 before) and 31 lines whose checks wait at once (last write 230 edges after the last update, bound 265, 292 before) |
+| The crossing figure was a difference of means, which no pair could fail. | `crossing_pairs` measures every launch and capture register pair of the crossing paths, and the worst is judged against 80 ps. | a doctored report at +96.0 ps, which must fail and does |
 
 | target | specification | release 1.4, SS / TT / FF | release 1.3, SS / TT / FF |
 |---|---|---|---|
