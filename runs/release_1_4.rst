@@ -131,6 +131,10 @@ with 13, and it reported no net over the slew limit. Leakage recovery made
   PASS  goals        9 of 9 items passed, 0 s
   SIGNOFF PASS island_cwb: 29 passed; not applicable: frozen, antenna, levels, faults, record
 
+``signoff run --release`` of commit 624145b, with the views and the record of
+this layout, then printed ``SIGNOFF PASS island_cwb: 30 passed`` with nothing
+open (``rebuilt`` 18 of 18, ``record`` 33 of 33, ``goals`` 9 of 9).
+
 .. list-table::
    :header-rows: 1
 
@@ -169,8 +173,8 @@ What failed or went unchecked
 
 - The second pass failed sign-off on slew, and its views on the model's
   pessimism, as above.
-- ``make signoff`` from a clean clone and ``signoff run --release`` of the
-  release commit are recorded in the README once they have run.
+- ``make signoff`` from a clean clone of commit 624145b had not finished
+  when this record was written.
 - The reset-fill test looks inside the design and runs in Icarus beside the
   bench, not in the sign-off command's gate-level or mutant runs.
 - Release 1.3's layout was not built again on this machine, so its crossing

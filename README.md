@@ -23,9 +23,13 @@ the third full pass of runs/release_1_4.rst, built by the flow of commit
 909693c at 8 threads, from the second pass's clock-tree database, which the
 same flow builds. `signoff run
 signoff/island_cwb.toml --record` of that layout printed `SIGNOFF PASS
-island_cwb: 29 passed`, with `goals` 9 of 9 and `electrical` 13 of 13. The
-`--release` run and `make signoff` from a clean clone of the release commit
-are recorded below once they have run.
+island_cwb: 29 passed`, with `goals` 9 of 9 and `electrical` 13 of 13.
+`signoff run signoff/island_cwb.toml --release` of commit 624145b, which holds
+that layout's views and record, printed `SIGNOFF PASS island_cwb: 30 passed`
+with nothing open (`lock` 2 of 2, `rebuilt` 18 of 18, `record` 33 of 33,
+`goals` 9 of 9). `make signoff NUM_CORES=8` from a clean clone of commit
+624145b, with the lock beside it as `../shared`, is under way, and until it
+passes release 1.4 is a candidate, commit 624145b.
 
 What changed, each with its test. The three RTL tests fail on release 1.3's
 RTL and pass on this release's:
@@ -86,8 +90,7 @@ The spare cells are as in release 1.3 (25 sets, 250 spares and 25 ties,
 
 Open and known weaknesses of this release:
 
-- `make signoff` from a clean clone of the release commit and `signoff run
-  --release` have not yet run on this layout.
+- `make signoff` from a clean clone of commit 624145b has not finished.
 - Setup at SS has 3.0 ps of margin, and hold at FF 5.0 ps in both modes. The
   worst setup paths at SS run from the fetch start index to the entry state
   registers, through the new cancel decoders.
