@@ -505,9 +505,9 @@ such a change, because a threshold-voltage swap changes the implant.
 Layout figures
 --------------
 
-These figures come from the layout of release 1.3 that the README names. The
+These figures come from the layout of release 1.4 that the README names. The
 pin and stripe positions were printed by ``flow/pin_figures.py`` from release
-1.1's final database; release 1.3 places them with the same scripts on the
+1.1's final database; release 1.4 places them with the same scripts on the
 same outline. The clock arrivals at the reference registers are in the manifest
 (``views/manifest.rst``), and the clock uncertainties that carry our derate
 share are in the top-level constraints (``views/island_cwb_func_top.sdc`` and
@@ -515,9 +515,7 @@ share are in the top-level constraints (``views/island_cwb_func_top.sdc`` and
 The clock figures are our own scripts' (``make corners``), on the flow's
 extraction, one corner a session. The crossing figure is the worst launch and
 capture register pair of the crossing paths, as the clock arrival at the
-capture register less that at the launch register. Release 1.3 was measured
-by the difference of the two clocks' mean arrivals at the crossing registers,
-which the table gives. The hold-buffer share is a property of the netlist and
+capture register less that at the launch register. The hold-buffer share is a property of the netlist and
 is the same at every corner.
 
 .. list-table::
@@ -530,7 +528,7 @@ is the same at every corner.
      - 161.622 x 124.470 um (20,117 um\ :sup:`2`), around a 157.518 x
        120.150 um core
    * - scan chain lengths
-     - 545 to 559 flops in each of the 16 chains, 8,905 in all (the 25 spare
+     - 545 to 559 flops in each of the 16 chains, 8,912 in all (the 25 spare
        flops are on no chain)
    * - North pins, M5 and M7, centres from the West edge
      - update port 51.76 to 75.98 um, ``clk_core`` 76.24, ``clk_nbr`` 76.50,
@@ -548,12 +546,13 @@ is the same at every corner.
      - 15 ``VSS`` stripes 3.05 to 154.25 um and 14 ``VDD`` stripes 8.45 to
        148.85 um, 10.8 um apart
    * - static IR drop at sign-off, limit 3%
-     - 1.37% on ``VDD``, 1.53% on ``VSS``
+     - 1.37% on ``VDD``, 1.41% on ``VSS``
    * - insertion delay max and skew, SS / TT / FF
-     - ``clk_core`` 304.4, 54.4 / 235.9, 47.4 / 201.8, 44.9 ps;
-       ``clk_half`` 287.8, 24.0 / 222.1, 23.2 / 189.3, 23.6 ps;
-       ``clk_nbr`` 194.6, 28.7 / 154.8, 26.6 / 135.4, 26.4 ps
-   * - ``clk_half`` minus ``clk_core``, mean arrivals at the crossing registers, SS / TT / FF
-     - -2.2 / -4.1 / -5.1 ps
+     - ``clk_core`` 285.4, 51.5 / 225.2, 47.4 / 195.0, 46.2 ps;
+       ``clk_half`` 281.0, 29.8 / 217.9, 28.2 / 186.0, 28.3 ps;
+       ``clk_nbr`` 196.8, 29.7 / 158.7, 29.5 / 140.1, 30.1 ps
+   * - worst crossing pair, capture less launch, SS / TT / FF
+     - -32.0 / -30.8 / -31.1 ps, from ``merge.head_slot`` to the
+       ``s_write_data`` registers, of 6,945 pairs
    * - hold buffers, SS / TT / FF
-     - 438.9 um\ :sup:`2`, 5.73% of cell area, at every corner
+     - 482.6 um\ :sup:`2`, 6.25% of cell area, at every corner
