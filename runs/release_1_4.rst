@@ -134,6 +134,9 @@ with 13, and it reported no net over the slew limit. Leakage recovery made
 ``signoff run --release`` of commit 624145b, with the views and the record of
 this layout, then printed ``SIGNOFF PASS island_cwb: 30 passed`` with nothing
 open (``rebuilt`` 18 of 18, ``record`` 33 of 33, ``goals`` 9 of 9).
+``make signoff NUM_CORES=8`` from a clean clone of commit 624145b passed all 13
+of its steps in 8337 s, with the same ECO and leakage swap lists and a final
+netlist equal to the release layout's.
 
 .. list-table::
    :header-rows: 1
@@ -173,8 +176,6 @@ What failed or went unchecked
 
 - The second pass failed sign-off on slew, and its views on the model's
   pessimism, as above.
-- ``make signoff`` from a clean clone of commit 624145b had not finished
-  when this record was written.
 - The reset-fill test looks inside the design and runs in Icarus beside the
   bench, not in the sign-off command's gate-level or mutant runs.
 - Release 1.3's layout was not built again on this machine, so its crossing

@@ -28,8 +28,10 @@ island_cwb: 29 passed`, with `goals` 9 of 9 and `electrical` 13 of 13.
 that layout's views and record, printed `SIGNOFF PASS island_cwb: 30 passed`
 with nothing open (`lock` 2 of 2, `rebuilt` 18 of 18, `record` 33 of 33,
 `goals` 9 of 9). `make signoff NUM_CORES=8` from a clean clone of commit
-624145b, with the lock beside it as `../shared`, is under way, and until it
-passes release 1.4 is a candidate, commit 624145b.
+624145b, with the lock beside it as `../shared` and nothing moved into the
+clone while it ran, passed all 13 of its steps in 8337 s and rebuilt the layout
+exactly (the same ECO and leakage swap lists and a final netlist equal to the
+release layout's). Release 1.4 is commit 624145b.
 
 What changed, each with its test. The three RTL tests fail on release 1.3's
 RTL and pass on this release's:
@@ -90,7 +92,6 @@ The spare cells are as in release 1.3 (25 sets, 250 spares and 25 ties,
 
 Open and known weaknesses of this release:
 
-- `make signoff` from a clean clone of commit 624145b has not finished.
 - Setup at SS has 3.0 ps of margin, and hold at FF 5.0 ps in both modes. The
   worst setup paths at SS run from the fetch start index to the entry state
   registers, through the new cancel decoders.
