@@ -407,20 +407,23 @@ flush, goes to FETCH and sends ``s_fetch_line`` with ``s_fetch_id`` equal to
 its entry index. It goes on taking updates and answering lookups. Until the
 fetch is presented on ``s_fetch``, an update written to the entry returns it to
 OPEN and withdraws the fetch inside the block, so the line leaves as a full
-line if that update completed it, and is chosen again by age otherwise. Once
-presented, the entry stays in FETCH until its fill has arrived, even if it
-becomes full meanwhile, so an entry index is never in use for two fetches at
-once. It is closed once its fill has arrived, and at the line read each byte
-is taken from the buffer where its mask bit is set and from the fill
-otherwise.
+line if that update completed it, and is chosen again by age otherwise. A line
+chosen with a check request goes to FETCH at the edge after its check result,
+and an update accepted during its check can leave it chosen (Timing that the
+order leaves free). Once its fetch is presented, the entry stays in FETCH until
+its fill has arrived, even if it becomes full meanwhile, so an entry index is
+never in use for two fetches at once. It is closed once its fill has arrived,
+and at the line read each byte is taken from the buffer where its mask bit is
+set and from the fill otherwise.
 
-Lines leave through ``s_write`` in the order in which they were closed. A
-line closed at edge *c* is on ``s_write`` from the first ``clk_half`` edge at
-or after *c + 6*, or from the fourth edge after the ``s_write`` transfer of the
-line ahead of it if that is later. When
-more lines wait to close than write-buffer slots are free, a line whose fill
-has arrived closes first, and full lines close lowest entry first. A full
-line can therefore wait for as long as fills keep taking the slots that
+Lines leave through ``s_write`` in the order in which they were closed. A line
+closed at edge *c* is on ``s_write`` from the first ``clk_half`` edge at or
+after *c + 6*, or from the fourth edge after the ``s_write`` transfer of the
+line ahead of it if that is later. When more lines wait to close than
+write-buffer slots are free, a line whose fill has arrived closes first, and
+full lines close lowest entry first, except that a line that its mask-row check
+finds full can close one edge ahead of a lower entry made full at that edge. A
+full line can therefore wait for as long as fills keep taking the slots that
 ``s_write`` frees.
 
 While too few entries are free (Update port), ``n_update_ready`` stays low for

@@ -246,22 +246,26 @@ A FETCH entry sends a fetch with its index as id and keeps taking updates and
 answering lookups. The fetch can wait after the choice, in the fetch register
 of ``cwb_evict`` for the tag read port, the fetch guard or the write-buffer
 compare, and in the skid register of ``cwb_south`` for ``s_fetch_ready`` or a
-taken write of its line. Each of the two registers keeps a flag that a write
-to the entry of its fetch sets. A register whose flag is set drops its fetch
-and returns the entry to OPEN, ``cwb_south`` at its next ``clk_half`` edge.
-A full line then leaves without a fetch, and the next choice waits three
-edges so that the watermark term sees the entry counted again. An update accepted at edge *u* that is
-written after the choice sets the flag at edge *u + 3*, so a fetch presented
-at *u + 6* or later has been dropped for it. That keeps the interface's 8-edge
-race bound with two edges to spare. Once the fetch is on ``s_fetch``, the entry
-stays in FETCH until its fill arrives, even if it becomes full. An entry
-index is therefore never in use for two fetches at once.
+taken write of its line. Each of the two registers keeps a flag that a write to
+the entry of its fetch sets. A register whose flag is set drops its fetch and
+returns the entry to OPEN, ``cwb_south`` at its next ``clk_half`` edge. A full
+line then leaves without a fetch, and the next choice waits three edges so that
+the watermark term sees the entry counted again. An update accepted at edge *u*
+that is written after the entry turned FETCH sets the flag at edge *u + 3*, so
+a fetch presented at *u + 6* or later has been dropped for it. That keeps the
+interface's 8-edge race bound with two edges to spare. A victim with a check
+request turns FETCH at *c + 4* of its check, so an update written at *c + 3* or
+*c + 4* can leave it chosen, as the interface's race row allows. Once the fetch
+is on ``s_fetch``, the entry stays in FETCH until its fill arrives, even if it
+becomes full. An entry index is therefore never in use for two fetches at once.
 The entry is closed once its fill is in the fill buffer, and at the line read
 the merge takes each byte from the buffer where its mask bit is set and from
 the fill otherwise. The merged line waits in its write-buffer slot until the
 South write port accepts it. Lines leave in the order in which they closed.
 When a slot frees and several lines wait, the line whose fill is in the fill
-buffer closes first, and full lines go lowest entry first.
+buffer closes first, and full lines go lowest entry first, except that a line
+that its mask-row check finds full can close one edge ahead of a lower entry
+made full at that edge.
 
 A fetch of a line is held while the write buffer holds or has reserved a slot
 for that line. ``cwb_south`` in turn never presents a fetch of a line while a

@@ -105,9 +105,8 @@ Open and known weaknesses of this release:
   and the model check now allows 20 ps.
 - One mutant survives: the SRAM's `wen_in` stuck at 1 behind its write gate,
   which changes nothing, since the macro then sees no edge.
-- A line that its mask-row check finds full can close one edge ahead of a
-  lower entry made full by an update at the same edge, so full lines close
-  lowest entry first except in that tie. No test checks close order.
+- No test checks the close order among full lines, which the interface
+  states under Line life cycle.
 - The reset-fill test looks inside the design, so it runs in Icarus beside
   the bench and not in the sign-off command's bench, gate-level or mutant
   runs.
